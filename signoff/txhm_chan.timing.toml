@@ -1,0 +1,1 @@
+# Partition timing configuration
