@@ -30,7 +30,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/txhm_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "txhm_chan"],
   "platform": "asap7",
   "flow": {"config": "flow/txhm_top/config.mk", "sdc": ["constraints/txhm_top_func.sdc"]},
   "goal": {"figure": "bench_element_cycles", "claimed": null},

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a concrete failing case.
+The plan was fixed for each one, and the last column names the test or run
+that shows the fix. Bench runs are the plusargs entries of the top-level
+testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A reset of one side of the capture FIFO or switch handshake leaves
+       the other side's pointer and toggle. With both pointers at 12 after
+       300 beats, ``rst_smp_n`` clears the write pointer, the read side sees
+       20 entries and pops stale words; the toggle mismatch requests the
+       element again and completes it from old and new beats.
+     - serious
+     - Each of ``rst_smp_n`` and ``rst_core_n`` is synchronized into the
+       other domain, and while either is asserted both FIFO sides, the
+       receiver, the switch control, the writer and both toggles are held
+       in reset. After ``rst_smp_n`` alone the scheduler captures the
+       element again from sample 0.
+     - Bench runs ``test=rst_smp``, ``test=rst_core`` and ``test=rst_min``:
+       each reset alone in mid-capture and in each cycle of the handshake;
+       the captured element's record equals the model's.
+   * - R2
+     - The top's divider leaves reset 1 + M cycles before the partitions'
+       dividers, because the partition's port register and reset pipeline
+       add stages, so the top's ``clk_div4`` and the partitions' are out of
+       phase.
+     - serious
+     - Every phase counter is reset from the ``rst_core_n`` synchronizer
+       through exactly three ``clk_core`` flip-flops at both levels.
+     - Divider phase check: four-state Icarus simulation comparing all nine
+       divided clocks in every cycle after reset, at minimum reset length
+       and from a random start.
+   * - R3
+     - The state SRAM and trend banks are never cleared, so the first
+       element's trend rests on unwritten snapshots, and the flag and
+       ``res_alarm`` go unknown in simulation and raise false alarms in
+       silicon after each reset.
+     - serious
+     - A 5-bit snapshot count per element in flip-flops, cleared by
+       ``rst_core_n``. The trend uses only written slots, the neighbor mean
+       only neighbors with a nonzero count, and a flag stays 0 until the
+       fourth snapshot.
+     - Four-state simulation with no unknown control output after reset;
+       bench runs ``test=workload`` and ``test=rst_core`` check ``res_alarm``
+       and the results of the first sweep after reset against the model.
+   * - R4
+     - A capture has no timeout or abort. An element that never settles,
+       or a stream that stops after beat 300, stops all monitoring, and a
+       settled flag that drops mid-capture splices the capture.
+     - serious
+     - A capture timeout of 4,096 ``clk_smp`` cycles, an abort when
+       ``smp_tuser`` changes element or drops the settled flag, the FIFO
+       flushed, the failure recorded in the state word and the result, and
+       the scheduler moves on.
+     - Bench run ``test=cap_fail``: an element that never settles, a stream
+       that stops, a settled flag that drops and an element change; each
+       failure is reported and the next element is served.
+   * - R5
+     - A consumer that holds ``res_ready`` low fills any result queue. A
+       collector that then stalls ``wb_ready`` stretches the element in
+       write-back past 16,000 cycles, and one that discards words loses
+       results without a record.
+     - serious
+     - The collector never waits for the results port. The port sends the
+       latest result of each element marked in an updated map, and
+       ``DROPS`` counts superseded results.
+     - Bench run ``test=res_hold``: ``res_ready`` held low for a long
+       stretch; ``ELEM_CYCLES`` stays within 16,000 and ``DROPS`` matches
+       the model.
+   * - R6
+     - At one sample a ``clk_div2`` cycle a loop of up to 5 cycles allows
+       only a delayed LMS. A plain LMS takes 10,240 cycles for two epochs
+       and about 20,800 for the element.
+     - serious
+     - The fit is a delayed LMS with a 3-cycle error-to-coefficient loop.
+     - Model convergence test at that delay; bench assertion on the loop
+       length; ``FIGURE element_cycles``.
+   * - R7
+     - An insertion budget of 330 + 220 ps becomes 577.5 ps with the 5%
+       late derate and about 602 ps with the clock pin's driving cell,
+       over 595 ps.
+     - serious
+     - A nominal tree of at most (595 - 25) / 1.05 = 542 ps, split 310 ps
+       to the partition pin and 210 ps inside; divided leaves within
+       100 ps of the ``clk_core`` leaves at crossing pairs.
+     - Insertion delay and skew scripts at SS with the derate, on the
+       routed design and flat across the hierarchy (next stage of the
+       flow); the placed figures are in the README.
+   * - R8
+     - An outline sized at 58% of the synthesis area ends at 68 to 72%
+       once scan flip-flops, the tree and repair buffers are added.
+     - serious
+     - The outline is sized from the synthesis area plus 18%, and
+       corrected from the first routed run.
+     - Floorplan script and the floorplan check on the placed partition;
+       the utilization script on the routed partition.
+   * - R9
+     - ``LAGS_PER_CYCLE`` = 2 needs 32 passes of 512 cycles for the
+       correlation alone, about 21,000 cycles for the element.
+     - minor
+     - The RTL builds at 2, but the choice is between 4 and 8.
+     - Element cycles at each legal value, from the model's schedule and
+       the bench, in the README.
+   * - R10
+     - About 150 west pins must leave through a 12 um west channel, which
+       holds about 125 at two M4 tracks a pin.
+     - minor
+     - West pins on M4 and M6; the channel's mouth holds port logic and may
+       be wider.
+     - Pin placement in the top floorplan script; global route with no
+       overflow at the west channel (next stage of the flow).
+   * - R11
+     - A transfer register that loads only in the last ``clk_core`` cycle
+       of a divided period keeps 256 of 512 pairs sent one a cycle and
+       drops one-cycle pulses sent in another phase, so the sequencer never
+       advances.
+     - minor
+     - Data toward a divided clock is held for the whole divided period,
+       and events are levels or sticky flags cleared by acknowledgment.
+     - Assertions in the RTL on the transfers into divided clocks, run by
+       every bench run; the crossing report per clock pair.
+   * - R12
+     - ``u_state`` and the trend banks are single-port macros with three
+       users and no arbiter, so an APB poll meets a collector write.
+     - minor
+     - A fixed-priority arbiter at each (collector, neighbor test, results
+       port, APB), with APB waiting through ``apb_pready``.
+     - Bench run ``test=apb_mem``: APB reads of state and trend words
+       during write-back, with the outcome of the interface.
+   * - R13
+     - The ``clk_core`` pin at the north-east corner lies on ``u_chan1``'s
+       footprint, so the top has no rows there for the input buffer.
+     - serious
+     - ``u_chan0`` and ``u_chan1`` stand back from the north edge by a
+       12 um channel that holds the input buffer and the trunk.
+     - Top floorplan script and the floorplan check (pin sides, channel
+       widths); the sign-off electrical check on the top.

@@ -1,0 +1,34 @@
+// Top clock divider
+
+module txhm_top_divider (
+  input  logic clk_core,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic clk_div4,
+  output logic period_last
+);
+
+  logic [1:0] phase;
+  logic       gate_enable;
+
+  // Count the phase
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // Keep the gate open during reset so that the divided logic sees it
+  assign period_last = (phase == 2'd3);
+  assign gate_enable = period_last | ~rst_n;
+
+  txhm_icg u_div4_gate (
+    .clk         (clk_core),
+    .enable      (gate_enable),
+    .test_enable (scan_mode),
+    .gclk        (clk_div4)
+  );
+
+endmodule

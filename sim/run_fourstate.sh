@@ -1,0 +1,61 @@
+#!/bin/bash
+# Four-state reset and divider phase checks in Icarus
+#
+# Usage: sim/run_fourstate.sh [--bad]
+# --bad runs both checks on a copy of the RTL whose reset synchronizer never
+# asserts, and passes only if both checks then fail.
+
+set -u
+cd "$(dirname "$0")/.."
+out=build/sim/fourstate
+mode=${1:-good}
+rtl=rtl
+mkdir -p $out
+
+# fakeram models with a plain write, as the kit's OR each write into the word
+for ram in fakeram_256x64 fakeram_256x128; do
+  sed -e 's/<= *(wd_in) *| *(mem\[addr_in\]);/<= wd_in;/' "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > $out/$ram.v
+  grep -q "<= wd_in;" $out/$ram.v || { echo "FAIL: could not fix the write of $ram"; exit 1; }
+done
+
+# copy of the RTL with a reset synchronizer that never asserts
+if [ "$mode" = "--bad" ]; then
+  rm -rf $out/bad_rtl
+  cp -r rtl $out/bad_rtl
+  sed -i 's/if (!arst_n) begin/if (1'"'"'b0) begin/' $out/bad_rtl/common/txhm_rst_sync.sv
+  grep -q "if (1'b0)" $out/bad_rtl/common/txhm_rst_sync.sv || { echo "FAIL: patch did not apply"; exit 1; }
+  rtl=$out/bad_rtl
+fi
+
+echo "fourstate: compiling with Icarus ($rtl)"
+iverilog -g2012 -o $out/sim.vvp -s fourstate_tb \
+  sim/asap7_cells.v $out/fakeram_256x64.v $out/fakeram_256x128.v tb/models/fakeram7_64x256.sv \
+  $rtl/common/txhm_pkg.sv $rtl/common/txhm_icg.sv $rtl/common/txhm_clk_mux.sv \
+  $rtl/common/txhm_sync.sv $rtl/common/txhm_rst_sync.sv $rtl/chan/*.sv $rtl/top/*.sv \
+  sim/fourstate_tb.sv > $out/compile.log 2>&1
+if [ $? -ne 0 ]; then
+  cat $out/compile.log
+  echo "FAIL: compile"
+  exit 1
+fi
+
+failed=0
+for test in phase xcheck; do
+  echo "fourstate: running $test"
+  timeout 1200 vvp -n $out/sim.vvp +test=$test +seed=7 > $out/$test.log 2>&1
+  tail -3 $out/$test.log
+  if ! tail -1 $out/$test.log | grep -q "^FOURSTATE PASS $test$"; then
+    failed=$((failed + 1))
+  fi
+done
+
+if [ "$mode" = "--bad" ]; then
+  if [ $failed -eq 2 ]; then
+    echo "fourstate: both checks caught the broken reset synchronizer"
+    exit 0
+  fi
+  echo "FAIL: a check passed on the broken reset synchronizer"
+  exit 1
+fi
+[ $failed -eq 0 ] && echo "fourstate: PASS" || echo "fourstate: FAIL ($failed checks)"
+exit $failed
