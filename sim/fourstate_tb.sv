@@ -76,7 +76,7 @@ module fourstate_tb;
     if (checking) begin
       checked++;
       if (test == "phase") begin
-        if ($isunknown({div4, div2})) begin
+        if ((^{div4, div2}) === 1'bx) begin
           errors++;
           $display("FAIL %0t: divided clock unknown div4=%b div2=%b", $time, div4, div2);
         end else if (!(div4 == 5'b00000 || div4 == 5'b11111) || !(div2 == 4'b0000 || div2 == 4'b1111)) begin
@@ -92,7 +92,7 @@ module fourstate_tb;
           errors++;
           $display("FAIL %0t: divided period wrong (%0d, %0d)", $time, div2_phase, div4_phase);
         end
-      end else if ($isunknown(controls)) begin
+      end else if ((^controls) === 1'bx) begin
         errors++;
         $display("FAIL %0t: control output unknown %b", $time, controls);
       end
@@ -154,8 +154,16 @@ module fourstate_tb;
     apb_pwrite <= 1'b0;
   endtask
 
+  // watchdog
   initial begin
-    int seed;
+    #200000;
+    $display("FAIL: watchdog at %0t", $time);
+    $display("FOURSTATE FAIL %s", test);
+    $finish;
+  end
+
+  initial begin
+    integer seed;
     if (!$value$plusargs("test=%s", test)) test = "phase";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     $display("fourstate: test %s seed %0d", test, seed);
@@ -167,11 +175,11 @@ module fourstate_tb;
     if (test == "phase") begin
       // reset again at random points, alone and together
       for (int round = 0; round < 24; round++) begin
-        repeat ($urandom(seed + round) % 37) @(posedge clk_core);
+        repeat ($urandom(seed) % 37) @(posedge clk_core);
         if (round % 2 == 0) begin
-          reset_core($urandom % 889);
+          reset_core($urandom(seed) % 889);
         end else begin
-          reset_all($urandom % 889);
+          reset_all($urandom(seed) % 889);
         end
         repeat (60) @(posedge clk_core);
         $display("fourstate: round %0d done, %0d samples, %0d errors", round, checked, errors);

@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state reset and divider phase checks in Icarus
 #
-# Usage: sim/run_fourstate.sh [--bad]
+# Usage: sim/run_fourstate.sh [--bad | --bad-phase]
 # --bad runs both checks on a copy of the RTL whose reset synchronizer never
-# asserts, and passes only if both checks then fail.
+# asserts, and passes only if both checks then fail. --bad-phase adds one
+# reset stage in front of the partitions' dividers, and passes only if the
+# phase check then fails.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,7 +16,7 @@ mkdir -p $out
 
 # fakeram models with a plain write, as the kit's OR each write into the word
 for ram in fakeram_256x64 fakeram_256x128; do
-  sed -e 's/<= *(wd_in) *| *(mem\[addr_in\]);/<= wd_in;/' "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > $out/$ram.v
+  sed -e '/^ *specify/,/^ *endspecify/d' -e 's/<= *(wd_in) *| *(mem\[addr_in\]);/<= wd_in;/' "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > $out/$ram.v
   grep -q "<= wd_in;" $out/$ram.v || { echo "FAIL: could not fix the write of $ram"; exit 1; }
 done
 
@@ -24,6 +26,13 @@ if [ "$mode" = "--bad" ]; then
   cp -r rtl $out/bad_rtl
   sed -i 's/if (!arst_n) begin/if (1'"'"'b0) begin/' $out/bad_rtl/common/txhm_rst_sync.sv
   grep -q "if (1'b0)" $out/bad_rtl/common/txhm_rst_sync.sv || { echo "FAIL: patch did not apply"; exit 1; }
+  rtl=$out/bad_rtl
+fi
+if [ "$mode" = "--bad-phase" ]; then
+  rm -rf $out/bad_rtl
+  cp -r rtl $out/bad_rtl
+  sed -i 's/    reset_n <= rst_n_pin;/    rst_n_extra <= rst_n_pin;\n    reset_n <= rst_n_extra;/; s/  logic rst_n_pin;/  logic rst_n_pin;\n  logic rst_n_extra;/' $out/bad_rtl/chan/txhm_chan_reset.sv
+  grep -q "rst_n_extra" $out/bad_rtl/chan/txhm_chan_reset.sv || { echo "FAIL: patch did not apply"; exit 1; }
   rtl=$out/bad_rtl
 fi
 
@@ -44,11 +53,19 @@ for test in phase xcheck; do
   echo "fourstate: running $test"
   timeout 1200 vvp -n $out/sim.vvp +test=$test +seed=7 > $out/$test.log 2>&1
   tail -3 $out/$test.log
-  if ! tail -1 $out/$test.log | grep -q "^FOURSTATE PASS $test$"; then
+  if ! grep -q "^FOURSTATE PASS $test$" $out/$test.log || grep -q "^FOURSTATE FAIL" $out/$test.log; then
     failed=$((failed + 1))
   fi
 done
 
+if [ "$mode" = "--bad-phase" ]; then
+  if grep -q "^FOURSTATE FAIL phase" $out/phase.log; then
+    echo "fourstate: the phase check caught the extra reset stage"
+    exit 0
+  fi
+  echo "FAIL: the phase check passed with an extra reset stage"
+  exit 1
+fi
 if [ "$mode" = "--bad" ]; then
   if [ $failed -eq 2 ]; then
     echo "fourstate: both checks caught the broken reset synchronizer"
