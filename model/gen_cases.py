@@ -1,0 +1,448 @@
+# Meiningen-TXHM test vector generator
+
+"""Write the capture pool, records, plans and expected results to tests/cases.
+
+Usage: python3 model/gen_cases.py [--out tests/cases]
+
+Files (all $readmemh text, one hex word per line, // comments):
+
+captures.hex   512 beats per capture, sample-port layout
+variants.hex   one line per variant: [15:0] capture, [24:16] rotation,
+               [27:25] transform, [47:32] observation scale (4096 is 1.0),
+               [55:48] MU_SHIFT
+records.hex    four record words per variant, element field 0
+chan_plan.hex  partition bench jobs
+top_<run>.hex  top bench plan and expected results of one run
+
+Plan and result lines carry a type in [63:56]; see the constants below.
+"""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import txhm_model as tm
+import txhm_stimulus as stim
+
+GENERATOR = "model/gen_cases.py"
+
+# line types of the top plans
+LINE_CONFIG = 0x01
+LINE_MASK_LO = 0x02
+LINE_MASK_HI = 0x03
+LINE_VISIT = 0x10
+LINE_RESULT = 0x20
+LINE_COUNTERS = 0x30
+LINE_FLAGS_LO = 0x31
+LINE_FLAGS_HI = 0x32
+LINE_END = 0xFF
+
+# visit modes
+MODE_NORMAL = 0
+MODE_TIMEOUT = 1
+MODE_STOP = 2
+MODE_UNSETTLE = 3
+MODE_SWITCH = 4
+
+# consumer modes
+CONSUMER_FAST = 0
+CONSUMER_STALL = 1
+
+# expectation kinds
+EXACT = 0
+LOOSE = 1
+
+UNITY = 4096
+
+
+# capture pool
+def build_pool():
+    pool = []
+    rng = random.Random(2024)
+    delays = [0, 63, 5, 17, 31, 44, 9, 58, 22, 37, 1, 50]
+    levels = [-6, -8, -10, -7, -9, -6, -8, -10, -7, -9, -6, -8]
+    for index, (delay, level) in enumerate(zip(delays, levels)):
+        w1 = cmath.rect(rng.uniform(0.85, 1.05), rng.uniform(-0.3, 0.3))
+        w3 = cmath.rect(rng.uniform(0.03, 0.15), math.pi + rng.uniform(-0.3, 0.3))
+        kind = "tone" if index % 2 else "ofdm"
+        ref, obs = stim.capture_pair(500 + index, level, delay, w1, w3, kind=kind)
+        pool.append((f"steady{index} D={delay} {level} dBFS {kind}", ref, obs))
+
+    # full-scale random beats stress the correlator sums
+    beats = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(1024)]
+    pool.append(("full-scale random", beats[:512], beats[512:]))
+
+    # an inverted full-scale observation drives w1 and gain to their limits
+    ref = [(-32768 if n % 3 else 32767, -32768 if n % 5 else 32767) for n in range(512)]
+    obs = [(-i if i > -32768 else 32767, -q if q > -32768 else 32767) for i, q in ref]
+    pool.append(("full-scale inverted", ref, obs))
+
+    # a silent reference leaves a full-scale residual
+    ref = [(0, 0)] * 512
+    obs = [(32767, -32768) if n % 2 else (-32768, 32767) for n in range(512)]
+    pool.append(("silent reference", ref, obs))
+    return pool
+
+
+STEADY = 12
+FULL_RANDOM = 12
+FULL_INVERTED = 13
+SILENT = 14
+
+
+class Variants:
+    def __init__(self, pool):
+        self.pool = pool
+        self.table = []
+        self.index = {}
+        self.records = []
+        self.info = []
+
+    def get(self, capture, rotation=0, scale=UNITY, mu=0x8A, transform=0):
+        key = (capture, rotation % 512, scale, mu, transform)
+        if key not in self.index:
+            ref, obs = variant_samples(self.pool[capture], key[1], scale, transform)
+            words, info = tm.chan_record(ref, obs, mu)
+            self.index[key] = len(self.table)
+            self.table.append(key)
+            self.records.append(words)
+            self.info.append(info)
+        return self.index[key]
+
+    def gain(self, variant):
+        return self.records[variant][3] & 0xFFFF
+
+
+def variant_samples(entry, rotation, scale, transform):
+    """Rotate the capture, move both signals in the I/Q plane, scale obs.
+
+    transform bit 0 negates I, bit 1 negates Q and bit 2 swaps I and Q,
+    which leaves the gain of the element as it is.
+    """
+    name, ref, obs = entry
+    ref = [move(ref[(n + rotation) % 512], transform) for n in range(512)]
+    obs = [move(obs[(n + rotation) % 512], transform) for n in range(512)]
+    obs = [(tm.sat((i * scale) >> 12, 16), tm.sat((q * scale) >> 12, 16)) for i, q in obs]
+    return ref, obs
+
+
+def move(sample, transform):
+    i, q = sample
+    if transform & 1:
+        i = tm.sat(-i, 16)
+    if transform & 2:
+        q = tm.sat(-q, 16)
+    if transform & 4:
+        i, q = q, i
+    return i, q
+
+
+# run description
+class Run:
+    def __init__(self, name, indices, sweeps, threshold=0x200, consumer=CONSUMER_FAST, kind=EXACT):
+        self.name = name
+        self.indices = indices
+        self.sweeps = sweeps
+        self.threshold = threshold
+        self.consumer = consumer
+        self.kind = kind
+        self.visits = {}
+        self.results = []
+        self.counters = {}
+        self.flags = {}
+
+    def elements(self):
+        return [16 * p + i for i in self.indices for p in range(4)]
+
+    def mask(self):
+        value = 0
+        for element in self.elements():
+            value |= 1 << element
+        return value
+
+    def plan(self, phase, element, visit, variant, mode=MODE_NORMAL):
+        self.visits[(phase, element, visit)] = (variant, mode)
+
+
+def event_order(run, phase):
+    """Write-back order: sweep, then index round, then partition."""
+    order = []
+    for sweep in range(run.sweeps[phase]):
+        for index in run.indices:
+            for partition in range(4):
+                order.append((sweep, 16 * partition + index))
+    return order
+
+
+def expect(run, variants, partition_order=(0, 1, 2, 3), neighbor_rule=None):
+    """Expected results and final counters of every phase of a run."""
+    results = []
+    summary = []
+    for phase in range(len(run.sweeps)):
+        top = tm.TopModel(run.threshold, neighbor_rule)
+        latest = {}
+        held = None
+        for sweep in range(run.sweeps[phase]):
+            for index in run.indices:
+                for partition in partition_order:
+                    element = 16 * partition + index
+                    variant, mode = run.visits[(phase, element, sweep)]
+                    latest[element] = variant
+                    if mode == MODE_NORMAL:
+                        top.writeback(element, variants.records[variant])
+                    else:
+                        top.capture_failed(element)
+                    if run.consumer == CONSUMER_FAST:
+                        results.append(sent(phase, top.send_next(), latest))
+                    elif held is None:
+                        held = sent(phase, top.send_next(), latest)
+        if held is not None:
+            results.append(held)
+        while top.pending():
+            results.append(sent(phase, top.send_next(), latest))
+        summary.append((top.done, top.cap_fails, top.drops, top.flags_word()))
+    return results, summary
+
+
+def sent(phase, result, latest):
+    element, words = result
+    flag = bool((words[0] >> 6) & 1)
+    failed = bool((words[0] >> 7) & 1)
+    count = (words[0] >> 8) & 0x1F
+    return (phase, element, flag, failed, count, latest[element])
+
+
+# faulty neighbor rules that the edge run must tell apart
+def wrap_rows(element):
+    result = [(element + step) % 64 for step in (-8, 8)]
+    return result + [n for n in tm.neighbors(element) if abs(n - element) == 1]
+
+
+def wrap_columns(element):
+    result = [n for n in tm.neighbors(element) if abs(n - element) == 8]
+    return result + [(element - 1) % 64, (element + 1) % 64]
+
+
+def no_south(element):
+    return [n for n in tm.neighbors(element) if n != element + 8]
+
+
+def no_east(element):
+    return [n for n in tm.neighbors(element) if n != element + 1]
+
+
+# runs
+def make_runs(variants):
+    runs = []
+
+    # sustained workload, element 9 (four neighbors) loses gain sweep by sweep
+    run = Run("workload", [1, 8, 9, 10], [5])
+    for position, element in enumerate(run.elements()):
+        capture = position % STEADY
+        for sweep in range(5):
+            scale = UNITY - 200 * sweep if element == 9 else UNITY
+            run.plan(0, element, sweep, variants.get(capture, 0, scale, 0x8A, sweep))
+    runs.append(run)
+
+    # array edges, saturation, and a core reset after the flags are earned
+    run = Run("edges", [0, 7, 8], [5, 1], threshold=0x100)
+    slopes = {0: -150, 16: 120, 40: -260, 7: 300, 23: -300, 39: 200, 55: -250}
+    for position, element in enumerate(run.elements()):
+        capture = (position + 5) % STEADY
+        for sweep in range(5):
+            scale = UNITY + slopes.get(element, 0) * sweep
+            variant = variants.get(capture, 0, scale, 0x8A, (sweep + element) % 8)
+            if element == 7 and sweep == 1:
+                variant = variants.get(FULL_INVERTED)
+            if element == 7 and sweep == 2:
+                variant = variants.get(SILENT)
+            if element == 56 and sweep == 2:
+                variant = variants.get(FULL_RANDOM)
+            run.plan(0, element, sweep, variant)
+        run.plan(1, element, 0, variants.get(capture, 100, UNITY))
+    runs.append(run)
+
+    # capture failures of each kind, then a clean sweep
+    run = Run("capture_fail", [2], [2])
+    modes = {2: MODE_TIMEOUT, 18: MODE_STOP, 34: MODE_UNSETTLE, 50: MODE_SWITCH}
+    for element in run.elements():
+        capture = (element + 4) % STEADY
+        run.plan(0, element, 0, variants.get(capture, 7), modes[element])
+        run.plan(0, element, 1, variants.get(capture, 7))
+    runs.append(run)
+
+    # results consumer stalled for three sweeps
+    run = Run("stall", [1], [3], consumer=CONSUMER_STALL)
+    for element in run.elements():
+        for sweep in range(3):
+            run.plan(0, element, sweep, variants.get((element + sweep) % STEADY, 16 * sweep))
+    runs.append(run)
+
+    # register and memory access, MU_SHIFT changed for the second sweep
+    run = Run("memory", [4], [2])
+    for element in run.elements():
+        capture = (element + 2) % STEADY
+        run.plan(0, element, 0, variants.get(capture, 0))
+        run.plan(0, element, 1, variants.get(capture, 300, UNITY, 0x69))
+    runs.append(run)
+
+    # sample and APB resets alone in mid-traffic
+    run = Run("resets", [5], [2])
+    for element in run.elements():
+        capture = (element + 9) % STEADY
+        run.plan(0, element, 0, variants.get(capture, 11))
+        run.plan(0, element, 1, variants.get(capture, 211))
+    runs.append(run)
+
+    # minimum-length resets, one variant per element, counts tracked by the bench
+    run = Run("reset_min", [6], [1], kind=LOOSE)
+    for element in run.elements():
+        run.plan(0, element, 0, variants.get((element + 1) % STEADY, 5))
+    runs.append(run)
+    return runs
+
+
+FAULTY_RULES = (wrap_rows, wrap_columns, no_south, no_east)
+
+
+def sensitive_runs(run, variants, reference):
+    """Names of the faulty neighbor rules that change the results of a run."""
+    caught = set()
+    for rule in FAULTY_RULES:
+        if expect(run, variants, neighbor_rule=rule) != reference:
+            caught.add(rule.__name__)
+    return caught
+
+
+# file writers
+def header(handle, text):
+    handle.write(f"// {text}\n")
+    handle.write(f"// generated by {GENERATOR}, do not edit\n")
+
+
+def write_captures(path, pool):
+    with open(path, "w") as handle:
+        header(handle, "Meiningen-TXHM capture pool, 512 beats per capture")
+        for index, (name, ref, obs) in enumerate(pool):
+            handle.write(f"// capture {index}: {name}\n")
+            for r, o in zip(ref, obs):
+                handle.write(f"{tm.pack_beat(r, o):016x}\n")
+
+
+def write_variants(path, variants):
+    with open(path, "w") as handle:
+        header(handle, "Meiningen-TXHM capture variants")
+        for index, (capture, rotation, scale, mu, transform) in enumerate(variants.table):
+            value = capture | (rotation << 16) | (transform << 25) | (scale << 32) | (mu << 48)
+            handle.write(f"{value:016x} // variant {index}\n")
+
+
+def write_records(path, variants):
+    with open(path, "w") as handle:
+        header(handle, "Meiningen-TXHM expected records, element field 0")
+        for index, words in enumerate(variants.records):
+            info = variants.info[index]
+            handle.write(f"// variant {index}: delay {info['delay']} gain {info['gain']}\n")
+            for word in words:
+                handle.write(f"{word:016x}\n")
+
+
+def line(kind, value):
+    return f"{(kind << 56) | value:016x}\n"
+
+
+def write_run(path, run, results, summary):
+    with open(path, "w") as handle:
+        header(handle, f"Meiningen-TXHM top bench plan and expected results, run {run.name}")
+        for phase, sweeps in enumerate(run.sweeps):
+            config = phase | (sweeps << 8) | (run.threshold << 16) | (run.consumer << 32) | (run.kind << 40)
+            handle.write(line(LINE_CONFIG, config))
+            handle.write(line(LINE_MASK_LO, phase | ((run.mask() & 0xFFFFFFFF) << 8)))
+            handle.write(line(LINE_MASK_HI, phase | ((run.mask() >> 32) << 8)))
+        for (phase, element, visit), (variant, mode) in sorted(run.visits.items()):
+            value = phase | (element << 8) | (visit << 16) | (mode << 24) | (variant << 32)
+            handle.write(line(LINE_VISIT, value))
+        for phase, element, flag, failed, count, variant in results:
+            value = phase | (element << 8) | (int(flag) << 14) | (int(failed) << 15)
+            value |= (count << 16) | (variant << 32)
+            handle.write(line(LINE_RESULT, value))
+        for phase, (done, fails, drops, flags) in enumerate(summary):
+            handle.write(line(LINE_COUNTERS, phase | (done << 8) | (fails << 24) | (drops << 40)))
+            handle.write(line(LINE_FLAGS_LO, phase | ((flags & 0xFFFFFFFF) << 8)))
+            handle.write(line(LINE_FLAGS_HI, phase | ((flags >> 32) << 8)))
+        handle.write(line(LINE_END, 0))
+
+
+def chan_jobs(variants):
+    """Partition bench jobs: (run, index, part_id, variant)."""
+    jobs = []
+    # workload: four elements back to back, reset MU_SHIFT
+    for number, capture in enumerate((0, 1, 6, 7)):
+        jobs.append((0, number * 5 % 16, number % 4, variants.get(capture, 0)))
+    # permits withheld and other step shifts
+    for number, mu in enumerate((0x69, 0x00, 0xFF)):
+        jobs.append((1, 15 - number, 3 - number, variants.get(number + 2, 40 * number, UNITY, mu)))
+    # saturation
+    for number, capture in enumerate((FULL_RANDOM, FULL_INVERTED, SILENT)):
+        jobs.append((2, number + 4, number, variants.get(capture)))
+    # reset in mid-element, then clean elements
+    for number, capture in enumerate((3, 4, 5)):
+        jobs.append((3, 9 + number, 1, variants.get(capture, 90)))
+    return jobs
+
+
+def write_chan(path, jobs):
+    with open(path, "w") as handle:
+        header(handle, "Meiningen-TXHM partition bench jobs: [7:0] run, [11:8] index, [13:12] part, [47:32] variant")
+        for run, index, part, variant in jobs:
+            handle.write(f"{run | (index << 8) | (part << 12) | (variant << 32):016x}\n")
+        handle.write(f"{LINE_END << 56:016x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the Meiningen-TXHM test vectors")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    print("building the capture pool", flush=True)
+    pool = build_pool()
+    variants = Variants(pool)
+
+    print("planning the top runs", flush=True)
+    runs = make_runs(variants)
+    jobs = chan_jobs(variants)
+    caught = set()
+    for run in runs:
+        results, summary = expect(run, variants)
+        reversed_results, reversed_summary = expect(run, variants, partition_order=(3, 2, 1, 0))
+        # a stalled port keeps the first result, which depends on the order by design
+        robust = sorted(results) == sorted(reversed_results) and summary == reversed_summary
+        if run.consumer == CONSUMER_FAST and not robust:
+            raise SystemExit(f"{run.name}: results depend on the write-back order across partitions")
+        caught |= sensitive_runs(run, variants, (results, summary))
+        flagged = sorted({r[1] for r in results if r[2]})
+        print(f"  {run.name}: {len(run.visits)} visits, {len(results)} results, "
+              f"counters {summary}, flagged elements {flagged}", flush=True)
+        write_run(os.path.join(args.out, f"top_{run.name}.hex"), run, results, summary)
+
+    missed = {rule.__name__ for rule in FAULTY_RULES} - caught
+    if missed:
+        raise SystemExit(f"no run tells a faulty neighbor rule apart: {sorted(missed)}")
+    print(f"  every faulty neighbor rule changes some expected results: {sorted(caught)}", flush=True)
+
+    print(f"writing {len(pool)} captures and {len(variants.table)} variants", flush=True)
+    write_captures(os.path.join(args.out, "captures.hex"), pool)
+    write_variants(os.path.join(args.out, "variants.hex"), variants)
+    write_records(os.path.join(args.out, "records.hex"), variants)
+    write_chan(os.path.join(args.out, "chan_plan.hex"), jobs)
+    print("done", flush=True)
+
+
+if __name__ == "__main__":
+    main()

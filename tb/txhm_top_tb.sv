@@ -1,0 +1,1463 @@
+// Meiningen-TXHM top-level testbench
+
+`timescale 1ns/1ps
+
+module txhm_top_tb;
+
+  localparam int CAPTURE_LINES = 16384;
+  localparam int VARIANT_LINES = 1024;
+  localparam int RECORD_LINES = 4096;
+  localparam logic [63:0] MISSING = 64'hdead_beef_0bad_f00d;
+  localparam int PLAN_LINES = 4096;
+  localparam int PHASES = 2;
+  localparam int VISITS = 16;
+  localparam int ELEMENT_LIMIT = 16000;
+  localparam real SMP_PERIOD = 2.034505;
+  localparam real PCLK_PERIOD = 10.0;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_MASK_LO = 12'h008;
+  localparam logic [11:0] REG_MASK_HI = 12'h00c;
+  localparam logic [11:0] REG_MU_SHIFT = 12'h010;
+  localparam logic [11:0] REG_THRESHOLD = 12'h014;
+  localparam logic [11:0] REG_STATUS = 12'h018;
+  localparam logic [11:0] REG_DROPS = 12'h01c;
+  localparam logic [11:0] REG_CAP_FAILS = 12'h020;
+  localparam logic [11:0] REG_ELEM_CYCLES = 12'h024;
+  localparam logic [11:0] REG_DONE = 12'h028;
+  localparam logic [11:0] REG_FLAGS_LO = 12'h02c;
+  localparam logic [11:0] REG_FLAGS_HI = 12'h030;
+  localparam logic [11:0] REG_MEM_SEL = 12'h040;
+  localparam logic [11:0] REG_MEM_DATA0 = 12'h044;
+
+  // plan line types and visit modes (model/gen_cases.py)
+  localparam logic [7:0] LINE_CONFIG = 8'h01;
+  localparam logic [7:0] LINE_MASK_LO = 8'h02;
+  localparam logic [7:0] LINE_MASK_HI = 8'h03;
+  localparam logic [7:0] LINE_VISIT = 8'h10;
+  localparam logic [7:0] LINE_RESULT = 8'h20;
+  localparam logic [7:0] LINE_COUNTERS = 8'h30;
+  localparam logic [7:0] LINE_FLAGS_LO = 8'h31;
+  localparam logic [7:0] LINE_FLAGS_HI = 8'h32;
+  localparam logic [7:0] LINE_END = 8'hff;
+  localparam int MODE_NORMAL = 0;
+  localparam int MODE_TIMEOUT = 1;
+  localparam int MODE_STOP = 2;
+  localparam int MODE_UNSETTLE = 3;
+  localparam int MODE_SWITCH = 4;
+
+  // source states
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_SETTLE = 1;
+  localparam int SOURCE_STREAM = 2;
+  localparam int SOURCE_AFTER = 3;
+
+  // ports
+  logic        clk_core;
+  logic        clk_smp;
+  logic        pclk;
+  logic        rst_core_n;
+  logic        rst_smp_n;
+  logic        rst_apb_n;
+  logic        smp_tvalid;
+  logic [63:0] smp_tdata;
+  logic [7:0]  smp_tuser;
+  logic [5:0]  sw_sel;
+  logic        sw_strobe;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        res_ready;
+  logic        res_alarm;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  txhm_top dut (
+    .clk_core    (clk_core),
+    .clk_smp     (clk_smp),
+    .pclk        (pclk),
+    .rst_core_n  (rst_core_n),
+    .rst_smp_n   (rst_smp_n),
+    .rst_apb_n   (rst_apb_n),
+    .smp_tvalid  (smp_tvalid),
+    .smp_tdata   (smp_tdata),
+    .smp_tuser   (smp_tuser),
+    .sw_sel      (sw_sel),
+    .sw_strobe   (sw_strobe),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_ready   (res_ready),
+    .res_alarm   (res_alarm),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // test vectors
+  logic [63:0] captures [CAPTURE_LINES];
+  logic [63:0] variants [VARIANT_LINES];
+  logic [63:0] records [RECORD_LINES];
+  logic [63:0] plan [PLAN_LINES];
+
+  // run description
+  int          phase_sweeps [PHASES];
+  logic [15:0] phase_threshold [PHASES];
+  int          phase_consumer [PHASES];
+  int          phase_loose [PHASES];
+  logic [63:0] phase_mask [PHASES];
+  logic [31:0] phase_done [PHASES];
+  logic [31:0] phase_fails [PHASES];
+  logic [31:0] phase_drops [PHASES];
+  logic [63:0] phase_flags [PHASES];
+  int          visit_variant [PHASES][64][VISITS];
+  int          visit_mode [PHASES][64][VISITS];
+  logic [63:0] expected [PHASES * 64][$];
+  logic [63:0] expected_order [$];
+  int          phase_count;
+
+  // bench state
+  string       test_name;
+  real         period_ns;
+  int          errors;
+  int          protocol_errors [16];
+  longint unsigned seed;
+  longint unsigned rng_state;
+  int          phase;
+  int          judge;
+  longint unsigned core_cycle;
+  longint unsigned smp_cycle;
+
+  // sample source
+  int          source_state;
+  int          source_element;
+  int          source_variant;
+  int          source_mode;
+  int          source_sample;
+  int          source_settle;
+  int          source_visit [64];
+  int          visits_started;
+  logic        strobe_seen;
+  logic        strobe_previous;
+  logic [5:0]  select_previous;
+  int          smp_quiet;
+  logic        source_after_reset;
+  real         strobe_time [64];
+  real         last_sample_time [64];
+  int          source_rewinds;
+
+  // results consumer and scoreboard
+  int          consumer_mode;
+  logic        hold_ready;
+  logic [63:0] beats [4];
+  int          beat_count;
+  logic        valid_previous;
+  logic        ready_previous;
+  logic [63:0] data_previous;
+  int          core_reset_cycles;
+  int          results_seen;
+  int          results_since_reset;
+  int          bench_count [64];
+  logic [63:0] flag_known;
+  real         first_beat_time;
+  logic        first_beat_armed;
+  real         cycle_bound;
+  logic        alarm_quiet;
+  int          planned_mode [64];
+
+  // memory views
+  logic [255:0] state_value [64];
+  logic        state_known [64];
+  logic [255:0] state_pending [64];
+  logic        state_waiting [64];
+  logic [127:0] trend_value [64][16];
+  logic        trend_known [64][16];
+  logic [127:0] trend_pending [64];
+  int          trend_pending_slot [64];
+  int          memory_checks;
+
+  // APB
+  logic        apb_busy;
+  int          apb_quiet;
+  int          apb_reset_edges;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_smp = 1'b0;
+    #0.31;
+    forever #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.73;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // watchdog
+  initial begin
+    #3ms;
+    $display("BENCH FAIL: watchdog expired in test %s", test_name);
+    $finish;
+  end
+
+  // report a mismatch
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors > 60) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endtask
+
+  // report a per-cycle protocol violation, printing only its first instances
+  task automatic protocol_fail(input int check, input string text);
+    protocol_errors[check]++;
+    if (protocol_errors[check] <= 3) begin
+      fail(text);
+    end else begin
+      errors++;
+    end
+    if (protocol_errors[check] == 4) $display("(further violations of this check are counted only)");
+  endtask
+
+  // draw from the bench's own generator
+  function automatic int unsigned draw(input int unsigned range);
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return int'(rng_state % longint'(range));
+  endfunction
+
+  function automatic logic [15:0] saturate16(input longint value);
+    if (value > 32767) return 16'h7fff;
+    if (value < -32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  // move a sample in the I/Q plane as the vector generator does
+  function automatic logic [31:0] move_sample(input logic [31:0] sample, input logic [2:0] transform,
+                                              input int scale);
+    longint i_value;
+    longint q_value;
+    longint swap_value;
+    i_value = longint'($signed(sample[15:0]));
+    q_value = longint'($signed(sample[31:16]));
+    if (transform[0]) i_value = longint'($signed(saturate16(-i_value)));
+    if (transform[1]) q_value = longint'($signed(saturate16(-q_value)));
+    if (transform[2]) begin
+      swap_value = i_value;
+      i_value = q_value;
+      q_value = swap_value;
+    end
+    if (scale != 4096) begin
+      i_value = longint'($signed(saturate16((i_value * scale) >>> 12)));
+      q_value = longint'($signed(saturate16((q_value * scale) >>> 12)));
+    end
+    return {q_value[15:0], i_value[15:0]};
+  endfunction
+
+  // beat n of a variant on the sample port
+  function automatic logic [63:0] variant_beat(input int variant, input int n);
+    int capture;
+    int rotation;
+    logic [63:0] beat;
+    capture = int'(variants[variant][15:0]);
+    rotation = int'(variants[variant][24:16]);
+    beat = captures[capture * 512 + ((n + rotation) % 512)];
+    return {move_sample(beat[63:32], variants[variant][27:25], int'(variants[variant][47:32])),
+            move_sample(beat[31:0], variants[variant][27:25], 4096)};
+  endfunction
+
+  // record of a variant as the results port sends it
+  function automatic logic [255:0] result_record(input int variant, input int element, input logic flag,
+                                                 input int count);
+    logic [255:0] value;
+    for (int word = 0; word < 4; word++) value[64 * word +: 64] = records[variant * 4 + word];
+    value[5:0] = 6'(element);
+    value[6] = flag;
+    value[12:8] = 5'(count);
+    return value;
+  endfunction
+
+  function automatic logic [255:0] failed_record(input int element, input logic flag, input int count);
+    logic [255:0] value;
+    value = '0;
+    value[5:0] = 6'(element);
+    value[6] = flag;
+    value[7] = 1'b1;
+    value[12:8] = 5'(count);
+    return value;
+  endfunction
+
+  function automatic logic [127:0] snapshot(input logic [255:0] value);
+    return {value[159:144], value[191:160], value[207:192], value[127:64]};
+  endfunction
+
+  function automatic int next_count(input int count);
+    return count == 31 ? 16 : count + 1;
+  endfunction
+
+  // read the plan of one run
+  task automatic load_plan(input string name);
+    string path;
+    logic [63:0] entry;
+    int line_phase;
+    int element;
+    int visit;
+    path = $sformatf("tests/cases/top_%s.hex", name);
+    for (int n = 0; n < PLAN_LINES; n++) plan[n] = {LINE_END, 56'h0};
+    $readmemh(path, plan);
+    for (int p = 0; p < PHASES; p++) begin
+      phase_sweeps[p] = 0;
+      phase_threshold[p] = 16'h0200;
+      phase_consumer[p] = 0;
+      phase_loose[p] = 0;
+      phase_mask[p] = '0;
+      phase_done[p] = 0;
+      phase_fails[p] = 0;
+      phase_drops[p] = 0;
+      phase_flags[p] = '0;
+      for (int e = 0; e < 64; e++) begin
+        for (int v = 0; v < VISITS; v++) begin
+          visit_variant[p][e][v] = -1;
+          visit_mode[p][e][v] = MODE_NORMAL;
+        end
+      end
+    end
+    phase_count = 0;
+    for (int n = 0; n < PLAN_LINES && plan[n][63:56] != LINE_END; n++) begin
+      entry = plan[n];
+      line_phase = int'(entry[7:0]);
+      if (line_phase >= PHASES) begin
+        fail($sformatf("%s line %0d: phase %0d out of range", path, n, line_phase));
+        continue;
+      end
+      case (entry[63:56])
+        LINE_CONFIG: begin
+          phase_sweeps[line_phase] = int'(entry[15:8]);
+          phase_threshold[line_phase] = entry[31:16];
+          phase_consumer[line_phase] = int'(entry[39:32]);
+          phase_loose[line_phase] = int'(entry[47:40]);
+          if (line_phase + 1 > phase_count) phase_count = line_phase + 1;
+        end
+        LINE_MASK_LO: phase_mask[line_phase][31:0] = entry[39:8];
+        LINE_MASK_HI: phase_mask[line_phase][63:32] = entry[39:8];
+        LINE_VISIT: begin
+          element = int'(entry[13:8]);
+          visit = int'(entry[23:16]);
+          visit_variant[line_phase][element][visit] = int'(entry[47:32]);
+          visit_mode[line_phase][element][visit] = int'(entry[27:24]);
+        end
+        LINE_RESULT: begin
+          expected[line_phase * 64 + int'(entry[13:8])].push_back(entry);
+          expected_order.push_back(entry);
+        end
+        LINE_COUNTERS: begin
+          phase_done[line_phase] = {16'h0, entry[23:8]};
+          phase_fails[line_phase] = {16'h0, entry[39:24]};
+          phase_drops[line_phase] = {16'h0, entry[55:40]};
+        end
+        LINE_FLAGS_LO: phase_flags[line_phase][31:0] = entry[39:8];
+        LINE_FLAGS_HI: phase_flags[line_phase][63:32] = entry[39:8];
+        default: fail($sformatf("%s line %0d: unknown type %h", path, n, entry[63:56]));
+      endcase
+    end
+    if (phase_count == 0) begin
+      $display("BENCH FAIL: no plan in %s", path);
+      $finish;
+    end
+  endtask
+
+  // captures planned for the first sweeps of a phase
+  function automatic int planned_visits(input int p, input int sweeps);
+    int total;
+    total = 0;
+    for (int e = 0; e < 64; e++) begin
+      if (phase_mask[p][e]) total += sweeps;
+    end
+    return total;
+  endfunction
+
+  // sample source and switch checks
+
+  always @(posedge clk_smp) begin
+    logic [63:0] beat;
+    logic        valid;
+    logic        settled;
+    logic [5:0]  element;
+    int          variant;
+
+    smp_cycle <= smp_cycle + 1;
+    if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1) begin
+      smp_quiet <= 0;
+    end else if (smp_quiet < 8) begin
+      smp_quiet <= smp_quiet + 1;
+    end
+
+    // switch select protocol
+    if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1) begin
+      if ($isunknown(sw_strobe) || $isunknown(sw_sel)) protocol_fail(0, "unknown sw_strobe or sw_sel");
+      if (sw_strobe === 1'b1 && strobe_previous === 1'b1) protocol_fail(1, "sw_strobe high for two cycles");
+      if (sw_sel !== select_previous && sw_strobe !== 1'b1) protocol_fail(2, "sw_sel changed without sw_strobe");
+    end
+    strobe_previous <= sw_strobe;
+    select_previous <= sw_sel;
+
+    // abort the stream when the capture path is reset
+    if (rst_core_n !== 1'b1 && source_state != SOURCE_IDLE) begin
+      source_state = SOURCE_IDLE;
+    end else if (rst_smp_n !== 1'b1 && (source_state == SOURCE_SETTLE || source_state == SOURCE_STREAM)) begin
+      source_visit[source_element] = source_visit[source_element] - 1;
+      visits_started = visits_started - 1;
+      source_rewinds++;
+      source_after_reset = 1'b1;
+      $display("sample reset aborts element %0d at sample %0d", source_element, source_sample);
+      source_state = SOURCE_IDLE;
+    end else if (rst_smp_n !== 1'b1) begin
+      source_after_reset = 1'b1;
+    end
+
+    // new selection
+    if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1 && sw_strobe === 1'b1) begin
+      start_visit(int'(sw_sel));
+    end
+
+    // next beat
+    valid = 1'b1;
+    settled = 1'b0;
+    element = 6'(draw(64));
+    beat = {draw(32'hffffffff), draw(32'hffffffff)};
+    case (source_state)
+      SOURCE_SETTLE: begin
+        element = source_settle > 2 ? 6'(source_element) ^ 6'h01 : 6'(source_element);
+        settled = source_settle > 2;
+        if (source_settle > 0) begin
+          source_settle--;
+        end else if (source_mode != MODE_TIMEOUT) begin
+          source_state = SOURCE_STREAM;
+        end
+      end
+      SOURCE_STREAM: begin
+        valid = draw(100) < 85;
+        element = 6'(source_element);
+        settled = 1'b1;
+        if (valid) begin
+          beat = variant_beat(source_variant, source_sample);
+          if (source_mode == MODE_STOP && source_sample >= 300) valid = 1'b0;
+          if (source_mode == MODE_UNSETTLE && source_sample == 200) settled = 1'b0;
+          if (source_mode == MODE_SWITCH && source_sample >= 250 && source_sample < 254) begin
+            element = element ^ 6'h01;
+          end
+          if (valid) begin
+            if (source_sample == 511) begin
+              last_sample_time[source_element] = $realtime;
+              source_state = SOURCE_AFTER;
+            end
+            source_sample++;
+          end
+        end
+      end
+      SOURCE_AFTER: begin
+        valid = draw(100) < 85;
+        element = 6'(source_element);
+        settled = 1'b1;
+      end
+      default: begin
+        valid = draw(100) < 70;
+        settled = 1'b0;
+        // a matching beat right after a sample reset must be ignored
+        if (source_after_reset && rst_smp_n === 1'b1) begin
+          valid = 1'b1;
+          settled = 1'b1;
+          element = 6'(source_element);
+          source_after_reset = 1'b0;
+        end
+      end
+    endcase
+    smp_tvalid <= valid;
+    smp_tdata <= beat;
+    smp_tuser <= {1'b0, settled, element};
+  end
+
+  // take the plan entry of a new selection
+  task automatic start_visit(input int element);
+    int visit;
+    visit = phase_loose[phase] ? 0 : source_visit[element];
+    if (source_state == SOURCE_SETTLE || source_state == SOURCE_STREAM) begin
+      if (source_mode == MODE_NORMAL) begin
+        fail($sformatf("new selection %0d while element %0d is at sample %0d", element, source_element,
+                       source_sample));
+      end
+    end
+    if (visit >= VISITS || visit_variant[phase][element][visit] < 0) begin
+      fail($sformatf("capture of element %0d visit %0d is not in the plan", element, source_visit[element]));
+      source_state = SOURCE_IDLE;
+      source_visit[element]++;
+      visits_started++;
+      return;
+    end
+    source_element = element;
+    source_variant = visit_variant[phase][element][visit];
+    source_mode = visit_mode[phase][element][visit];
+    source_sample = 0;
+    source_settle = 3 + int'(draw(6));
+    source_state = SOURCE_SETTLE;
+    source_visit[element]++;
+    visits_started++;
+    strobe_time[element] = $realtime;
+    $display("capture of element %0d, visit %0d, variant %0d, mode %0d", element, visit, source_variant, source_mode);
+    if (!phase_loose[phase] && phase_consumer[phase] == 0 && expected[phase * 64 + element].size() > 0) begin
+      if (expected[phase * 64 + element][0][14]) alarm_quiet = 1'b0;
+    end
+    planned_mode[element] = source_mode;
+    if (source_mode == MODE_NORMAL) begin
+      state_pending[element] = result_record(source_variant, element, 1'b0, 0);
+      state_waiting[element] = 1'b1;
+      trend_pending[element] = snapshot(state_pending[element]);
+      trend_pending_slot[element] = (next_count(bench_count[element]) - 1) % 16;
+    end
+  endtask
+
+  // results consumer and scoreboard
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    if (rst_core_n !== 1'b1) begin
+      if (core_reset_cycles >= 2 && judge && res_valid !== 1'b0) protocol_fail(3, "res_valid high while rst_core_n is low");
+      core_reset_cycles <= core_reset_cycles + 1;
+      beat_count = 0;
+      first_beat_armed = 1'b0;
+      valid_previous <= 1'b0;
+    end else begin
+      core_reset_cycles <= 0;
+      if (judge) begin
+        if ($isunknown(res_valid) || $isunknown(res_alarm)) protocol_fail(4, "unknown res_valid or res_alarm");
+        if (valid_previous && !ready_previous) begin
+          if (res_valid !== 1'b1 || res_data !== data_previous) protocol_fail(5, "result beat changed while res_ready was low");
+        end
+        if (alarm_quiet && res_alarm !== 1'b0) protocol_fail(6, "res_alarm high before any flag was earned");
+        if (res_valid === 1'b1 && beat_count == 0 && !first_beat_armed) begin
+          first_beat_time = $realtime;
+          first_beat_armed = 1'b1;
+        end
+        if (res_valid === 1'b1 && res_ready === 1'b1) begin
+          if ($isunknown(res_data)) fail("unknown result beat");
+          beats[beat_count] = res_data;
+          beat_count++;
+          if (beat_count == 4) begin
+            check_result();
+            beat_count = 0;
+            first_beat_armed = 1'b0;
+          end
+        end
+      end
+      valid_previous <= res_valid === 1'b1;
+      ready_previous <= res_ready;
+      data_previous <= res_data;
+    end
+
+    // consumer pattern
+    if (consumer_mode == 1 && hold_ready) res_ready <= 1'b0;
+    else res_ready <= draw(100) < 80;
+  end
+
+  // compare one result with the plan
+  task automatic check_result();
+    int element;
+    logic flag;
+    logic failed;
+    int count;
+    logic [63:0] entry;
+    logic [255:0] got;
+    logic [255:0] want;
+    int variant;
+    real elapsed;
+    got = {beats[3], beats[2], beats[1], beats[0]};
+    element = int'(beats[0][5:0]);
+    flag = beats[0][6];
+    failed = beats[0][7];
+    count = int'(beats[0][12:8]);
+    results_seen++;
+    results_since_reset++;
+
+    if (phase_loose[phase]) begin
+      variant = visit_variant[phase][element][0];
+      if (variant < 0) begin
+        fail($sformatf("result of element %0d, which is not in the plan", element));
+        return;
+      end
+      if (!failed) bench_count[element] = next_count(bench_count[element]);
+      want = result_record(variant, element, 1'b0, bench_count[element]);
+      if (failed) begin
+        fail($sformatf("capture of element %0d failed, but its beats were good", element));
+      end else if (got !== want) begin
+        fail($sformatf("element %0d result %h, expected %h", element, got, want));
+      end
+    end else begin
+      if (expected[phase * 64 + element].size() == 0) begin
+        fail($sformatf("unexpected result of element %0d (count %0d, flag %0d, failed %0d)", element, count,
+                       flag, failed));
+        return;
+      end
+      entry = expected[phase * 64 + element].pop_front();
+      variant = int'(entry[47:32]);
+      if (entry[15]) begin
+        want = failed_record(element, entry[14], int'(entry[20:16]));
+      end else begin
+        want = result_record(variant, element, entry[14], int'(entry[20:16]));
+      end
+      if (got !== want) begin
+        fail($sformatf("element %0d result %h, expected %h", element, got, want));
+      end
+      if (phase_consumer[phase] == 1) begin
+        if (expected_order.size() == 0 || expected_order[0][13:8] != 6'(element) ||
+            expected_order[0][20:16] != 5'(count)) begin
+          fail($sformatf("result of element %0d count %0d out of the expected order", element, count));
+        end
+        if (expected_order.size() > 0) void'(expected_order.pop_front());
+      end
+      bench_count[element] = int'(entry[20:16]);
+    end
+
+    // capture timeout window
+    elapsed = ($realtime - strobe_time[element]) / SMP_PERIOD;
+    if (failed && (planned_mode[element] == MODE_TIMEOUT || planned_mode[element] == MODE_STOP) &&
+        (elapsed < 4090.0 || elapsed > 4096.0 + 400.0)) begin
+      fail($sformatf("element %0d timed out %0.0f clk_smp cycles after sw_strobe, expected 4,096", element, elapsed));
+    end
+    if (failed && (planned_mode[element] == MODE_UNSETTLE || planned_mode[element] == MODE_SWITCH) &&
+        elapsed >= 4096.0) begin
+      fail($sformatf("element %0d failed only at the timeout, expected at the bad beat", element));
+    end
+
+    // element time seen from outside
+    if (!failed && consumer_mode == 0) begin
+      elapsed = (first_beat_time - last_sample_time[element]) / period_ns;
+      if (elapsed > cycle_bound) cycle_bound = elapsed;
+    end
+
+    // memory views after the write-back
+    if (!failed) begin
+      state_value[element] = got;
+      state_value[element][6] = 1'b0;
+      state_value[element][12:8] = 5'h0;
+      state_known[element] = 1'b1;
+      trend_value[element][(count + 15) % 16] = snapshot(got);
+      trend_known[element][(count + 15) % 16] = 1'b1;
+    end else begin
+      state_value[element] = failed_record(element, 1'b0, 0);
+      state_known[element] = 1'b1;
+    end
+    state_waiting[element] = 1'b0;
+    flag_known[element] = flag;
+    if (phase_consumer[phase] == 0 && !phase_loose[phase] && res_alarm !== (|flag_known)) begin
+      fail($sformatf("res_alarm %b with the flags %h seen in results", res_alarm, flag_known));
+    end
+    $display("result %0d: element %0d count %0d flag %0d failed %0d", results_seen, element, count, flag, failed);
+  endtask
+
+  // APB master
+
+  always @(posedge pclk) begin
+    if (rst_apb_n !== 1'b1) begin
+      apb_quiet <= 0;
+      apb_reset_edges <= apb_reset_edges + 1;
+      if (judge && apb_reset_edges >= 1 && apb_pready !== 1'b0) protocol_fail(7, "apb_pready not low while rst_apb_n is low");
+    end else begin
+      apb_reset_edges <= 0;
+      apb_quiet <= apb_quiet + 1;
+      if (judge && apb_quiet > 2) begin
+        if ($isunknown(apb_pready) || $isunknown(apb_pslverr)) protocol_fail(8, "unknown apb_pready or apb_pslverr");
+        if (!(apb_psel && apb_penable) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)) begin
+          protocol_fail(9, $sformatf("apb_pready %b, apb_pslverr %b outside the access phase (psel %b, penable %b)",
+                                     apb_pready, apb_pslverr, apb_psel, apb_penable));
+        end
+      end
+    end
+  end
+
+  // one APB3 transfer; done is 0 when a reset cut it
+  task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output logic error, output logic done);
+    int waits;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+    done = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (rst_apb_n !== 1'b1) break;
+      if (apb_pready === 1'b1) begin
+        done = 1'b1;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 4000) begin
+        fail($sformatf("APB access to %h never ended", address));
+        break;
+      end
+    end
+    if (done && !error && waits < 2) fail($sformatf("APB access to %h with %0d wait states", address, waits));
+    if (done && !write && $isunknown(read_data) && address != REG_MEM_DATA0 && address < 12'h044) begin
+      fail($sformatf("unknown read data from %h", address));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    logic done;
+    apb(1'b1, address, data, unused, error, done);
+    if (!done || error) fail($sformatf("write of %h to %h: done %b, error %b", data, address, done, error));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    logic done;
+    apb(1'b0, address, 32'h0, data, error, done);
+    if (!done || error) fail($sformatf("read of %h: done %b, error %b", address, done, error));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  // an access that must end with apb_pslverr and change nothing
+  task automatic reg_refused(input logic write, input logic [11:0] address);
+    logic [31:0] data;
+    logic error;
+    logic done;
+    apb(write, address, 32'hffffffff, data, error, done);
+    if (!done || !error) fail($sformatf("access to %h (write %b) not refused", address, write));
+    if (!write && data !== 32'h0) fail($sformatf("refused read of %h returned %h", address, data));
+  endtask
+
+  // sequence helpers
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic program_phase(input int p);
+    reg_write(REG_THRESHOLD, {16'h0, phase_threshold[p]});
+    reg_write(REG_MASK_LO, phase_mask[p][31:0]);
+    reg_write(REG_MASK_HI, phase_mask[p][63:32]);
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // clear RUN once the capture of the given number of visits has started
+  task automatic stop_after(input int visits);
+    longint unsigned guard;
+    guard = 0;
+    while (visits_started < visits) begin
+      @(posedge clk_smp);
+      guard++;
+      if (guard > 2000000) begin
+        fail($sformatf("only %0d of %0d captures started", visits_started, visits));
+        return;
+      end
+    end
+    reg_write(REG_CTRL, 32'h0);
+    $display("RUN cleared after %0d captures", visits);
+  endtask
+
+  // wait until every expected result of the phase has arrived and all is idle
+  task automatic drain(input int p);
+    int left;
+    logic [31:0] status;
+    longint unsigned guard;
+    guard = 0;
+    forever begin
+      left = 0;
+      for (int e = 0; e < 64; e++) left += expected[p * 64 + e].size();
+      if (left == 0) break;
+      core_cycles(64);
+      guard++;
+      if (guard > 30000) begin
+        fail($sformatf("%0d expected results never arrived", left));
+        for (int e = 0; e < 64; e++) begin
+          if (expected[p * 64 + e].size() > 0) begin
+            $display("  element %0d still expects %0d results", e, expected[p * 64 + e].size());
+          end
+        end
+        break;
+      end
+    end
+    wait_idle();
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      reg_read(REG_STATUS, status);
+      if (status[4:0] == 5'h0) return;
+      core_cycles(200);
+    end
+    fail("STATUS never showed the block idle");
+  endtask
+
+  // final counters of a phase
+  task automatic check_counters(input int p);
+    logic [31:0] status;
+    reg_expect(REG_DONE, phase_done[p]);
+    reg_expect(REG_CAP_FAILS, phase_fails[p]);
+    reg_expect(REG_DROPS, phase_drops[p]);
+    reg_expect(REG_FLAGS_LO, phase_flags[p][31:0]);
+    reg_expect(REG_FLAGS_HI, phase_flags[p][63:32]);
+    reg_read(REG_STATUS, status);
+    if (status[5] !== (|phase_flags[p]) || res_alarm !== (|phase_flags[p])) begin
+      fail($sformatf("STATUS %h and res_alarm %b with flags %h", status, res_alarm, phase_flags[p]));
+    end
+    $display("counters: DONE %0d, CAP_FAILS %0d, DROPS %0d, flags %h", phase_done[p], phase_fails[p],
+             phase_drops[p], phase_flags[p]);
+  endtask
+
+  task automatic new_phase();
+    phase++;
+    for (int e = 0; e < 64; e++) begin
+      source_visit[e] = 0;
+      bench_count[e] = 0;
+      state_waiting[e] = 1'b0;
+    end
+    visits_started = 0;
+    flag_known = '0;
+    results_since_reset = 0;
+    source_state = SOURCE_IDLE;
+  endtask
+
+  // assert resets at once, each held for its own length
+  task automatic pulse_resets(input logic core, input logic smp, input logic apb_side, input real core_ns,
+                              input real smp_ns, input real apb_ns);
+    real longest;
+    longest = 0.0;
+    if (core) begin
+      rst_core_n = 1'b0;
+      if (core_ns > longest) longest = core_ns;
+    end
+    if (smp) begin
+      rst_smp_n = 1'b0;
+      if (smp_ns > longest) longest = smp_ns;
+    end
+    if (apb_side) begin
+      rst_apb_n = 1'b0;
+      if (apb_ns > longest) longest = apb_ns;
+    end
+    fork
+      if (core) begin
+        #(core_ns);
+        rst_core_n = 1'b1;
+      end
+      if (smp) begin
+        #(smp_ns);
+        rst_smp_n = 1'b1;
+      end
+      if (apb_side) begin
+        #(apb_ns);
+        rst_apb_n = 1'b1;
+      end
+    join
+    if (core) begin
+      bench_core_reset();
+    end
+  endtask
+
+  // bench view of a core reset: counts, flags and registers are gone
+  task automatic bench_core_reset();
+    for (int e = 0; e < 64; e++) begin
+      bench_count[e] = 0;
+      state_waiting[e] = 1'b0;
+    end
+    flag_known = '0;
+    results_since_reset = 0;
+  endtask
+
+  // an access in the first pclk cycle after a reset
+  task automatic access_after_reset(input logic core_side);
+    logic [31:0] data;
+    logic error;
+    logic done;
+    apb(1'b0, REG_ID, 32'h0, data, error, done);
+    if (!done) begin
+      fail("access after reset did not end");
+    end else if (error) begin
+      if (!core_side) fail("access after rst_apb_n ended with apb_pslverr");
+      $display("access right after the core reset refused");
+    end else if (data !== 32'h54480001) begin
+      fail($sformatf("ID reads %h after reset", data));
+    end
+    repeat (10) @(posedge pclk);
+  endtask
+
+  // memory access checks
+
+  task automatic check_state_word(input int element, input logic high_bits);
+    logic [255:0] old_value;
+    logic old_known;
+    logic [255:0] new_value;
+    logic new_waiting;
+    logic [255:0] got;
+    logic [31:0] data;
+    old_value = state_value[element];
+    old_known = state_known[element];
+    new_value = state_pending[element];
+    new_waiting = state_waiting[element];
+    reg_write(REG_MEM_SEL, {21'h0, 3'd0, high_bits, 1'b1, 6'(element)});
+    for (int word = 0; word < 8; word++) begin
+      reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
+      got[32 * word +: 32] = data;
+    end
+    // a word never written may hold anything until its write-back
+    if ((state_known[element] && got === state_value[element]) || (old_known && got === old_value) ||
+        (new_waiting && got === new_value)) begin
+      memory_checks++;
+    end else if (old_known || state_known[element]) begin
+      fail($sformatf("state word %0d reads %h", element, got));
+    end
+  endtask
+
+  task automatic check_trend_word(input int element, input int slot);
+    logic [127:0] old_value;
+    logic old_known;
+    logic [127:0] new_value;
+    logic new_waiting;
+    logic [127:0] got;
+    logic [31:0] data;
+    int bank;
+    old_value = trend_value[element][slot];
+    old_known = trend_known[element][slot];
+    new_waiting = state_waiting[element] && trend_pending_slot[element] == slot;
+    new_value = trend_pending[element];
+    bank = element / 16;
+    reg_write(REG_MEM_SEL, {21'h0, 3'(bank + 1), 4'(element % 16), 4'(slot)});
+    for (int word = 0; word < 4; word++) begin
+      reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
+      got[32 * word +: 32] = data;
+    end
+    if ((trend_known[element][slot] && got === trend_value[element][slot]) || (old_known && got === old_value) ||
+        (new_waiting && got === new_value)) begin
+      memory_checks++;
+    end else if (old_known || trend_known[element][slot]) begin
+      fail($sformatf("trend word %0d of element %0d reads %h", slot, element, got));
+    end
+  endtask
+
+  // tests
+
+  task automatic run_workload();
+    logic [31:0] cycles;
+    program_phase(0);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    drain(0);
+    check_counters(0);
+    reg_read(REG_ELEM_CYCLES, cycles);
+    $display("element time from outside: at most %0.0f clk_core cycles", cycle_bound);
+    if (cycles > ELEMENT_LIMIT) fail($sformatf("ELEM_CYCLES %0d over the limit of %0d", cycles, ELEMENT_LIMIT));
+    if (real'(cycles) > cycle_bound || real'(cycles) < cycle_bound - 600.0) begin
+      fail($sformatf("ELEM_CYCLES %0d does not fit the bound of %0.0f seen from outside", cycles, cycle_bound));
+    end
+    $display("FIGURE element_cycles %0d", cycles);
+  endtask
+
+  task automatic run_edges();
+    int cut_visits;
+    program_phase(0);
+
+    // cut the last sweep with a core reset once its second round is under way
+    cut_visits = planned_visits(0, phase_sweeps[0] - 1) + 6;
+    while (visits_started < cut_visits) @(posedge clk_smp);
+    core_cycles(700 + int'(draw(400)));
+    if (res_alarm !== (|flag_known)) fail("res_alarm does not match the flags seen before the core reset");
+    if (flag_known == 64'h0) fail("no flag earned before the core reset");
+    $display("core reset in mid-traffic, flags %h", flag_known);
+    #(0.37);
+    rst_core_n = 1'b0;
+    new_phase();
+    alarm_quiet = phase_flags[1] == 64'h0;
+    #(100.0 * period_ns);
+    rst_core_n = 1'b1;
+    access_after_reset(1'b1);
+
+    // registers are back at their reset values
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_THRESHOLD, 32'h200);
+    reg_expect(REG_DONE, 32'h0);
+    reg_expect(REG_FLAGS_LO, 32'h0);
+    reg_expect(REG_FLAGS_HI, 32'h0);
+    program_phase(1);
+    stop_after(planned_visits(1, phase_sweeps[1]));
+    drain(1);
+    check_counters(1);
+  endtask
+
+  task automatic run_capture_fail();
+    program_phase(0);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    drain(0);
+    check_counters(0);
+  endtask
+
+  task automatic run_stall();
+    logic [31:0] value;
+    longint unsigned guard;
+    hold_ready = 1'b1;
+    program_phase(0);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+
+    // every record is written back while the port is stalled
+    guard = 0;
+    forever begin
+      reg_read(REG_DONE, value);
+      if (value >= phase_done[0]) break;
+      core_cycles(500);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("DONE stays at %0d during the stall", value));
+        break;
+      end
+    end
+    wait_idle();
+    if (results_seen != 0) fail("a result was taken while res_ready was low");
+    reg_expect(REG_DROPS, phase_drops[0]);
+    reg_read(REG_ELEM_CYCLES, value);
+    if (value > ELEMENT_LIMIT || value == 0) fail($sformatf("ELEM_CYCLES %0d during the stall", value));
+    $display("stall: DROPS %0d, ELEM_CYCLES %0d", phase_drops[0], value);
+    hold_ready = 1'b0;
+    drain(0);
+    check_counters(0);
+  endtask
+
+  task automatic run_memory();
+    logic [31:0] value;
+    int element;
+    int pick;
+
+    // reset values
+    reg_expect(REG_ID, 32'h54480001);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_MASK_LO, 32'hffffffff);
+    reg_expect(REG_MASK_HI, 32'hffffffff);
+    reg_expect(REG_MU_SHIFT, 32'h8a);
+    reg_expect(REG_THRESHOLD, 32'h200);
+    reg_expect(REG_STATUS, 32'h0);
+    reg_expect(REG_DROPS, 32'h0);
+    reg_expect(REG_CAP_FAILS, 32'h0);
+    reg_expect(REG_ELEM_CYCLES, 32'h0);
+    reg_expect(REG_DONE, 32'h0);
+    reg_expect(REG_FLAGS_LO, 32'h0);
+    reg_expect(REG_FLAGS_HI, 32'h0);
+    reg_expect(REG_MEM_SEL, 32'h0);
+
+    // reserved bits, ignored address bits and refused accesses
+    reg_write(REG_MU_SHIFT, 32'hffffff8a);
+    reg_expect(REG_MU_SHIFT, 32'h8a);
+    reg_expect(REG_MU_SHIFT | 12'h003, 32'h8a);
+    reg_write(REG_THRESHOLD, 32'hffff0200);
+    reg_expect(REG_THRESHOLD, 32'h200);
+    reg_write(REG_CTRL, 32'hfffffffe);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_refused(1'b1, REG_ID);
+    reg_refused(1'b1, REG_STATUS);
+    reg_refused(1'b1, REG_DONE);
+    reg_refused(1'b1, REG_FLAGS_HI);
+    reg_refused(1'b1, REG_MEM_DATA0 + 12'h01c);
+    reg_refused(1'b0, 12'h034);
+    reg_refused(1'b1, 12'h03c);
+    reg_refused(1'b0, 12'h064);
+    reg_refused(1'b0, 12'hffc);
+    reg_expect(REG_ID, 32'h54480001);
+    reg_expect(REG_DONE, 32'h0);
+
+    // first sweep with MU_SHIFT at reset, reading the memories meanwhile
+    program_phase(0);
+    pick = 0;
+    while (visits_started < planned_visits(0, 1)) begin
+      element = 16 * (pick % 4) + 4;
+      check_state_word(element, pick[2]);
+      check_trend_word(element, 0);
+      pick++;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    while (results_seen < 4) begin
+      element = 16 * (pick % 4) + 4;
+      check_state_word(element, pick[2]);
+      check_trend_word(element, 0);
+      pick++;
+    end
+    wait_idle();
+
+    // ELEM_CYCLES clears on a write
+    reg_read(REG_ELEM_CYCLES, value);
+    if (value == 0 || value > ELEMENT_LIMIT) fail($sformatf("ELEM_CYCLES %0d after the first sweep", value));
+    reg_write(REG_ELEM_CYCLES, 32'h1234);
+    reg_expect(REG_ELEM_CYCLES, 32'h0);
+
+    // second sweep with other step shifts
+    reg_write(REG_MU_SHIFT, 32'h69);
+    reg_write(REG_CTRL, 32'h1);
+    while (results_seen < 8) begin
+      element = 16 * (pick % 4) + 4;
+      check_state_word(element, pick[2]);
+      check_trend_word(element, 1);
+      pick++;
+      if (visits_started >= planned_visits(0, 2)) reg_write(REG_CTRL, 32'h0);
+    end
+    drain(0);
+    for (int p = 0; p < 4; p++) begin
+      check_state_word(16 * p + 4, 1'b0);
+      check_trend_word(16 * p + 4, 0);
+      check_trend_word(16 * p + 4, 1);
+    end
+    check_counters(0);
+    $display("memory: %0d words read and matched", memory_checks);
+    if (memory_checks < 24) fail($sformatf("only %0d memory reads could be checked", memory_checks));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic error;
+    logic done;
+    program_phase(0);
+    reg_write(REG_THRESHOLD, 32'h321);
+
+    // rst_apb_n alone during an access
+    while (visits_started < 1) @(posedge clk_smp);
+    fork
+      begin
+        apb(1'b0, REG_MASK_LO, 32'h0, data, error, done);
+        if (done) $display("access before rst_apb_n ended normally");
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #(3.1);
+        $display("rst_apb_n in mid-traffic");
+        pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 6.5 * PCLK_PERIOD);
+      end
+    join
+    access_after_reset(1'b0);
+    reg_expect(REG_THRESHOLD, 32'h321);
+    reg_expect(REG_MASK_LO, phase_mask[0][31:0]);
+    reg_expect(REG_MASK_HI, phase_mask[0][63:32]);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_MU_SHIFT, 32'h8a);
+
+    // rst_apb_n alone at the start of a capture, without an access
+    while (!(source_state == SOURCE_STREAM && source_element == 21 && source_sample >= 4)) @(posedge clk_smp);
+    #(1.3);
+    $display("rst_apb_n at the start of the capture of element 21");
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 6.2 * PCLK_PERIOD);
+    reg_expect(REG_THRESHOLD, 32'h321);
+
+    // rst_smp_n alone in mid-capture
+    while (!(source_state == SOURCE_STREAM && source_element == 37 && source_sample >= 200)) @(posedge clk_smp);
+    #(0.9);
+    $display("rst_smp_n in mid-capture of element 37");
+    pulse_resets(1'b0, 1'b1, 1'b0, 0.0, 8.4 * SMP_PERIOD, 0.0);
+    if (source_rewinds != 1) fail("the sample reset did not cut a capture");
+
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    drain(0);
+    check_counters(0);
+  endtask
+
+  // minimum-length resets from a random state, then clean traffic
+  task automatic run_reset_min();
+    logic [31:0] data;
+    logic error;
+    logic done;
+    int choice;
+    int offset;
+    logic [31:0] old_threshold;
+    logic [31:0] threshold;
+    real access_start;
+    real core_ns;
+    real smp_ns;
+    real apb_ns;
+    core_ns = 72.0 * period_ns;
+    smp_ns = 8.0 * SMP_PERIOD;
+    apb_ns = 6.0 * PCLK_PERIOD;
+
+    // random start state
+    program_phase(0);
+    threshold = 32'(draw(65536));
+    reg_write(REG_THRESHOLD, threshold);
+    core_cycles(int'(draw(3000)));
+
+    // each reset alone and all together at random times
+    for (int round = 0; round < 8; round++) begin
+      choice = int'(draw(4));
+      core_cycles(200 + int'(draw(2500)));
+      #(draw(1000) / 1000.0);
+      $display("minimum reset %0d at %0.3f ns: %s", round, $realtime, choice == 0 ? "rst_core_n" : choice == 1 ? "rst_smp_n" :
+               choice == 2 ? "rst_apb_n" : "all three");
+      pulse_resets(choice == 0 || choice == 3, choice == 1 || choice == 3, choice == 2 || choice == 3,
+                   core_ns, smp_ns, apb_ns);
+      if (choice != 1) access_after_reset(choice == 0 || choice == 3);
+
+      // the register file keeps its contents unless the core was reset
+      if (choice == 2) begin
+        reg_expect(REG_THRESHOLD, threshold);
+        reg_expect(REG_MU_SHIFT, 32'h8a);
+        reg_expect(REG_MASK_LO, phase_mask[0][31:0]);
+        reg_expect(REG_MASK_HI, phase_mask[0][63:32]);
+        reg_expect(REG_CTRL, 32'h1);
+      end
+      if (choice == 0 || choice == 3) begin
+        reg_expect(REG_THRESHOLD, 32'h200);
+        program_phase(0);
+        threshold = {16'h0, phase_threshold[0]};
+      end
+    end
+
+    // sample reset swept over the switch handshake after a capture
+    for (offset = 0; offset < 12; offset++) begin
+      while (source_state != SOURCE_AFTER) @(posedge clk_smp);
+      repeat (offset) @(posedge clk_smp);
+      #(0.2);
+      pulse_resets(1'b0, 1'b1, 1'b0, 0.0, smp_ns, 0.0);
+      while (source_state == SOURCE_AFTER) @(posedge clk_smp);
+    end
+
+    // APB reset swept over a bridge transfer, one clk_core cycle a step
+    for (offset = 0; offset < 64; offset++) begin
+      reg_read(REG_THRESHOLD, old_threshold);
+      fork
+        apb(1'b1, REG_THRESHOLD, 32'(offset + 16'h0100), data, error, done);
+        begin
+          @(posedge pclk);
+          #(0.1 + offset * period_ns);
+          pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, apb_ns);
+        end
+      join
+      reg_read(REG_THRESHOLD, data);
+      if (data !== old_threshold && data !== 32'(offset + 16'h0100)) begin
+        fail($sformatf("THRESHOLD %h after a cut write of %h over %h", data, offset + 16'h0100, old_threshold));
+      end
+    end
+
+    // core reset swept over a bridge transfer, one clk_core cycle a step
+    for (offset = 0; offset < 64; offset++) begin
+      fork
+        begin
+          apb(1'b1, REG_THRESHOLD, 32'h0777, data, error, done);
+          if (!done) fail("APB write cut by rst_core_n alone never ended");
+        end
+        begin
+          @(posedge pclk);
+          #(0.1 + offset * period_ns);
+          pulse_resets(1'b1, 1'b0, 1'b0, core_ns, 0.0, 0.0);
+        end
+      join
+      access_after_reset(1'b1);
+      core_cycles(60);
+      reg_expect(REG_THRESHOLD, 32'h200);
+      program_phase(0);
+    end
+
+    // an access while only the core side is in reset ends at once, refused
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    access_start = $realtime;
+    apb(1'b1, REG_THRESHOLD, 32'h0555, data, error, done);
+    if (!done || !error || $realtime - access_start > 3.5 * PCLK_PERIOD) begin
+      fail($sformatf("access during rst_core_n: done %b, error %b after %0.1f ns", done, error,
+                     $realtime - access_start));
+    end
+    repeat (8) @(posedge pclk);
+    rst_core_n = 1'b1;
+    bench_core_reset();
+    repeat (10) @(posedge pclk);
+    reg_expect(REG_THRESHOLD, 32'h200);
+
+    // clean traffic: every element once more after the last reset
+    for (int e = 0; e < 64; e++) bench_count[e] = 0;
+    reg_write(REG_CTRL, 32'h0);
+    wait_idle();
+    pulse_resets(1'b1, 1'b0, 1'b0, core_ns, 0.0, 0.0);
+    core_cycles(60);
+    program_phase(0);
+    while (results_since_reset < 8) core_cycles(200);
+    reg_write(REG_CTRL, 32'h0);
+    wait_idle();
+    core_cycles(400);
+    reg_expect(REG_CAP_FAILS, 32'h0);
+    reg_expect(REG_DROPS, 32'h0);
+    reg_read(REG_DONE, data);
+    if (data != 32'(results_since_reset)) fail($sformatf("DONE %0d with %0d results", data, results_since_reset));
+    $display("reset_min: %0d results since the last reset, %0d rewound captures", results_since_reset,
+             source_rewinds);
+  endtask
+
+  // main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 64'h9e3779b97f4a7c15 ^ (seed * 64'h2545f4914f6cdd1d);
+    errors = 0;
+    for (int n = 0; n < 16; n++) protocol_errors[n] = 0;
+    phase = 0;
+    judge = 0;
+    core_cycle = 0;
+    smp_cycle = 0;
+    source_state = SOURCE_IDLE;
+    source_element = 0;
+    source_variant = 0;
+    source_mode = MODE_NORMAL;
+    source_sample = 0;
+    source_settle = 0;
+    visits_started = 0;
+    strobe_previous = 1'b0;
+    select_previous = '0;
+    smp_quiet = 0;
+    source_after_reset = 1'b0;
+    source_rewinds = 0;
+    consumer_mode = 0;
+    hold_ready = 1'b0;
+    beat_count = 0;
+    valid_previous = 1'b0;
+    ready_previous = 1'b0;
+    data_previous = '0;
+    core_reset_cycles = 0;
+    results_seen = 0;
+    results_since_reset = 0;
+    flag_known = '0;
+    first_beat_time = 0.0;
+    first_beat_armed = 1'b0;
+    cycle_bound = 0.0;
+    alarm_quiet = 1'b1;
+    memory_checks = 0;
+    apb_busy = 1'b0;
+    apb_quiet = 0;
+    apb_reset_edges = 0;
+    for (int e = 0; e < 64; e++) begin
+      source_visit[e] = 0;
+      bench_count[e] = 0;
+      strobe_time[e] = 0.0;
+      last_sample_time[e] = 0.0;
+      planned_mode[e] = MODE_NORMAL;
+      state_known[e] = 1'b0;
+      state_waiting[e] = 1'b0;
+      state_value[e] = '0;
+      state_pending[e] = '0;
+      trend_pending[e] = '0;
+      trend_pending_slot[e] = 0;
+      for (int s = 0; s < 16; s++) begin
+        trend_known[e][s] = 1'b0;
+        trend_value[e][s] = '0;
+      end
+    end
+
+    // inputs at rest, every reset asserted
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_apb_n = 1'b0;
+    smp_tvalid = 1'b0;
+    smp_tdata = '0;
+    smp_tuser = '0;
+    res_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // load the vectors over a marker, so that a missing file is seen
+    for (int n = 0; n < CAPTURE_LINES; n++) captures[n] = MISSING;
+    for (int n = 0; n < VARIANT_LINES; n++) variants[n] = MISSING;
+    for (int n = 0; n < RECORD_LINES; n++) records[n] = MISSING;
+    $readmemh("tests/cases/captures.hex", captures);
+    $readmemh("tests/cases/variants.hex", variants);
+    $readmemh("tests/cases/records.hex", records);
+    if (captures[511] === MISSING || variants[0] === MISSING || records[3] === MISSING) begin
+      $display("BENCH FAIL: test vectors missing in tests/cases (run model/gen_cases.py)");
+      $finish;
+    end
+    load_plan(test_name);
+    consumer_mode = phase_consumer[0];
+    alarm_quiet = phase_flags[0] == 64'h0 || phase_consumer[0] == 0;
+    $display("test %s, seed %0d: %0d phases, %0d sweeps, clk_core period %0.6f ns", test_name, seed, phase_count,
+             phase_sweeps[0], period_ns);
+
+    // release the resets in a seeded order
+    #(150.0);
+    judge = 1;
+    for (int step = 0; step < 3; step++) begin
+      #(draw(20000) / 1000.0);
+      case ((int'(seed) + step) % 3)
+        0: rst_core_n = 1'b1;
+        1: rst_smp_n = 1'b1;
+        default: rst_apb_n = 1'b1;
+      endcase
+    end
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_apb_n = 1'b1;
+    core_cycles(20);
+
+    case (test_name)
+      "workload": run_workload();
+      "edges": run_edges();
+      "capture_fail": run_capture_fail();
+      "stall": run_stall();
+      "memory": run_memory();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    core_cycles(100);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
