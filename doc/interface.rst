@@ -120,8 +120,11 @@ Partition ports (``txhm_chan``)
 -------------------------------
 
 Every port except ``clk_core`` and the scan ports is registered by a
-``clk_core`` flip-flop next to the pin, on both sides of the boundary.
-Times below are in ``clk_core`` cycles as seen at the top.
+``clk_core`` flip-flop next to the pin inside the partition. At the top,
+every partition input is driven by a top flip-flop and every partition
+output is taken by one, except the capture read data, which comes straight
+from the SRAMs. Times below are in ``clk_core`` cycles at the partition's
+pins.
 
 ====================== ====== ==================================================================
 port                   dir    description
@@ -138,8 +141,8 @@ port                   dir    description
                               ``wb_last`` is offered
 ``cap_rd_en``          out    reads both capture SRAMs at ``cap_rd_addr``
 ``cap_rd_addr[7:0]``   out    word address in both capture SRAMs
-``cap_ref_rdata[63:0]`` in    reference word; the partition samples it two cycles after the cycle in
-                              which ``cap_rd_en`` was high
+``cap_ref_rdata[63:0]`` in    reference word; it is at the pins in the cycle after the cycle in which
+                              ``cap_rd_en`` was high, and the port register takes it at the end of it
 ``cap_obs_rdata[63:0]`` in    observation word, same timing
 ``wb_valid``           out    ``wb_data`` holds a write-back word; every offered word is taken
 ``wb_last``            out    marks the fourth and last word of a record
@@ -170,7 +173,7 @@ word, bits  name       content
 =========== ========== ===================================================================
 0 ``[5:0]``     element    element number ``16p + index``
 0 ``[6]``       flag       neighbor-test flag; 0 in write-back and state, filled in by the results port
-0 ``[7]``       failed     1 if the capture failed; the other fields but element and count are then 0
+0 ``[7]``       failed     1 if the capture failed; every other field but element, flag and count is then 0
 0 ``[12:8]``    count      snapshot count; 0 in write-back and state, filled in by the results port
 0 ``[21:16]``   delay      lag of the correlation peak, 0 to 63
 0 ``[63:32]``   peak       squared magnitude of the correlation peak
@@ -215,7 +218,7 @@ offset     name             access reset        fields
 ``0x004``  ``CTRL``         RW     ``0``        ``[0]`` RUN: the scheduler starts new captures while 1
 ``0x008``  ``ELEM_MASK_LO`` RW     all ones     bit ``e`` enables element ``e`` (0 to 31)
 ``0x00C``  ``ELEM_MASK_HI`` RW     all ones     bit ``e - 32`` enables element ``e`` (32 to 63)
-``0x010``  ``MU_SHIFT``     RW     ``0x0000008A`` ``[3:0]`` step shift of ``w1``, ``[7:4]`` step shift of ``w3``
+``0x010``  ``MU_SHIFT``     RW     ``0x00000069`` ``[3:0]`` step shift of ``w1``, ``[7:4]`` step shift of ``w3``
 ``0x014``  ``THRESHOLD``    RW     ``0x00000200`` ``[15:0]`` drift threshold of the neighbor test
 ``0x018``  ``STATUS``       RO     ``0``        ``[0]`` a capture is in progress, ``[4:1]`` partitions busy
                                                 (bit ``p + 1``), ``[5]`` ``res_alarm``
@@ -227,7 +230,7 @@ offset     name             access reset        fields
 ``0x02C``  ``FLAGS_LO``     RO     ``0``        flags of elements 0 to 31
 ``0x030``  ``FLAGS_HI``     RO     ``0``        flags of elements 32 to 63
 ``0x040``  ``MEM_SEL``      RW     ``0``        ``[7:0]`` word, ``[10:8]`` memory (0 state, 1 to 4 trend
-                                                bank 0 to 3); a write starts a read of that word
+                                                bank 0 to 3, 5 to 7 none); a write starts a read of that word
 ``0x044``  ``MEM_DATA0``    RO     ``0``        bits ``[31:0]`` of the word read
 ...        ...              ...    ...          ...
 ``0x060``  ``MEM_DATA7``    RO     ``0``        bits ``[255:224]``; a trend word fills ``MEM_DATA0`` to ``3``
@@ -235,7 +238,15 @@ offset     name             access reset        fields
 
 Counters saturate at all ones. A write to ``MEM_SEL`` completes only when the
 word is in ``MEM_DATA0`` to ``7``; ``apb_pready`` stays low until then. For the
-state memory only ``[5:0]`` of the word number is used.
+state memory only ``[5:0]`` of the word number is used. After a trend read
+``MEM_DATA4`` to ``7`` read 0, and a read of memory 5 to 7 fills all eight
+with 0. When ``CTRL.RUN`` is set again after a clear, the scheduler goes on
+from the visit after the last one it started.
+
+The reset value of ``MU_SHIFT`` suits references near -8 dBFS, at which the
+fit converges within its two epochs. Near -10 dBFS use ``0x57``. Near -6 dBFS
+no single value converges every capture of the model's stimulus within two
+epochs.
 
 ``DROPS``, ``CAP_FAILS``, ``DONE``, ``ELEM_CYCLES`` and the flags are reset by
 ``rst_core_n``. A reset of ``pclk`` alone (``rst_apb_n``) keeps every register.
@@ -255,6 +266,8 @@ never meet on one resource.
   which their last words arrive. Records whose last words arrive in the
   same cycle are written lowest partition first. ``wb_ready`` is low only
   while the collector still holds an earlier record of that partition.
+  The state write of a failed capture that meets records in one cycle comes
+  after them.
 * Results. When an element's result is marked again before its earlier
   mark was sent, the earlier result is lost and ``DROPS`` counts one. The
   port sends the marked element with the lowest number first, starting

@@ -47,8 +47,9 @@ Capture
 ~~~~~~~
 
 1. The switch control drives ``sw_sel`` with the element and ``sw_strobe``
-   high for one ``clk_smp`` cycle.
-2. The sample receiver ignores beats until the first beat with
+   high for one ``clk_smp`` cycle. ``sw_sel`` is 0 after reset.
+2. The sample receiver ignores the beat in the strobe cycle and every
+   beat until the first beat with
    ``smp_tvalid`` high, ``smp_tuser[6]`` high and ``smp_tuser[5:0]`` equal to
    the element. That beat is sample 0.
 3. It takes the next 511 beats with ``smp_tvalid`` high as samples 1 to
@@ -57,8 +58,8 @@ Capture
 
    * a taken beat after sample 0 has ``smp_tuser[5:0]`` different from the
      element or ``smp_tuser[6]`` low,
-   * sample 511 has not been taken 4,096 ``clk_smp`` cycles after
-     ``sw_strobe`` (the capture timeout), or
+   * sample 511 has not been taken in the 4,096 ``clk_smp`` cycles that
+     follow the ``sw_strobe`` cycle (the capture timeout), or
    * the capture FIFO is full when a beat is taken (this cannot happen
      with the specified clocks).
 
@@ -219,7 +220,8 @@ its trend bank and forms the drift
 
     drift[e] = gain(newest) - gain(oldest)              (17 bits, signed)
 
-which it keeps in flip-flops. The neighbors are ``e - 8`` (north), ``e + 8``
+which it keeps in flip-flops. A drift that has not been formed since
+``rst_core_n`` is 0. The neighbors are ``e - 8`` (north), ``e + 8``
 (south), ``e - 1`` (west) and ``e + 1`` (east), where they exist in the
 array. A neighbor counts if its count is not 0. With ``k`` counting
 neighbors and ``sum`` the sum of their drifts,
@@ -346,8 +348,8 @@ No port accepts a transfer while the logic behind it is in reset:
 * Results: ``res_valid`` is low while ``rst_core_n`` holds the port. A result
   that was being sent is cut off.
 * APB: while ``rst_apb_n`` holds the slave, ``apb_pready`` is low. While only
-  the core side is in reset, each access ends at once with ``apb_pslverr``
-  high and has no effect.
+  the core side is in reset, each access ends after one wait state with
+  ``apb_pslverr`` high and has no effect.
 * Partition: ``elem_start`` is ignored and ``wb_ready`` is low while the
   partition or the collector is in reset.
 

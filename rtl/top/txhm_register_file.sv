@@ -225,7 +225,7 @@ module txhm_register_file (
     if (!rst_n) begin
       run <= 1'b0;
       elem_mask <= '1;
-      mu_shift <= 8'h8A;
+      mu_shift <= 8'h69;
       threshold <= 16'h0200;
       mem_sel <= 11'd0;
     end else if (write_strobe) begin
