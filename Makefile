@@ -1,0 +1,230 @@
+# Meiningen-TXHM implementation flow
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+# Correlator lags per cycle, empty for the committed package
+LAGS ?=
+
+# Sources and constraints
+CHAN_RTL ?= $(sort $(wildcard rtl/chan/*.sv))
+CHAN_SDC ?= constraints/txhm_chan_func.sdc
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC ?= constraints/txhm_top_func.sdc
+COMMON_RTL := rtl/common/txhm_icg.sv rtl/common/txhm_clk_mux.sv \
+              rtl/common/txhm_sync.sv rtl/common/txhm_rst_sync.sv
+
+ifeq ($(LAGS),)
+CHAN_DIR ?= build/txhm_chan
+CHAN_PKG := rtl/common/txhm_pkg.sv
+else
+CHAN_DIR ?= build/txhm_chan/lags$(LAGS)
+CHAN_PKG := $(CHAN_DIR)/src/txhm_pkg.sv
+endif
+TOP_DIR ?= build/txhm_top
+
+# DFFHQx4 has no scan twin, and the platform overwrites this list from its own config.
+# SLVT buffers are barred to hold the SLVT share under 28% of cells.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUFx*_ASAP7_75t_SL
+SYNTH_ARGS ?= -noabc
+ADDER_MAP ?=
+
+RUN_STAGE := $(PYTHON) flow/run_stage.py
+ORFS_VARS := FLOW_HOME=$(FLOW_HOME) TXHM_ROOT=$(CURDIR) NUM_CORES=$(THREADS) \
+             DONT_USE_CELLS="$(DONT_USE)" TXHM_SYNTH_ARGS="$(SYNTH_ARGS)" \
+             TXHM_ADDER_MAP="$(ADDER_MAP)"
+
+.PHONY: help
+help:
+	@echo "Partition: chan-synth chan-floorplan chan-pdn chan-scan chan-global chan-place chan-abstract"
+	@echo "Top:       top-synth top-floorplan top-pdn top-scan top-global top-place"
+	@echo "Checks:    ci-flow check-flow check-floorplan check-cells (LEVEL=chan|top, CHECK_STAGE=5_1_global|5_2_place)"
+	@echo "           check-flow-bad check-floorplan-bad check-cells-bad show that each check fails on a bad case"
+	@echo "Variables: LAGS=2|4|8 synthesizes the partition with a build-time package copy"
+
+# ---------------------------------------------------------------- partition
+
+CHAN_ORFS := $(abspath $(CHAN_DIR))/orfs
+CHAN_ORFS_RESULTS := $(CHAN_ORFS)/results/asap7/txhm_chan/base
+
+$(CHAN_DIR)/src/txhm_pkg.sv: rtl/common/txhm_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(parameter int LAGS_PER_CYCLE = )[0-9]+/\1$(LAGS)/' $< > $@
+	grep -q "LAGS_PER_CYCLE = $(LAGS);" $@
+
+.PHONY: chan-synth
+chan-synth: $(CHAN_PKG)
+	@mkdir -p $(CHAN_DIR)
+	@$(RUN_STAGE) --name chan-synth --stamp $(CHAN_DIR)/1_synth.stamp \
+	  --log $(CHAN_DIR)/logs/1_synth.log --output $(CHAN_DIR)/1_synth.v \
+	  --input flow/txhm_chan/config.mk --input $(CHAN_PKG) --input $(CHAN_SDC) \
+	  $(foreach file,rtl/common/txhm_icg.sv $(CHAN_RTL),--input $(file)) \
+	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
+	  bash -c 'set -e; \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_chan/config.mk) \
+	      WORK_HOME=$(CHAN_ORFS) $(ORFS_VARS) TXHM_PKG=$(abspath $(CHAN_PKG)) \
+	      TXHM_CHAN_RTL="$(abspath $(CHAN_RTL))" TXHM_CHAN_SDC=$(abspath $(CHAN_SDC)) clean_synth synth; \
+	    cp $(CHAN_ORFS_RESULTS)/1_2_yosys.v $(CHAN_DIR)/1_synth.v; \
+	    cp $(CHAN_ORFS_RESULTS)/1_synth.sdc $(CHAN_DIR)/1_synth.sdc'
+	@$(PYTHON) scripts/cell_report.py $(CHAN_DIR)/1_synth.v --top txhm_chan \
+	  | tee $(CHAN_DIR)/1_synth_cells.rpt
+
+# OpenROAD stages: level prefix, stage database, script, inputs
+CHAN_ENV := TXHM_BUILD=$(CHAN_DIR) TXHM_SETTINGS=flow/txhm_chan/settings.tcl TXHM_SDC=$(CHAN_SDC)
+TOP_ENV := TXHM_BUILD=$(TOP_DIR) TXHM_SETTINGS=flow/txhm_top/settings.tcl TXHM_SDC=$(TOP_SDC) \
+           TXHM_CHAN_DIR=$(CHAN_DIR)
+STAGE_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) TXHM_DONT_USE="$(DONT_USE)"
+
+define openroad_stage
+@$(RUN_STAGE) --name $(1)-$(2) --stamp $($(1)_DIR)/$(2).stamp --log $($(1)_DIR)/logs/$(2).log \
+  --output $($(1)_DIR)/$(2).odb --input flow/common.tcl --input flow/txhm_$(1)/settings.tcl \
+  --input $($(1)_SDC_FILE) --input flow/$(3) $(foreach file,$(4),--input $(file)) -- \
+  env $(STAGE_ENV) $($(1)_STAGE_ENV) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/$(3)
+endef
+chan_DIR = $(CHAN_DIR)
+chan_SDC_FILE = $(CHAN_SDC)
+chan_STAGE_ENV = $(CHAN_ENV)
+top_DIR = $(TOP_DIR)
+top_SDC_FILE = $(TOP_SDC)
+top_STAGE_ENV = $(TOP_ENV)
+
+.PHONY: chan-floorplan chan-pdn chan-scan chan-global chan-place
+chan-floorplan: chan-synth
+	$(call openroad_stage,chan,2_floorplan,floorplan_chan.tcl,$(CHAN_DIR)/1_synth.v)
+
+chan-pdn: chan-floorplan
+	$(call openroad_stage,chan,3_pdn,pdn_chan.tcl,$(CHAN_DIR)/2_floorplan.odb)
+
+chan-scan: chan-pdn
+	$(call openroad_stage,chan,4_scan,scan_swap.tcl,$(CHAN_DIR)/3_pdn.odb)
+
+chan-global: chan-scan
+	$(call openroad_stage,chan,5_1_global,global_place.tcl,$(CHAN_DIR)/4_scan.odb flow/scan_stitch.tcl)
+
+chan-place: chan-global
+	$(call openroad_stage,chan,5_2_place,place.tcl,$(CHAN_DIR)/5_1_global.odb)
+	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(CHAN_DIR)/5_2_place.v --top txhm_chan \
+	  | tee $(CHAN_DIR)/reports/5_2_place_cells.rpt
+
+# Partition views, one corner a session so that no corner's delays leak into another
+.PHONY: chan-abstract
+chan-abstract: chan-place
+	@for corner in ss tt ff; do \
+	  $(RUN_STAGE) --name chan-abstract-$$corner --stamp $(CHAN_DIR)/6_abstract_$$corner.stamp \
+	    --log $(CHAN_DIR)/logs/6_abstract_$$corner.log --output $(CHAN_DIR)/txhm_chan_$$corner.lib \
+	    --output $(CHAN_DIR)/txhm_chan.lef \
+	    --input flow/common.tcl --input flow/txhm_chan/settings.tcl --input $(CHAN_SDC) \
+	    --input flow/abstract.tcl --input $(CHAN_DIR)/5_2_place.odb -- \
+	    env $(STAGE_ENV) $(CHAN_ENV) TXHM_CORNER=$$corner \
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/abstract.tcl || exit 1; \
+	done
+	@test -f $(CHAN_DIR)/txhm_chan.lef
+
+
+# ---------------------------------------------------------------- top
+
+TOP_ORFS := $(abspath $(TOP_DIR))/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/txhm_top/base
+CHAN_VIEWS := $(CHAN_DIR)/txhm_chan.lef $(CHAN_DIR)/txhm_chan_ss.lib \
+              $(CHAN_DIR)/txhm_chan_tt.lib $(CHAN_DIR)/txhm_chan_ff.lib
+
+.PHONY: top-synth
+top-synth: chan-abstract
+	@mkdir -p $(TOP_DIR)
+	@$(RUN_STAGE) --name top-synth --stamp $(TOP_DIR)/1_synth.stamp \
+	  --log $(TOP_DIR)/logs/1_synth.log --output $(TOP_DIR)/1_synth.v \
+	  --input flow/txhm_top/config.mk --input rtl/common/txhm_pkg.sv --input $(TOP_SDC) \
+	  $(foreach file,$(COMMON_RTL) $(TOP_RTL) $(CHAN_VIEWS),--input $(file)) \
+	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
+	  bash -c 'set -e; \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_top/config.mk) \
+	      WORK_HOME=$(TOP_ORFS) $(ORFS_VARS) TXHM_PKG=$(abspath rtl/common/txhm_pkg.sv) \
+	      TXHM_CHAN_DIR=$(abspath $(CHAN_DIR)) TXHM_TOP_RTL="$(abspath $(TOP_RTL))" \
+	      TXHM_TOP_SDC=$(abspath $(TOP_SDC)) clean_synth synth; \
+	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v; \
+	    cp $(TOP_ORFS_RESULTS)/1_synth.sdc $(TOP_DIR)/1_synth.sdc'
+	@$(PYTHON) scripts/cell_report.py $(TOP_DIR)/1_synth.v --top txhm_top --lef $(CHAN_DIR)/txhm_chan.lef \
+	  | tee $(TOP_DIR)/1_synth_cells.rpt
+
+.PHONY: top-floorplan top-pdn top-scan top-global top-place
+top-floorplan: top-synth
+	$(call openroad_stage,top,2_floorplan,floorplan_top.tcl,$(TOP_DIR)/1_synth.v $(CHAN_VIEWS))
+
+top-pdn: top-floorplan
+	$(call openroad_stage,top,3_pdn,pdn_top.tcl,$(TOP_DIR)/2_floorplan.odb $(CHAN_VIEWS))
+
+top-scan: top-pdn
+	$(call openroad_stage,top,4_scan,scan_swap.tcl,$(TOP_DIR)/3_pdn.odb $(CHAN_VIEWS))
+
+top-global: top-scan
+	$(call openroad_stage,top,5_1_global,global_place.tcl,$(TOP_DIR)/4_scan.odb flow/scan_stitch.tcl $(CHAN_VIEWS))
+
+top-place: top-global
+	$(call openroad_stage,top,5_2_place,place.tcl,$(TOP_DIR)/5_1_global.odb $(CHAN_VIEWS))
+	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(TOP_DIR)/5_2_place.v --top txhm_top --lef $(CHAN_DIR)/txhm_chan.lef \
+	  | tee $(TOP_DIR)/reports/5_2_place_cells.rpt
+
+# ---------------------------------------------------------------- checks
+
+LEVEL ?= chan
+CHECK_STAGE ?= 5_2_place
+check_env = $(STAGE_ENV) $($(LEVEL)_STAGE_ENV) TXHM_CHECK_DB=$($(LEVEL)_DIR)/$(CHECK_STAGE).odb
+
+.PHONY: check-floorplan check-floorplan-bad check-cells ci-flow
+check-floorplan:
+	env $(check_env) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-cells:
+	$(PYTHON) scripts/cell_report.py $($(LEVEL)_DIR)/$(CHECK_STAGE).v --top txhm_$(LEVEL)
+
+# The check must fail on the deliberately bad case, with each fault named
+check-floorplan-bad:
+	@env $(check_env) TXHM_CHECK_FAULT=tests/cases/floorplan_bad_chan.tcl \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHAN_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
+	grep "check_floorplan: FAIL" $(CHAN_DIR)/logs/check_floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi; \
+	for fault in "write-back: 1 of" "top routing layer" "scan:"; do \
+	  grep -q "FAIL.*$$fault" $(CHAN_DIR)/logs/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: fault '$$fault' not detected"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: every planted fault detected"
+
+# The cell report must fail on a netlist with half of its cells in SLVT
+.PHONY: check-cells-bad
+check-cells-bad:
+	@if $(PYTHON) scripts/cell_report.py tests/cases/slvt_heavy.v --top slvt_heavy; then \
+	  echo "check-cells-bad: the SLVT limit passed a bad netlist"; exit 1; fi
+	@echo "check-cells-bad: SLVT excess detected"
+
+.PHONY: check-flow check-flow-bad
+check-flow:
+	env $(check_env) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_flow.tcl
+
+check-flow-bad:
+	@env $(check_env) TXHM_CHECK_FAULT=tests/cases/flow_bad_chan.tcl \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_flow.tcl \
+	  > $(CHAN_DIR)/logs/check_flow_bad.log 2>&1; status=$$?; \
+	grep "check_flow: FAIL" $(CHAN_DIR)/logs/check_flow_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-flow-bad: the check passed a bad design"; exit 1; fi; \
+	for fault in "constraints match nothing" "unconstrained endpoints" "macro bad_sram" "supply pins unconnected"; do \
+	  grep -q "FAIL.*$$fault" $(CHAN_DIR)/logs/check_flow_bad.log || \
+	    { echo "check-flow-bad: fault '$$fault' not detected"; exit 1; }; \
+	done; \
+	echo "check-flow-bad: every planted fault detected"
+
+# Partition through global placement, then the flow and floorplan checks, each also
+# on its deliberately bad case
+ci-flow: chan-global
+	$(PYTHON) scripts/cell_report.py $(CHAN_DIR)/1_synth.v --top txhm_chan
+	$(MAKE) --no-print-directory check-cells-bad
+	$(MAKE) --no-print-directory check-flow LEVEL=chan CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-floorplan LEVEL=chan CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-flow-bad LEVEL=chan CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=chan CHECK_STAGE=5_1_global

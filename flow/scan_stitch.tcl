@@ -1,0 +1,215 @@
+# Scan chain stitching by location
+
+proc scan_port {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return $bterm
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Drop the constant driver that the RTL gave a scan output
+proc free_output {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    if {[llength [$net getITerms]] > 1 || [llength $inputs] > 1} {
+      $iterm disconnect
+      continue
+    }
+    odb::dbInst_destroy $driver
+    foreach input_net $inputs {
+      if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
+        set tie [[lindex [$input_net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+  }
+}
+
+# Gather the scan flops with their clock net and place
+set flops {}
+foreach inst [[block] getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  lappend flops [list $inst [$clock getName] {*}[center $inst]]
+}
+set flop_count [llength $flops]
+if {$flop_count == 0} {
+  error "scan: no scan flops"
+}
+if {$flop_count > $scan_chains * $scan_chain_limit} {
+  error "scan: $flop_count flops exceed $scan_chains chains of $scan_chain_limit"
+}
+
+# A synchronizer's second stage follows its first stage in the chain, so that the
+# first stage drives nothing but the second and never ends a chain. The second stage
+# is found through the reset gating in front of its D pin.
+proc flop_loads {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      }
+    } elseif {$depth < 4 && ![$master isSequential] && ![$master isBlock]} {
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flop_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set followers {}
+set second_stages {}
+if {$sync_first_pattern ne ""} {
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {![regexp $sync_first_pattern [$inst getName]]} {
+      continue
+    }
+    set next [flop_loads [[$inst findITerm QN] getNet]]
+    if {[llength $next] != 1} {
+      error "scan: synchronizer stage [$inst getName] drives [llength $next] flops"
+    }
+    dict set followers $inst [lindex $next 0]
+    lappend second_stages [lindex $next 0]
+  }
+}
+puts "scan: $flop_count scan flops, [dict size $followers] synchronizer pairs kept together"
+
+# Order in bands snaking east and west, so that each chain stays compact
+set band_height [to_dbu $scan_band_height]
+set keyed {}
+foreach flop $flops {
+  lassign $flop inst clock x y
+  if {[lsearch -exact $second_stages $inst] >= 0} {
+    continue
+  }
+  set band [expr {$y / $band_height}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend keyed [list $band $along $inst]
+}
+set ordered {}
+foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+  set inst [lindex $item 2]
+  lappend ordered $inst
+  if {[dict exists $followers $inst]} {
+    lappend ordered [dict get $followers $inst]
+  }
+}
+
+# Cut the order into chains of nearly equal length, never after a first stage
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set end [expr {($flop_count * ($chain + 1)) / $scan_chains - 1}]
+  if {[dict exists $followers [lindex $ordered $end]]} {
+    incr end
+  }
+  lappend chains [lrange $ordered $start $end]
+  set start [expr {$end + 1}]
+}
+
+# End every chain on a flop of the port clock. The partition's timing model has no
+# arcs from flops on its divided clocks, so a scan output behind one would go untimed
+# at the top. A chain without such a flop at its end takes the nearest one from another
+# chain, never that chain's own last flop nor a synchronizer stage.
+set end_clock [[[block] findBTerm $scan_end_clock] getNet]
+proc on_end_clock {inst} {
+  global end_clock followers second_stages
+  return [expr {[[$inst findITerm CLK] getNet] eq $end_clock &&
+    ![dict exists $followers $inst] && [lsearch -exact $second_stages $inst] < 0}]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[on_end_clock [lindex $members end]]} {
+    continue
+  }
+  lassign [center [lindex $members end]] end_x end_y
+  set best {}
+  set best_distance {}
+  for {set other 0} {$other < $scan_chains} {incr other} {
+    set candidates [lindex $chains $other]
+    for {set index 0} {$index < [llength $candidates] - 1} {incr index} {
+      set inst [lindex $candidates $index]
+      if {![on_end_clock $inst]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best [list $other $index]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no flop on $scan_end_clock to end chain $chain"
+  }
+  lassign $best other index
+  set moved [lindex $chains $other $index]
+  lset chains $other [lreplace [lindex $chains $other] $index $index]
+  lset chains $chain [concat [lindex $chains $chain] [list $moved]]
+}
+
+# Connect scan_in, each flop's SI to the previous QN, and the last QN to scan_out
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set report [open [report_file 5_scan_chains.rpt] w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[llength $members] > $scan_chain_limit} {
+    error "scan: chain $chain has [llength $members] flops"
+  }
+  set port_index [expr {$scan_port_base + $chain}]
+  set previous [[scan_port "scan_in\[$port_index\]"] getNet]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  set output_port [scan_port "scan_out\[$port_index\]"]
+  set output_net [$output_port getNet]
+  free_output $output_net
+  set driver [odb::dbInst_create [block] $buffer_master "scan_out_driver_$chain"]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm Y] connect $output_net
+  lassign [center [lindex $members end]] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+
+  puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  foreach inst $members {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+global_connect
+puts "scan: stitched $scan_chains chains of at most [expr {($flop_count + $scan_chains - 1) / $scan_chains + 1}] flops"
