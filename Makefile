@@ -228,3 +228,19 @@ ci-flow: chan-global
 	$(MAKE) --no-print-directory check-floorplan LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-flow-bad LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=chan CHECK_STAGE=5_1_global
+
+# ---------------------------------------------------------------- pictures
+
+PICTURE_STAGE ?= 5_2_place
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_top/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_top.png TXHM_PICTURE_UM=0.45 \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_chan/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_chan.png TXHM_PICTURE_UM=0.3 \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------- CI
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -39,6 +39,11 @@ module txhm_correlator
   logic                        tap_last;
   logic [PASS_BITS-1:0]        tap_pass;
 
+  logic                        mul_valid;
+  logic                        mul_first;
+  logic                        mul_last;
+  logic [PASS_BITS-1:0]        mul_pass;
+
   logic signed [16:0]          dot_i [LANES];
   logic signed [16:0]          dot_q [LANES];
   logic                        dot_valid;
@@ -57,8 +62,18 @@ module txhm_correlator
   logic        [LANE_BITS:0]   hold_count;
   logic        [5:0]           hold_lag;
 
-  logic        [28:0]          square_i;
-  logic        [28:0]          square_q;
+  logic signed [7:0]           high_i;
+  logic signed [7:0]           high_q;
+  logic signed [8:0]           low_i;
+  logic signed [8:0]           low_q;
+  logic signed [15:0]          high_square_i;
+  logic signed [15:0]          high_square_q;
+  logic signed [16:0]          cross_i;
+  logic signed [16:0]          cross_q;
+  logic        [15:0]          low_square_i;
+  logic        [15:0]          low_square_q;
+  logic                        part_valid;
+  logic        [5:0]           part_lag;
   logic        [28:0]          energy_i;
   logic        [28:0]          energy_q;
   logic                        energy_valid;
@@ -121,6 +136,10 @@ module txhm_correlator
     logic signed [15:0] product_qq;
     logic signed [15:0] product_qi;
     logic signed [15:0] product_iq;
+    logic signed [15:0] mul_ii;
+    logic signed [15:0] mul_qq;
+    logic signed [15:0] mul_qi;
+    logic signed [15:0] mul_iq;
 
     // pick this lane's tap of the pass
     for (genvar pass = 0; pass < PASSES; pass++) begin : g_pass
@@ -146,9 +165,18 @@ module txhm_correlator
     assign product_qi = tap_obs_q * tap_ref_i[lane];
     assign product_iq = tap_obs_i * tap_ref_q[lane];
 
+    // Register the products apart from their sum, so that the fan-out of
+    // the observation tap and the multiply fill one cycle alone.
     always_ff @(posedge clk_core) begin
-      dot_i[lane] <= 17'(product_ii) + 17'(product_qq);
-      dot_q[lane] <= 17'(product_qi) - 17'(product_iq);
+      mul_ii <= product_ii;
+      mul_qq <= product_qq;
+      mul_qi <= product_qi;
+      mul_iq <= product_iq;
+    end
+
+    always_ff @(posedge clk_core) begin
+      dot_i[lane] <= 17'(mul_ii) + 17'(mul_qq);
+      dot_q[lane] <= 17'(mul_qi) - 17'(mul_iq);
     end
 
     // accumulate over the pass
@@ -192,16 +220,21 @@ module txhm_correlator
   // delay the tags to the accumulators
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
+      mul_valid <= 1'b0;
       dot_valid <= 1'b0;
     end else begin
-      dot_valid <= tap_valid;
+      mul_valid <= tap_valid;
+      dot_valid <= mul_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    dot_first <= tap_first;
-    dot_last <= tap_last;
-    dot_pass <= tap_pass;
+    mul_first <= tap_first;
+    mul_last <= tap_last;
+    mul_pass <= tap_pass;
+    dot_first <= mul_first;
+    dot_last <= mul_last;
+    dot_pass <= mul_pass;
   end
 
   assign copy = dot_valid && dot_last;
@@ -225,22 +258,38 @@ module txhm_correlator
     end
   end
 
-  // square the scaled sums
-  assign square_i = hold_i[0] * hold_i[0];
-  assign square_q = hold_q[0] * hold_q[0];
+  // Square the scaled sums in halves over two cycles: the high byte
+  // squared, twice the cross product and the low byte squared.
+  assign high_i = hold_i[0][15:8];
+  assign high_q = hold_q[0][15:8];
+  assign low_i = {1'b0, hold_i[0][7:0]};
+  assign low_q = {1'b0, hold_q[0][7:0]};
 
   always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      energy_valid <= 1'b0;
-    end else begin
-      energy_valid <= hold_count != '0;
-    end
+    high_square_i <= high_i * high_i;
+    high_square_q <= high_q * high_q;
+    cross_i <= high_i * low_i;
+    cross_q <= high_q * low_q;
+    low_square_i <= low_i[7:0] * low_i[7:0];
+    low_square_q <= low_q[7:0] * low_q[7:0];
+    part_lag <= hold_lag;
   end
 
   always_ff @(posedge clk_core) begin
-    energy_i <= square_i;
-    energy_q <= square_q;
-    energy_lag <= hold_lag;
+    if (!reset_n) begin
+      part_valid <= 1'b0;
+      energy_valid <= 1'b0;
+    end else begin
+      part_valid <= hold_count != '0;
+      energy_valid <= part_valid;
+    end
+  end
+
+  // add the parts
+  always_ff @(posedge clk_core) begin
+    energy_i <= 29'((32'(high_square_i) <<< 16) + (32'(cross_i) <<< 9) + 32'(low_square_i));
+    energy_q <= 29'((32'(high_square_q) <<< 16) + (32'(cross_q) <<< 9) + 32'(low_square_q));
+    energy_lag <= part_lag;
   end
 
   // add the components

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Checks run on every landing
+#
+# Each step logs to build/ci/STEP.log. The last line counts the steps.
+
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+jobs=${CI_JOBS:-8}
+mkdir -p $out
+passed=0
+failed=0
+failures=""
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$SECONDS
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -25 $out/$name.log
+  fi
+}
+
+# reference model
+step model python3 model/test_model.py
+
+# function of both levels on the RTL, with mutants
+step chan_function signoff run signoff/txhm_chan.toml --only lock,design,bench,mutants --out $out/chan_function -j $jobs
+step top_function signoff run signoff/txhm_top.toml --only lock,design,bench,mutants --out $out/top_function -j $jobs
+
+# partition flow through global placement, with the flow and floorplan checks
+step chan_flow make ci-flow
+
+# constraints and taps of every level
+step chan_early signoff run signoff/txhm_chan.toml --early build/txhm_chan/5_1_global.odb --out $out/chan_early -j $jobs
+step top_synth make top-synth
+step top_early signoff run signoff/txhm_top.toml --early build/txhm_top/1_synth.v --out $out/top_early -j $jobs
+
+# four-state reset and divider phase checks, and the phase fault
+step fourstate sim/run_fourstate.sh
+step fourstate_fault sim/run_fourstate.sh --bad-phase
+
+[ -n "$failures" ] && echo "ci: failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
