@@ -1,1 +1,8 @@
 run,date,commit,level,stage,lags,cells,area_um2,util_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+r01a,2026-12-22,before 9c3ccee,txhm_chan,5_2_place,4,55796,5933.7,,-579.8,-167111.8,,,,stock adder map with ABC; interim constraints; clk_div2 -679.6
+r01b,2026-12-22,before 9c3ccee,txhm_chan,5_2_place,4,73132,8804.5,53.5,-3.7,-221.7,,,,empty adder map with -noabc; interim constraints; clk_div2 -8.1
+r02,2026-12-22,5029235,txhm_chan,5_2_place,4,72265,8701.5,51.6,-97.5,-2010.4,,,,project SDC; correlator products and squares fail; clk_div2 +18.8
+r03,2026-12-22,03d5d4d,txhm_chan,5_2_place,4,71764,8694.2,50.2,13.1,0.0,,,,correlator pipelined; clk_div2 +70.2; clk_div4 +465.5
+r04,2026-12-22,03d5d4d,txhm_top,5_2_place,4,34934,4384.1,74.3,85.1,0.0,,,,on r03 partition views; clk_div4 +54.3; clk_smp +875.9; pclk +4569.3
+r05a,2026-12-22,03d5d4d,txhm_chan,1_synth,2,66528,8033.0,,,,,,,LAGS=2 synthesis only
+r05b,2026-12-22,03d5d4d,txhm_chan,1_synth,8,81999,10008.8,,,,,,,LAGS=8 synthesis only

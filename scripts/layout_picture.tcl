@@ -8,10 +8,15 @@ set picture $::env(TXHM_PICTURE_PNG)
 set resolution [expr {[info exists ::env(TXHM_PICTURE_UM)] ? $::env(TXHM_PICTURE_UM) : 0.6}]
 read_db $database
 
-# draw cells and macros, leave out the grid
+# Cells are too small to draw at this scale, so show their density on a
+# 2 um grid over the macros and pins, and leave out the supply grid.
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
+  gui::set_heatmap Placement GridX 2
+  gui::set_heatmap Placement GridY 2
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls {Heat Maps/Placement Density} visible true
   save_image -resolution $resolution $picture
 " false
 puts "layout_picture: wrote $picture"
