@@ -390,6 +390,34 @@ Sample, switch and scan pins are on the south edge.
 The top routes over the partitions on M7 only and over the SRAMs on M5 to
 M7. The partitions route on M1 to M6.
 
+Derived sizes
+~~~~~~~~~~~~~
+
+The floorplan scripts derive every size from the synthesized netlist and
+the macros' LEF. The figures below are from the placement runs r03 and r04
+(see ``runs/``).
+
+============================== ===================================================
+size                           derivation and figure
+============================== ===================================================
+partition core area            8,694.2 um2 of cells x 1.18 / 0.58 = 17,688 um2
+partition core                 width sqrt(17,688 / 1.5) on the 0.432 um placement
+                               grid, height 1.5 x width in whole rows:
+                               108.864 x 163.620 um
+partition outline              core plus 1.296 um on each side and 1.08 um at the
+                               top and bottom: 111.456 x 165.816 um
+capture channel                11.88 um between a partition and its capture stack
+middle and north channels      11.88 um and 11.77 um
+center column                  the trend pair (2 x 16.72 um) with 15 um of logic
+                               and a 1.08 um halo on each side: 68.256 um
+top die                        2 x (111.456 + 11.88 + 16.72) + 68.256 wide and
+                               2 x 165.816 + 11.88 + 11.77 plus margins high:
+                               349.232 x 355.860 um
+============================== ===================================================
+
+These sizes follow from a partition of 71,764 cells, against 26,000 in the
+plan, so the die is larger than the plan's 272 x 208 um.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
