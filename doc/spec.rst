@@ -139,10 +139,10 @@ and the others are 0. For sample ``m``:
     A3 = sat26(A3 + (G3 >> S3))      with S3 = MU_SHIFT[7:4]
 
 The fit is a delayed LMS. Sample ``m`` is estimated with the accumulators
-that hold the updates of samples 0 to ``m - 3``. The error of sample ``m``
-is formed in the ``clk_div2`` cycle after its estimate, the gradient in the
-next, and the accumulate (shift, 26-bit add, saturate) at the end of the
-third, so the error-to-coefficient loop is 3 ``clk_div2`` cycles. Updates
+that hold the updates of samples 0 to ``m - 3``. Its estimate is formed in
+one ``clk_div2`` cycle, its error and gradient in the next, and the
+accumulate (shift, 26-bit add, saturate) in the third, so the
+error-to-coefficient loop is 3 ``clk_div2`` cycles. Updates
 are applied in sample order, and all ``2M`` are applied before the fit
 ends. ``w1`` and ``w3`` in the record are the final ``W`` values. The shifts
 are taken from ``cfg_mu_shift`` at ``elem_start``.
