@@ -244,9 +244,8 @@ with 0. When ``CTRL.RUN`` is set again after a clear, the scheduler goes on
 from the visit after the last one it started.
 
 The reset value of ``MU_SHIFT`` suits references near -8 dBFS, at which the
-fit converges within its two epochs. Near -10 dBFS use ``0x57``. Near -6 dBFS
-no single value converges every capture of the model's stimulus within two
-epochs.
+fit converges within its two epochs. Near -10 dBFS use ``0x57`` and near
+-6 dBFS ``0x78``.
 
 ``DROPS``, ``CAP_FAILS``, ``DONE``, ``ELEM_CYCLES`` and the flags are reset by
 ``rst_core_n``. A reset of ``pclk`` alone (``rst_apb_n``) keeps every register.
