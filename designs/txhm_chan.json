@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=permits", "+test=saturation", "+test=reset", "+test=delays"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txhm_model.py",

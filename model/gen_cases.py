@@ -9,7 +9,7 @@ Files (all $readmemh text, one hex word per line, // comments):
 captures.hex   512 beats per capture, sample-port layout
 variants.hex   one line per variant: [15:0] capture, [24:16] rotation,
                [27:25] transform, [47:32] observation scale (4096 is 1.0),
-               [55:48] MU_SHIFT
+               [55:48] MU_SHIFT, [63:56] observation delay
 records.hex    four record words per variant, element field 0
 chan_plan.hex  partition bench jobs
 top_<run>.hex  top bench plan and expected results of one run
@@ -48,6 +48,7 @@ MODE_TIMEOUT = 1
 MODE_STOP = 2
 MODE_UNSETTLE = 3
 MODE_SWITCH = 4
+MODE_OVERRUN = 5
 
 # consumer modes
 CONSUMER_FAST = 0
@@ -86,6 +87,9 @@ def build_pool():
     ref = [(0, 0)] * 512
     obs = [(32767, -32768) if n % 2 else (-32768, 32767) for n in range(512)]
     pool.append(("silent reference", ref, obs))
+
+    # a negative full-scale residual saturates res_pwr
+    pool.append(("silent reference, negative observation", [(0, 0)] * 512, [(-32768, -32768)] * 512))
     return pool
 
 
@@ -93,6 +97,7 @@ STEADY = 12
 FULL_RANDOM = 12
 FULL_INVERTED = 13
 SILENT = 14
+SILENT_NEGATIVE = 15
 
 
 class Variants:
@@ -103,10 +108,10 @@ class Variants:
         self.records = []
         self.info = []
 
-    def get(self, capture, rotation=0, scale=UNITY, mu=0x8A, transform=0):
-        key = (capture, rotation % 512, scale, mu, transform)
+    def get(self, capture, rotation=0, scale=UNITY, mu=tm.RESET_MU_SHIFT, transform=0, shift=0):
+        key = (capture, rotation % 512, scale, mu, transform, shift)
         if key not in self.index:
-            ref, obs = variant_samples(self.pool[capture], key[1], scale, transform)
+            ref, obs = variant_samples(self.pool[capture], key[1], scale, transform, shift)
             words, info = tm.chan_record(ref, obs, mu)
             self.index[key] = len(self.table)
             self.table.append(key)
@@ -118,15 +123,16 @@ class Variants:
         return self.records[variant][3] & 0xFFFF
 
 
-def variant_samples(entry, rotation, scale, transform):
+def variant_samples(entry, rotation, scale, transform, shift=0):
     """Rotate the capture, move both signals in the I/Q plane, scale obs.
 
     transform bit 0 negates I, bit 1 negates Q and bit 2 swaps I and Q,
-    which leaves the gain of the element as it is.
+    which leaves the gain of the element as it is. shift delays the
+    observation by that many more samples.
     """
     name, ref, obs = entry
     ref = [move(ref[(n + rotation) % 512], transform) for n in range(512)]
-    obs = [move(obs[(n + rotation) % 512], transform) for n in range(512)]
+    obs = [move(obs[(n + rotation - shift) % 512], transform) for n in range(512)]
     obs = [(tm.sat((i * scale) >> 12, 16), tm.sat((q * scale) >> 12, 16)) for i, q in obs]
     return ref, obs
 
@@ -179,12 +185,12 @@ def event_order(run, phase):
     return order
 
 
-def expect(run, variants, partition_order=(0, 1, 2, 3), neighbor_rule=None):
+def expect(run, variants, partition_order=(0, 1, 2, 3), neighbor_rule=None, model=tm.TopModel):
     """Expected results and final counters of every phase of a run."""
     results = []
     summary = []
     for phase in range(len(run.sweeps)):
-        top = tm.TopModel(run.threshold, neighbor_rule)
+        top = model(run.threshold, neighbor_rule)
         latest = {}
         held = None
         for sweep in range(run.sweeps[phase]):
@@ -236,6 +242,32 @@ def no_east(element):
     return [n for n in tm.neighbors(element) if n != element + 1]
 
 
+# faulty trend rules that the trend run must tell apart
+class OldestAtSlotZero(tm.TopModel):
+    def newest_oldest(self, element):
+        newest, oldest = super().newest_oldest(element)
+        return newest, self.trend[element][0]
+
+
+class NewestAtCount(tm.TopModel):
+    def newest_oldest(self, element):
+        newest, oldest = super().newest_oldest(element)
+        return self.trend[element][self.count[element] % 16] or 0, oldest
+
+
+class CountStopsAt31(tm.TopModel):
+    def writeback(self, element, words):
+        count = self.count[element]
+        self.state[element] = list(words)
+        self.trend[element][count if count < 16 else count - 16] = tm.snapshot(words)
+        self.count[element] = min(count + 1, 31)
+        self.done += 1
+        self.neighbor_test(element)
+
+
+FAULTY_MODELS = (OldestAtSlotZero, NewestAtCount, CountStopsAt31)
+
+
 # runs
 def make_runs(variants):
     runs = []
@@ -246,7 +278,7 @@ def make_runs(variants):
         capture = position % STEADY
         for sweep in range(5):
             scale = UNITY - 200 * sweep if element == 9 else UNITY
-            run.plan(0, element, sweep, variants.get(capture, 0, scale, 0x8A, sweep))
+            run.plan(0, element, sweep, variants.get(capture, 0, scale, tm.RESET_MU_SHIFT, sweep))
     runs.append(run)
 
     # array edges, saturation, and a core reset after the flags are earned
@@ -256,7 +288,7 @@ def make_runs(variants):
         capture = (position + 5) % STEADY
         for sweep in range(5):
             scale = UNITY + slopes.get(element, 0) * sweep
-            variant = variants.get(capture, 0, scale, 0x8A, (sweep + element) % 8)
+            variant = variants.get(capture, 0, scale, tm.RESET_MU_SHIFT, (sweep + element) % 8)
             if element == 7 and sweep == 1:
                 variant = variants.get(FULL_INVERTED)
             if element == 7 and sweep == 2:
@@ -276,6 +308,16 @@ def make_runs(variants):
         run.plan(0, element, 1, variants.get(capture, 7))
     runs.append(run)
 
+    # the stream outruns clk_core, so the capture FIFO fills; the next capture
+    # follows at once and must not see the flushed beats
+    run = Run("overrun", [3], [2])
+    for element in run.elements():
+        capture = (element + 7) % STEADY
+        mode = MODE_OVERRUN if element in (3, 35) else MODE_NORMAL
+        run.plan(0, element, 0, variants.get(capture, 50), mode)
+        run.plan(0, element, 1, variants.get(capture, 50))
+    runs.append(run)
+
     # results consumer stalled for three sweeps
     run = Run("stall", [1], [3], consumer=CONSUMER_STALL)
     for element in run.elements():
@@ -283,12 +325,14 @@ def make_runs(variants):
             run.plan(0, element, sweep, variants.get((element + sweep) % STEADY, 16 * sweep))
     runs.append(run)
 
-    # register and memory access, MU_SHIFT changed for the second sweep
-    run = Run("memory", [4], [2])
+    # register and memory access, MU_SHIFT changed for the second sweep,
+    # then each partition alone with its own delay
+    run = Run("memory", [4], [3])
     for element in run.elements():
         capture = (element + 2) % STEADY
         run.plan(0, element, 0, variants.get(capture, 0))
-        run.plan(0, element, 1, variants.get(capture, 300, UNITY, 0x69))
+        run.plan(0, element, 1, variants.get(capture, 300, UNITY, 0x57))
+        run.plan(0, element, 2, variants.get(capture, 100, UNITY, 0x57, 0, 5 + 3 * element // 4))
     runs.append(run)
 
     # sample and APB resets alone in mid-traffic
@@ -304,18 +348,37 @@ def make_runs(variants):
     for element in run.elements():
         run.plan(0, element, 0, variants.get((element + 1) % STEADY, 5))
     runs.append(run)
+
+    # column 0 for 32 sweeps, so that counts wrap from 31 to 16 and the
+    # oldest snapshot moves through the trend; gains step at random
+    run = Run("trend", [0, 8], [TREND_SWEEPS], threshold=TREND_THRESHOLD)
+    rng = random.Random(77)
+    for element in run.elements():
+        capture = (element // 8 + 3) % STEADY
+        for sweep in range(TREND_SWEEPS):
+            scale = UNITY + rng.choice(TREND_STEPS)
+            run.plan(0, element, sweep, variants.get(capture, 3 * element, scale))
+    runs.append(run)
     return runs
+
+
+TREND_SWEEPS = 32
+TREND_STEPS = (-300, -150, 0, 150, 300)
+TREND_THRESHOLD = 0x400
 
 
 FAULTY_RULES = (wrap_rows, wrap_columns, no_south, no_east)
 
 
 def sensitive_runs(run, variants, reference):
-    """Names of the faulty neighbor rules that change the results of a run."""
+    """Names of the faulty neighbor and trend rules that change the results of a run."""
     caught = set()
     for rule in FAULTY_RULES:
         if expect(run, variants, neighbor_rule=rule) != reference:
             caught.add(rule.__name__)
+    for model in FAULTY_MODELS:
+        if expect(run, variants, model=model) != reference:
+            caught.add(model.__name__)
     return caught
 
 
@@ -337,8 +400,8 @@ def write_captures(path, pool):
 def write_variants(path, variants):
     with open(path, "w") as handle:
         header(handle, "Meiningen-TXHM capture variants")
-        for index, (capture, rotation, scale, mu, transform) in enumerate(variants.table):
-            value = capture | (rotation << 16) | (transform << 25) | (scale << 32) | (mu << 48)
+        for index, (capture, rotation, scale, mu, transform, shift) in enumerate(variants.table):
+            value = capture | (rotation << 16) | (transform << 25) | (scale << 32) | (mu << 48) | (shift << 56)
             handle.write(f"{value:016x} // variant {index}\n")
 
 
@@ -385,14 +448,23 @@ def chan_jobs(variants):
     for number, capture in enumerate((0, 1, 6, 7)):
         jobs.append((0, number * 5 % 16, number % 4, variants.get(capture, 0)))
     # permits withheld and other step shifts
-    for number, mu in enumerate((0x69, 0x00, 0xFF)):
+    for number, mu in enumerate((0x57, 0x00, 0xFF)):
         jobs.append((1, 15 - number, 3 - number, variants.get(number + 2, 40 * number, UNITY, mu)))
-    # saturation
-    for number, capture in enumerate((FULL_RANDOM, FULL_INVERTED, SILENT)):
-        jobs.append((2, number + 4, number, variants.get(capture)))
+    # saturation of the accumulators, gain and res_pwr
+    saturating = ((FULL_RANDOM, 0x00), (FULL_INVERTED, 0x11), (SILENT, tm.RESET_MU_SHIFT),
+                  (SILENT_NEGATIVE, tm.RESET_MU_SHIFT))
+    for number, (capture, mu) in enumerate(saturating):
+        jobs.append((2, number + 4, number, variants.get(capture, 0, UNITY, mu)))
     # reset in mid-element, then clean elements
     for number, capture in enumerate((3, 4, 5)):
         jobs.append((3, 9 + number, 1, variants.get(capture, 90)))
+
+    # every lag once as the delay of the peak
+    for lag in range(tm.MAX_LAG):
+        variant = variants.get(0, 0, UNITY, tm.RESET_MU_SHIFT, lag % 8, lag)
+        if variants.info[variant]["delay"] != lag:
+            raise SystemExit(f"delay sweep: lag {lag} gives delay {variants.info[variant]['delay']}")
+        jobs.append((4, lag % 16, lag // 16, variant))
     return jobs
 
 
@@ -431,10 +503,10 @@ def main():
               f"counters {summary}, flagged elements {flagged}", flush=True)
         write_run(os.path.join(args.out, f"top_{run.name}.hex"), run, results, summary)
 
-    missed = {rule.__name__ for rule in FAULTY_RULES} - caught
+    missed = {rule.__name__ for rule in FAULTY_RULES + FAULTY_MODELS} - caught
     if missed:
-        raise SystemExit(f"no run tells a faulty neighbor rule apart: {sorted(missed)}")
-    print(f"  every faulty neighbor rule changes some expected results: {sorted(caught)}", flush=True)
+        raise SystemExit(f"no run tells a faulty neighbor or trend rule apart: {sorted(missed)}")
+    print(f"  every faulty neighbor and trend rule changes some expected results: {sorted(caught)}", flush=True)
 
     print(f"writing {len(pool)} captures and {len(variants.table)} variants", flush=True)
     write_captures(os.path.join(args.out, "captures.hex"), pool)

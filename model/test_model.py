@@ -137,7 +137,7 @@ def test_correlation_full_scale_fits():
 def test_lms_matches_complex_form():
     rng = random.Random(9)
     cases = [
-        (stim.capture_pair(21, -8, 5, complex(0.8, -0.3), complex(-0.15, 0.05)), 0x8A),
+        (stim.capture_pair(21, -8, 5, complex(0.8, -0.3), complex(-0.15, 0.05)), tm.RESET_MU_SHIFT),
         (stim.capture_pair(22, -6, 40, complex(1.05, 0.1), complex(-0.2, 0.0), kind="tone"), 0x68),
         (random_capture(rng), 0x00),
         (random_capture(rng), 0xFF),
@@ -192,9 +192,9 @@ def test_saturation_full_scale():
     assert words[3] == 0xFFFF
 
 
-def convergence(mu_shift, levels, seeds, report):
+def convergence_captures(levels, seeds):
     rng = random.Random(11)
-    failures = []
+    captures = []
     for seed in range(seeds):
         for level in levels:
             w1 = cmath.rect(rng.uniform(0.8, 1.1), rng.uniform(-0.3, 0.3))
@@ -203,32 +203,71 @@ def convergence(mu_shift, levels, seeds, report):
             kind = "tone" if seed % 2 else "ofdm"
             ref, obs = stim.capture_pair(100 + seed, level, delay, w1, w3, kind=kind)
             floor = stim.noise_floor(ref, obs, delay, w1, w3)
-            words, info = tm.chan_record(ref, obs, mu_shift)
-            error1 = abs(complex(*info["w1"]) / 8192 - w1)
-            error3 = abs(complex(*info["w3"]) / 8192 - w3)
-            ratio = info["res_pwr"] / max(floor, 1)
-            good = info["delay"] == delay and ratio <= FLOOR_RATIO and max(error1, error3) < COEFF_ERROR
-            report.append(
-                f"  mu {mu_shift:#04x} {kind:4s} {level:3d} dBFS D {delay:2d} res_pwr {info['res_pwr']:8d} "
-                f"floor {floor:5d} w1 err {error1:.4f} w3 err {error3:.4f} {'converged' if good else 'NOT converged'}"
-            )
-            if not good:
-                failures.append((kind, level, seed))
+            captures.append((kind, level, seed, delay, w1, w3, ref, obs, floor))
+    return captures
+
+
+def converged(capture, mu_shift, report=None):
+    kind, level, seed, delay, w1, w3, ref, obs, floor = capture
+    words, info = tm.chan_record(ref, obs, mu_shift)
+    error1 = abs(complex(*info["w1"]) / 8192 - w1)
+    error3 = abs(complex(*info["w3"]) / 8192 - w3)
+    ratio = info["res_pwr"] / max(floor, 1)
+    good = info["delay"] == delay and ratio <= FLOOR_RATIO and max(error1, error3) < COEFF_ERROR
+    if report is not None:
+        report.append(
+            f"  mu {mu_shift:#04x} {kind:4s} {level:3d} dBFS D {delay:2d} res_pwr {info['res_pwr']:8d} "
+            f"floor {floor:5d} w1 err {error1:.4f} w3 err {error3:.4f} {'converged' if good else 'NOT converged'}"
+        )
+    return good
+
+
+def convergence(mu_shift, levels, seeds, report):
+    failures = []
+    for capture in convergence_captures(levels, seeds):
+        if not converged(capture, mu_shift, report):
+            failures.append(capture[:3])
     return failures
 
 
 def test_convergence_reset_mu_shift():
     report = []
-    failures = convergence(0x8A, LEVELS, SEEDS, report)
+    failures = convergence(tm.RESET_MU_SHIFT, LEVELS, SEEDS, report)
     print("\n".join(report))
-    assert not failures, f"0x8A not converged in {len(failures)} of {SEEDS * len(LEVELS)} captures"
+    assert not failures, (f"{tm.RESET_MU_SHIFT:#04x} not converged in {len(failures)} of "
+                          f"{SEEDS * len(LEVELS)} captures")
 
 
-def test_convergence_mu_shift_0x69_at_minus_8_dbfs():
+# claims of the interface, section Registers
+def test_convergence_reset_value_at_minus_8_dbfs():
+    assert tm.RESET_MU_SHIFT == 0x69
     report = []
-    failures = convergence(0x69, (-8,), 2 * SEEDS, report)
+    failures = convergence(tm.RESET_MU_SHIFT, (-8,), 2 * SEEDS, report)
     print("\n".join(report))
-    assert not failures, f"0x69 not converged in {len(failures)} captures"
+    assert not failures, f"{tm.RESET_MU_SHIFT:#04x} not converged in {len(failures)} captures"
+
+
+def test_convergence_mu_shift_0x57_at_minus_10_dbfs():
+    report = []
+    failures = convergence(0x57, (-10,), 2 * SEEDS, report)
+    print("\n".join(report))
+    assert not failures, f"0x57 not converged in {len(failures)} captures"
+
+
+def test_no_mu_shift_converges_at_minus_6_dbfs():
+    captures = convergence_captures((-6,), 2 * SEEDS)
+    best = (0, None)
+    for mu_shift in range(256):
+        good = 0
+        for capture in captures:
+            if not converged(capture, mu_shift):
+                break
+            good += 1
+        if good > best[0]:
+            best = (good, mu_shift)
+        assert good < len(captures), f"{mu_shift:#04x} converges all {len(captures)} captures at -6 dBFS"
+    print(f"  at -6 dBFS the best step shifts converge the first {best[0]} of {len(captures)} captures "
+          f"({best[1]:#04x})")
 
 
 def test_element_cycle_estimate():

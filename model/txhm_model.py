@@ -12,7 +12,7 @@ Partition use::
 
     from txhm_model import chan_record
     words, info = chan_record(ref, obs)            # element field 0
-    words, info = chan_record(ref, obs, 0x8A, element=37)
+    words, info = chan_record(ref, obs, 0x57, element=37)
 
 ``ref`` and ``obs`` are lists of 512 tuples ``(I, Q)`` of signed 16-bit ints.
 ``words`` is the list of the four 64-bit record words (word 0 first), as the
@@ -23,7 +23,7 @@ intermediate values: ``delay``, ``peak``, ``mag`` (64 values), ``w1``,
 
 Command line::
 
-    python3 model/txhm_model.py CAPTURE.hex [--mu 0x8A] [--element E] [-v]
+    python3 model/txhm_model.py CAPTURE.hex [--mu 0x69] [--element E] [-v]
 
 reads a capture file (512 lines, one 64-bit beat per line in hex, as the
 sample port carries it: reference I in bits 15:0, reference Q in 31:16,
@@ -38,6 +38,7 @@ MAX_LAG = 64
 ELEMENTS = 64
 PARTITIONS = 4
 REGROWTH_TAPS = (-1, 2, -3, 4, -3, 2, -1)
+RESET_MU_SHIFT = 0x69
 MASK64 = (1 << 64) - 1
 
 
@@ -187,7 +188,7 @@ def failed_record(element):
     return pack_record(element, 0, 0, (0, 0), (0, 0), 0, 0, 0, failed=True)
 
 
-def chan_record(ref, obs, mu_shift=0x8A, element=0):
+def chan_record(ref, obs, mu_shift=RESET_MU_SHIFT, element=0):
     """Run the partition pipeline on one capture pair.
 
     ref, obs: 512 tuples (I, Q), signed 16-bit.
@@ -418,7 +419,7 @@ class TopModel:
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Meiningen-TXHM partition record of one capture")
     parser.add_argument("capture", help="capture hex file, 512 beats")
-    parser.add_argument("--mu", default="0x8A", help="MU_SHIFT value (default 0x8A)")
+    parser.add_argument("--mu", default=hex(RESET_MU_SHIFT), help=f"MU_SHIFT value (default {RESET_MU_SHIFT:#04x})")
     parser.add_argument("--element", type=int, default=0, help="element field (default 0)")
     parser.add_argument("-v", "--verbose", action="store_true", help="print intermediate values")
     args = parser.parse_args(argv)

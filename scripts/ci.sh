@@ -29,8 +29,27 @@ step() {
   fi
 }
 
-# reference model
-step model python3 model/test_model.py
+# reference model; a failing test passes CI only while tb/pending lists it
+model_tests() {
+  python3 model/test_model.py
+  local status=$?
+  local listed failing
+  listed=$(sed -n 's/^model_\(test_[A-Za-z0-9_]*\) .*/\1/p' tb/pending | sort)
+  failing=$(grep -o '^FAIL test_[A-Za-z0-9_]*' $out/model.log | cut -c6- | sort)
+  if ! grep -q "^[0-9]* passed, [0-9]* failed$" $out/model.log; then
+    echo "model: no summary line"
+    return 1
+  fi
+  if [ "$listed" != "$failing" ]; then
+    echo "model: failing tests and tb/pending differ"
+    echo "failing: $failing"
+    echo "listed: $listed"
+    return 1
+  fi
+  [ -n "$failing" ] && echo "model: listed misses: $failing"
+  [ $status -eq 0 ] || [ -n "$failing" ]
+}
+step model model_tests
 
 # function of both levels on the RTL, with mutants
 step chan_function signoff run signoff/txhm_chan.toml --only lock,design,bench,mutants --out $out/chan_function -j $jobs

@@ -11,6 +11,7 @@ module txhm_chan_tb;
   localparam int JOB_LINES = 256;
   localparam int ELEMENT_LIMIT = 16000;
   localparam int ELEMENT_TIMEOUT = 40000;
+  localparam int ELEMENT_SLACK = 600;
 
   // ports
   logic        clk_core;
@@ -75,8 +76,10 @@ module txhm_chan_tb;
   logic        in_reset;
   logic        ready_1;
   logic        ready_2;
-  logic        busy_seen;
-  logic        job_start;
+  logic        job_active;
+  logic        late_start_driven;
+  logic        read_seen;
+  logic [7:0]  address_seen;
   logic        start_1;
   logic        start_2;
   logic [63:0] taken [4];
@@ -145,6 +148,7 @@ module txhm_chan_tb;
     int capture;
     int rotation;
     int scale;
+    int shift;
     logic [2:0] transform;
     logic [63:0] beat;
     logic [31:0] ref_sample;
@@ -153,9 +157,11 @@ module txhm_chan_tb;
     rotation = int'(variants[variant][24:16]);
     transform = variants[variant][27:25];
     scale = int'(variants[variant][47:32]);
+    shift = int'(variants[variant][63:56]);
     for (int n = 0; n < 512; n++) begin
       beat = captures[capture * 512 + ((n + rotation) % 512)];
       ref_sample = move_sample(beat[31:0], transform, 4096);
+      beat = captures[capture * 512 + ((n + rotation + 512 - shift) % 512)];
       obs_sample = move_sample(beat[63:32], transform, scale);
       if (n % 2 == 0) begin
         ref_words[n / 2][31:0] = ref_sample;
@@ -169,19 +175,19 @@ module txhm_chan_tb;
 
   // Capture SRAM pair with its pins on the partition's pins, as the floorplan
   // places it. The macro registers the read, so a word arrives in the cycle
-  // after cap_rd_en, and other cycles carry random data where the kit model
-  // drives X.
+  // after cap_rd_en, a quarter period after the edge, and other cycles carry
+  // random data where the kit model drives X.
   always @(posedge clk_core) begin
-    if (cap_rd_en === 1'b1) begin
-      cap_ref_rdata <= ref_words[cap_rd_addr];
-      cap_obs_rdata <= obs_words[cap_rd_addr];
+    if (read_seen === 1'b1) begin
+      cap_ref_rdata <= #(period_ns / 4.0) ref_words[address_seen];
+      cap_obs_rdata <= #(period_ns / 4.0) obs_words[address_seen];
     end else begin
-      cap_ref_rdata <= {draw(32'hffffffff), draw(32'hffffffff)};
-      cap_obs_rdata <= {draw(32'hffffffff), draw(32'hffffffff)};
+      cap_ref_rdata <= #(period_ns / 4.0) {draw(32'hffffffff), draw(32'hffffffff)};
+      cap_obs_rdata <= #(period_ns / 4.0) {draw(32'hffffffff), draw(32'hffffffff)};
     end
   end
 
-  // write-back permits
+  // write-back permits, driven a quarter period after the edge
   always @(posedge clk_core) begin
     logic next_ready;
     next_ready = 1'b1;
@@ -196,64 +202,95 @@ module txhm_chan_tb;
         next_ready = draw(100) < 60;
       end
     end
-    wb_ready <= next_ready;
-    ready_1 <= wb_ready;
-    ready_2 <= ready_1;
+    wb_ready <= #(period_ns / 4.0) next_ready;
   end
 
-  // port protocol and record collection, every cycle
-  always @(posedge clk_core) begin
-    cycle <= cycle + 1;
-    start_1 <= elem_start;
-    start_2 <= start_1;
-    if (!rst_n || in_reset || job_start) begin
-      taken_count <= 0;
+  // Judge each cycle mid-cycle, when the partition's outputs and the
+  // bench's inputs of that cycle are both settled.
+  always @(negedge clk_core) begin
+    cycle++;
+    read_seen = cap_rd_en;
+    address_seen = cap_rd_addr;
+    if (!rst_n || in_reset) begin
+      taken_count = 0;
+      job_active = 1'b0;
+      start_1 = 1'b0;
+      start_2 = 1'b0;
+      ready_1 = 1'b0;
+      ready_2 = 1'b0;
     end else begin
       if ($isunknown({elem_busy, cap_rd_en, wb_valid})) begin
         fail("unknown value on elem_busy, cap_rd_en or wb_valid");
       end
+      if (cap_rd_en === 1'b1 && $isunknown(cap_rd_addr)) fail("unknown cap_rd_addr");
       if (cap_rd_en === 1'b1 && elem_busy !== 1'b1) begin
         fail("capture read while elem_busy is low");
       end
-      if (start_2 && busy_seen == 1'b0 && elem_busy !== 1'b1) begin
-        fail("elem_busy not high in the second cycle after elem_start");
+
+      // elem_busy rises in the second cycle after an accepted start
+      if (start_1 && elem_busy !== 1'b0) fail("elem_busy high in the first cycle after elem_start");
+      if (start_2 && elem_busy !== 1'b1) fail("elem_busy not high in the second cycle after elem_start");
+      if (job_active && !start_1 && !start_2 && !record_done && elem_busy !== 1'b1) begin
+        fail("elem_busy fell before wb_last");
       end
+      if (!job_active && elem_busy !== 1'b0) fail("elem_busy high without an accepted elem_start");
+
       if (wb_valid === 1'b1) begin
         if (ready_2 !== 1'b1) begin
           fail("write-back word offered without a permit two cycles before");
         end
+        if (elem_busy !== 1'b1) fail("write-back word offered while elem_busy is low");
         if ($isunknown(wb_data) || $isunknown(wb_last)) begin
           fail("unknown write-back word");
         end
         if (taken_count >= 4) begin
           fail("more than four write-back words for one element");
         end else begin
-          taken[taken_count] <= wb_data;
+          taken[taken_count] = wb_data;
         end
-        taken_count <= taken_count + 1;
+        taken_count++;
         if (wb_last === 1'b1) begin
-          if (taken_count != 3) begin
-            fail($sformatf("wb_last on word %0d", taken_count));
+          if (taken_count != 4) begin
+            fail($sformatf("wb_last on word %0d", taken_count - 1));
           end
-          if (elem_busy !== 1'b1) begin
-            fail("elem_busy low while wb_last is offered");
-          end
-          last_cycle <= cycle;
-          record_done <= 1'b1;
+          last_cycle = cycle;
+          record_done = 1'b1;
         end
+      end else if (wb_last === 1'b1) begin
+        fail("wb_last without wb_valid");
       end
-      if (record_done && last_cycle + 1 == cycle && elem_busy !== 1'b0) begin
-        fail("elem_busy still high in the cycle after wb_last");
+      if (record_done && last_cycle + 1 == cycle) begin
+        if (elem_busy !== 1'b0) fail("elem_busy still high in the cycle after wb_last");
+        job_active = 1'b0;
+      end
+
+      // an accepted start opens a job; starts while busy are ignored
+      start_2 = start_1;
+      start_1 = elem_start === 1'b1 && elem_busy === 1'b0 && !start_1;
+      if (start_1) begin
+        if (job_active) fail("elem_start taken while a job is open");
+        job_active = 1'b1;
+        taken_count = 0;
+        record_done = 1'b0;
+        start_cycle = cycle;
       end
     end
+    ready_2 = ready_1;
+    ready_1 = wb_ready;
   end
+
+  // move to a quarter period after the next edge, where the bench drives
+  task automatic core_step();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
 
   // wait for the partition to drop elem_busy
   task automatic wait_idle();
     int guard;
     guard = 0;
     while (elem_busy !== 1'b0) begin
-      @(posedge clk_core);
+      core_step();
       guard++;
       if (guard > ELEMENT_TIMEOUT) begin
         fail("elem_busy never fell");
@@ -271,6 +308,8 @@ module txhm_chan_tb;
     logic [63:0] expected [4];
     logic [7:0] mu;
     int guard;
+    int cycles;
+    int floor;
     variant = int'(jobs[job][47:32]);
     index = int'(jobs[job][11:8]);
     part = int'(jobs[job][13:12]);
@@ -281,39 +320,54 @@ module txhm_chan_tb;
     end
     expected[0][5:0] = 6'(16 * part + index);
     wait_idle();
-    repeat (2 + draw(5)) @(posedge clk_core);
+
+    // Start in the first idle cycle, soon after, or after a long pause. A
+    // start just refused in the last busy cycle leaves one idle cycle, so
+    // that elem_start stays a one-cycle pulse.
+    if (late_start_driven) core_step();
+    late_start_driven = 1'b0;
+    case (draw(4))
+      0: ;
+      1: repeat (1 + draw(6)) core_step();
+      2: repeat (7 + draw(60)) core_step();
+      default: repeat (100 + draw(300)) core_step();
+    endcase
 
     // start pulse with the step shifts present only in its cycle
-    cfg_part_id <= 2'(part);
-    elem_index <= 4'(index);
-    cfg_mu_shift <= mu;
-    elem_start <= 1'b1;
-    job_start <= 1'b1;
-    record_done <= 1'b0;
-    busy_seen <= 1'b0;
-    @(posedge clk_core);
-    start_cycle = cycle;
-    elem_start <= 1'b0;
-    job_start <= 1'b0;
-    elem_index <= 4'(draw(16));
-    cfg_mu_shift <= ~mu;
-    @(posedge clk_core);
-    @(posedge clk_core);
-    busy_seen <= 1'b1;
+    cfg_part_id = 2'(part);
+    elem_index = 4'(index);
+    cfg_mu_shift = mu;
+    elem_start = 1'b1;
+    core_step();
+    elem_start = 1'b0;
+    elem_index = 4'(draw(16));
+    cfg_mu_shift = ~mu;
+    core_step();
+    core_step();
 
     // starts while busy must be ignored
     for (int pulse = 0; pulse < spurious_starts; pulse++) begin
-      repeat (500 + draw(3000)) @(posedge clk_core);
-      elem_index <= 4'(draw(16));
-      elem_start <= 1'b1;
-      @(posedge clk_core);
-      elem_start <= 1'b0;
+      repeat (500 + draw(3000)) core_step();
+      elem_index = 4'(draw(16));
+      cfg_mu_shift = 8'(draw(256));
+      elem_start = 1'b1;
+      core_step();
+      elem_start = 1'b0;
     end
 
     guard = 0;
     while (!record_done) begin
-      @(posedge clk_core);
+      core_step();
+      elem_start = 1'b0;
       guard++;
+
+      // a start in the cycle of wb_last, while elem_busy is still high, is ignored
+      if (spurious_starts > 0 && wb_valid === 1'b1 && wb_last === 1'b1) begin
+        elem_start = 1'b1;
+        elem_index = 4'(draw(16));
+        late_start_driven = 1'b1;
+      end
+
       if ((reset_after > 0 && guard == reset_after) || (reset_after < 0 && taken_count >= 2)) begin
         $display("reset in mid-element %0d after %0d cycles", job, guard);
         apply_reset(3 + draw(20));
@@ -324,34 +378,45 @@ module txhm_chan_tb;
         return;
       end
     end
-    @(posedge clk_core);
+
+    // the record is complete and elem_busy low, so the next job may start in this cycle
     for (int word = 0; word < 4; word++) begin
       if (taken[word] !== expected[word]) begin
         fail($sformatf("job %0d element %0d word %0d: got %h, expected %h", job, 16 * part + index, word,
                        taken[word], expected[word]));
       end
     end
-    if (int'(last_cycle - start_cycle) > element_cycles) begin
-      element_cycles = int'(last_cycle - start_cycle);
+    cycles = int'(last_cycle - start_cycle);
+    if (cycles > element_cycles) element_cycles = cycles;
+
+    // Every phase streams at its stated rate, so the element takes at
+    // least the correlation passes plus 4M cycles each for fit and residual.
+    // Withheld permits only lengthen the write-back.
+    floor = (txhm_pkg::MAX_LAG / txhm_pkg::LAGS_PER_CYCLE) * 512 + 8 * (512 - int'(expected[0][21:16]));
+    if (cycles < floor || (ready_mode == 0 && cycles > floor + ELEMENT_SLACK)) begin
+      fail($sformatf("job %0d: element took %0d cycles, expected %0d to %0d", job, cycles, floor,
+                     floor + ELEMENT_SLACK));
     end
-    $display("job %0d element %0d variant %0d: record checked, %0d cycles", job, 16 * part + index, variant,
-             last_cycle - start_cycle);
+    $display("job %0d element %0d variant %0d: record checked, %0d cycles (%0d over the streaming time)", job,
+             16 * part + index, variant, cycles, cycles - floor);
   endtask
 
   // synchronous reset, checking that the partition stays quiet
   task automatic apply_reset(input int length);
-    rst_n <= 1'b0;
-    in_reset <= 1'b1;
-    elem_start <= 1'b0;
-    @(posedge clk_core);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    core_step();
     for (int count = 0; count < length; count++) begin
-      @(posedge clk_core);
-      if (wb_valid === 1'b1) fail("wb_valid high during reset");
+      // a start during reset must be ignored
+      elem_start = count == length / 2;
+      core_step();
+      if (count > 0 && (wb_valid !== 1'b0 || cap_rd_en !== 1'b0)) fail("wb_valid or cap_rd_en high during reset");
     end
-    rst_n <= 1'b1;
-    @(posedge clk_core);
-    in_reset <= 1'b0;
-    @(posedge clk_core);
+    elem_start = 1'b0;
+    rst_n = 1'b1;
+    core_step();
+    in_reset = 1'b0;
+    core_step();
     if (elem_busy !== 1'b0 || wb_valid !== 1'b0 || cap_rd_en !== 1'b0) begin
       fail("partition not idle after reset");
     end
@@ -381,7 +446,10 @@ module txhm_chan_tb;
     spurious_starts = 0;
     in_reset = 1'b1;
     record_done = 1'b0;
-    busy_seen = 1'b0;
+    job_active = 1'b0;
+    late_start_driven = 1'b0;
+    read_seen = 1'b0;
+    address_seen = '0;
     taken_count = 0;
     last_cycle = 0;
     start_cycle = 0;
@@ -396,10 +464,9 @@ module txhm_chan_tb;
     scan_en = 1'b0;
     scan_in = '0;
     elem_start = 1'b0;
-    job_start = 1'b0;
     elem_index = '0;
     cfg_part_id = '0;
-    cfg_mu_shift = 8'h8a;
+    cfg_mu_shift = 8'h69;
     rst_n = 1'b0;
     for (int n = 0; n < JOB_LINES; n++) jobs[n] = {8'hff, 56'h0};
     // load the vectors over a marker, so that a missing file is seen
@@ -420,6 +487,7 @@ module txhm_chan_tb;
       "permits":    run_number = 1;
       "saturation": run_number = 2;
       "reset":      run_number = 3;
+      "delays":     run_number = 4;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -435,11 +503,11 @@ module txhm_chan_tb;
     $display("test %s: %0d elements, clk_core period %0.6f ns", test_name, selected.size(), period_ns);
 
     // reset
-    repeat (8) @(posedge clk_core);
-    rst_n <= 1'b1;
-    @(posedge clk_core);
-    in_reset <= 1'b0;
-    repeat (4) @(posedge clk_core);
+    repeat (8) core_step();
+    rst_n = 1'b1;
+    core_step();
+    in_reset = 1'b0;
+    repeat (4) core_step();
 
     case (test_name)
       "permits": begin
@@ -461,7 +529,9 @@ module txhm_chan_tb;
       end
     endcase
     wait_idle();
-    repeat (10) @(posedge clk_core);
+
+    // the partition stays quiet once idle
+    repeat (400) core_step();
 
     if (element_cycles > ELEMENT_LIMIT) begin
       fail($sformatf("element took %0d cycles, the limit is %0d", element_cycles, ELEMENT_LIMIT));

@@ -10,10 +10,13 @@ module txhm_top_tb;
   localparam logic [63:0] MISSING = 64'hdead_beef_0bad_f00d;
   localparam int PLAN_LINES = 4096;
   localparam int PHASES = 2;
-  localparam int VISITS = 16;
+  localparam int VISITS = 40;
   localparam int ELEMENT_LIMIT = 16000;
+  localparam int ELEMENT_SLACK = 600;
   localparam real SMP_PERIOD = 2.034505;
+  localparam real OVERRUN_PERIOD = 0.6;
   localparam real PCLK_PERIOD = 10.0;
+  localparam real EDGE_MARGIN = 0.06;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -47,12 +50,18 @@ module txhm_top_tb;
   localparam int MODE_STOP = 2;
   localparam int MODE_UNSETTLE = 3;
   localparam int MODE_SWITCH = 4;
+  localparam int MODE_OVERRUN = 5;
 
   // source states
   localparam int SOURCE_IDLE = 0;
   localparam int SOURCE_SETTLE = 1;
   localparam int SOURCE_STREAM = 2;
   localparam int SOURCE_AFTER = 3;
+
+  // scheduler order tracking
+  localparam int ORDER_UNKNOWN = 0;
+  localparam int ORDER_FROM_START = 1;
+  localparam int ORDER_AFTER = 2;
 
   // ports
   logic        clk_core;
@@ -137,7 +146,11 @@ module txhm_top_tb;
 
   // bench state
   string       test_name;
+  real         core_edge_time;
+  real         smp_edge_time;
+  real         pclk_edge_time;
   real         period_ns;
+  real         smp_half;
   int          errors;
   int          protocol_errors [16];
   longint unsigned seed;
@@ -157,8 +170,15 @@ module txhm_top_tb;
   int          source_visit [64];
   int          visits_started;
   logic        strobe_seen;
+  logic [5:0]  select_seen;
   logic        strobe_previous;
   logic [5:0]  select_previous;
+  logic        strobe_since_reset;
+  int          stale_beats;
+  int          order_state;
+  logic        order_repeat;
+  logic [63:0] mask_now;
+  int          last_selected;
   int          smp_quiet;
   logic        source_after_reset;
   real         strobe_time [64];
@@ -168,6 +188,7 @@ module txhm_top_tb;
   // results consumer and scoreboard
   int          consumer_mode;
   logic        hold_ready;
+  int          pause_left;
   logic [63:0] beats [4];
   int          beat_count;
   logic        valid_previous;
@@ -197,6 +218,7 @@ module txhm_top_tb;
 
   // APB
   logic        apb_busy;
+  int          apb_waits;
   int          apb_quiet;
   int          apb_reset_edges;
 
@@ -209,8 +231,9 @@ module txhm_top_tb;
 
   initial begin
     clk_smp = 1'b0;
+    smp_half = SMP_PERIOD / 2.0;
     #0.31;
-    forever #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
+    forever #(smp_half) clk_smp = ~clk_smp;
   end
 
   initial begin
@@ -218,6 +241,22 @@ module txhm_top_tb;
     #1.73;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
+
+  // last edge of each clock, so that resets change away from every edge
+  always @(posedge clk_core or negedge clk_core) core_edge_time = $realtime;
+  always @(posedge clk_smp or negedge clk_smp) smp_edge_time = $realtime;
+  always @(posedge pclk or negedge pclk) pclk_edge_time = $realtime;
+
+  function automatic logic near_edge(input real last, input real half);
+    return $realtime - last < EDGE_MARGIN || last + half - $realtime < EDGE_MARGIN;
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_edge(core_edge_time, period_ns / 2.0) || near_edge(smp_edge_time, smp_half) ||
+           near_edge(pclk_edge_time, PCLK_PERIOD / 2.0)) begin
+      #(0.01);
+    end
+  endtask
 
   // watchdog
   initial begin
@@ -287,12 +326,16 @@ module txhm_top_tb;
   function automatic logic [63:0] variant_beat(input int variant, input int n);
     int capture;
     int rotation;
-    logic [63:0] beat;
+    int shift;
+    logic [63:0] ref_beat;
+    logic [63:0] obs_beat;
     capture = int'(variants[variant][15:0]);
     rotation = int'(variants[variant][24:16]);
-    beat = captures[capture * 512 + ((n + rotation) % 512)];
-    return {move_sample(beat[63:32], variants[variant][27:25], int'(variants[variant][47:32])),
-            move_sample(beat[31:0], variants[variant][27:25], 4096)};
+    shift = int'(variants[variant][63:56]);
+    ref_beat = captures[capture * 512 + ((n + rotation) % 512)];
+    obs_beat = captures[capture * 512 + ((n + rotation + 512 - shift) % 512)];
+    return {move_sample(obs_beat[63:32], variants[variant][27:25], int'(variants[variant][47:32])),
+            move_sample(ref_beat[31:0], variants[variant][27:25], 4096)};
   endfunction
 
   // record of a variant as the results port sends it
@@ -318,6 +361,12 @@ module txhm_top_tb;
 
   function automatic logic [127:0] snapshot(input logic [255:0] value);
     return {value[159:144], value[191:160], value[207:192], value[127:64]};
+  endfunction
+
+  // Every phase streams at its stated rate, so an element takes at least
+  // the correlation passes plus 4M clk_core cycles each for fit and residual.
+  function automatic int streaming_cycles(input logic [63:0] word0);
+    return (txhm_pkg::MAX_LAG / txhm_pkg::LAGS_PER_CYCLE) * 512 + 8 * (512 - int'(word0[21:16]));
   endfunction
 
   function automatic int next_count(input int count);
@@ -407,6 +456,23 @@ module txhm_top_tb;
 
   // sample source and switch checks
 
+  // Sample the switch outputs mid-cycle. The DUT's clk_smp logic sits
+  // behind a clock mux, so its outputs may already move in the edge's time
+  // step; the source acts on these copies at the next edge.
+  always @(negedge clk_smp) begin
+    strobe_seen = sw_strobe;
+    select_seen = sw_sel;
+
+    // put a stale matching beat in some strobe cycles, which must be ignored
+    if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1 && sw_strobe === 1'b1 &&
+        draw(2) == 0) begin
+      smp_tvalid <= 1'b1;
+      smp_tdata <= {draw(32'hffffffff), draw(32'hffffffff)};
+      smp_tuser <= {1'b0, 1'b1, sw_sel};
+      stale_beats++;
+    end
+  end
+
   always @(posedge clk_smp) begin
     logic [63:0] beat;
     logic        valid;
@@ -417,18 +483,29 @@ module txhm_top_tb;
     smp_cycle <= smp_cycle + 1;
     if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1) begin
       smp_quiet <= 0;
+      strobe_since_reset <= 1'b0;
     end else if (smp_quiet < 8) begin
       smp_quiet <= smp_quiet + 1;
     end
 
     // switch select protocol
     if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1) begin
-      if ($isunknown(sw_strobe) || $isunknown(sw_sel)) protocol_fail(0, "unknown sw_strobe or sw_sel");
-      if (sw_strobe === 1'b1 && strobe_previous === 1'b1) protocol_fail(1, "sw_strobe high for two cycles");
-      if (sw_sel !== select_previous && sw_strobe !== 1'b1) protocol_fail(2, "sw_sel changed without sw_strobe");
+      if ($isunknown(strobe_seen) || $isunknown(select_seen)) protocol_fail(0, "unknown sw_strobe or sw_sel");
+      if (strobe_seen === 1'b1 && strobe_previous === 1'b1) protocol_fail(1, "sw_strobe high for two cycles");
+      if (select_seen !== select_previous && strobe_seen !== 1'b1) protocol_fail(2, "sw_sel changed without sw_strobe");
+      if (!strobe_since_reset && strobe_seen !== 1'b1 && select_seen !== 6'd0) protocol_fail(10, "sw_sel not 0 after reset");
+      if (strobe_seen === 1'b1) strobe_since_reset <= 1'b1;
     end
-    strobe_previous <= sw_strobe;
-    select_previous <= sw_sel;
+    strobe_previous <= strobe_seen;
+    select_previous <= select_seen;
+
+    // a core reset starts the scheduler again from visit 0, and a sample
+    // reset may repeat the element that it cut
+    if (rst_core_n !== 1'b1) begin
+      order_state = ORDER_FROM_START;
+      mask_now = '1;
+    end
+    if (rst_smp_n !== 1'b1) order_repeat = 1'b1;
 
     // abort the stream when the capture path is reset
     if (rst_core_n !== 1'b1 && source_state != SOURCE_IDLE) begin
@@ -445,8 +522,8 @@ module txhm_top_tb;
     end
 
     // new selection
-    if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1 && sw_strobe === 1'b1) begin
-      start_visit(int'(sw_sel));
+    if (judge && smp_quiet >= 6 && rst_smp_n === 1'b1 && rst_core_n === 1'b1 && strobe_seen === 1'b1) begin
+      start_visit(int'(select_seen));
     end
 
     // next beat
@@ -465,7 +542,7 @@ module txhm_top_tb;
         end
       end
       SOURCE_STREAM: begin
-        valid = draw(100) < 85;
+        valid = source_mode == MODE_OVERRUN || draw(100) < 85;
         element = 6'(source_element);
         settled = 1'b1;
         if (valid) begin
@@ -501,14 +578,44 @@ module txhm_top_tb;
         end
       end
     endcase
-    smp_tvalid <= valid;
-    smp_tdata <= beat;
-    smp_tuser <= {1'b0, settled, element};
+
+    // drive the beat a quarter period after the edge
+    smp_tvalid <= #(smp_half / 2.0) valid;
+    smp_tdata <= #(smp_half / 2.0) beat;
+    smp_tuser <= #(smp_half / 2.0) {draw(2) == 0, settled, element};
   end
+
+  // visit order of the scheduler
+  function automatic int visit_of(input int element);
+    return 4 * (element % 16) + element / 16;
+  endfunction
+
+  function automatic int next_enabled(input int visit);
+    int element;
+    for (int step = 1; step <= 64; step++) begin
+      element = 16 * ((visit + step) % 4) + ((visit + step) % 64) / 4;
+      if (mask_now[element]) return element;
+    end
+    return -1;
+  endfunction
 
   // take the plan entry of a new selection
   task automatic start_visit(input int element);
     int visit;
+    int want;
+
+    // scheduler order over the enabled elements, resuming after a RUN clear
+    if (order_state != ORDER_UNKNOWN) begin
+      want = next_enabled(order_state == ORDER_FROM_START ? -1 : visit_of(last_selected));
+      if (element != want && !(order_repeat && element == last_selected)) begin
+        fail($sformatf("selection of element %0d, expected element %0d after %s", element, want,
+                       order_state == ORDER_FROM_START ? "a core reset" : $sformatf("element %0d", last_selected)));
+      end
+    end
+    order_state = ORDER_AFTER;
+    order_repeat = 1'b0;
+    last_selected = element;
+
     visit = phase_loose[phase] ? 0 : source_visit[element];
     if (source_state == SOURCE_SETTLE || source_state == SOURCE_STREAM) begin
       if (source_mode == MODE_NORMAL) begin
@@ -526,6 +633,10 @@ module txhm_top_tb;
     source_element = element;
     source_variant = visit_variant[phase][element][visit];
     source_mode = visit_mode[phase][element][visit];
+
+    // Only an overrun capture runs clk_smp faster than clk_core can drain
+    // the capture FIFO. The specified clocks never fill it.
+    smp_half = (source_mode == MODE_OVERRUN ? OVERRUN_PERIOD : SMP_PERIOD) / 2.0;
     source_sample = 0;
     source_settle = 3 + int'(draw(6));
     source_state = SOURCE_SETTLE;
@@ -547,7 +658,8 @@ module txhm_top_tb;
 
   // results consumer and scoreboard
 
-  always @(posedge clk_core) begin
+  // judge each clk_core cycle mid-cycle, when the outputs and res_ready are settled
+  always @(negedge clk_core) begin
     core_cycle <= core_cycle + 1;
     if (rst_core_n !== 1'b1) begin
       if (core_reset_cycles >= 2 && judge && res_valid !== 1'b0) protocol_fail(3, "res_valid high while rst_core_n is low");
@@ -563,6 +675,7 @@ module txhm_top_tb;
           if (res_valid !== 1'b1 || res_data !== data_previous) protocol_fail(5, "result beat changed while res_ready was low");
         end
         if (alarm_quiet && res_alarm !== 1'b0) protocol_fail(6, "res_alarm high before any flag was earned");
+        if (beat_count > 0 && res_valid !== 1'b1) protocol_fail(11, "gap in res_valid inside a result");
         if (res_valid === 1'b1 && beat_count == 0 && !first_beat_armed) begin
           first_beat_time = $realtime;
           first_beat_armed = 1'b1;
@@ -583,9 +696,27 @@ module txhm_top_tb;
       data_previous <= res_data;
     end
 
-    // consumer pattern
-    if (consumer_mode == 1 && hold_ready) res_ready <= 1'b0;
-    else res_ready <= draw(100) < 80;
+  end
+
+  // Consumer pattern, driven a quarter period after the edge: mostly
+  // ready with short pauses, held low during a stall, or ready one cycle in
+  // six so that results queue behind a full skid buffer.
+  always @(posedge clk_core) begin
+    logic ready;
+    if (consumer_mode == 1 && hold_ready) begin
+      ready = 1'b0;
+    end else if (consumer_mode == 2) begin
+      ready = core_cycle % 6 == 0;
+    end else if (pause_left > 0) begin
+      ready = 1'b0;
+      pause_left--;
+    end else if (draw(100) < 3) begin
+      ready = 1'b0;
+      pause_left = 1 + int'(draw(12));
+    end else begin
+      ready = draw(100) < 85;
+    end
+    res_ready <= #(period_ns / 4.0) ready;
   end
 
   // compare one result with the plan
@@ -652,8 +783,8 @@ module txhm_top_tb;
         (elapsed < 4090.0 || elapsed > 4096.0 + 400.0)) begin
       fail($sformatf("element %0d timed out %0.0f clk_smp cycles after sw_strobe, expected 4,096", element, elapsed));
     end
-    if (failed && (planned_mode[element] == MODE_UNSETTLE || planned_mode[element] == MODE_SWITCH) &&
-        elapsed >= 4096.0) begin
+    if (failed && (planned_mode[element] == MODE_UNSETTLE || planned_mode[element] == MODE_SWITCH ||
+                   planned_mode[element] == MODE_OVERRUN) && elapsed >= 4096.0) begin
       fail($sformatf("element %0d failed only at the timeout, expected at the bad beat", element));
     end
 
@@ -685,7 +816,8 @@ module txhm_top_tb;
 
   // APB master
 
-  always @(posedge pclk) begin
+  // judge each pclk cycle mid-cycle, with the master's inputs of that cycle
+  always @(negedge pclk) begin
     if (rst_apb_n !== 1'b1) begin
       apb_quiet <= 0;
       apb_reset_edges <= apb_reset_edges + 1;
@@ -712,16 +844,23 @@ module txhm_top_tb;
     done = 1'b0;
     read_data = '0;
     error = 1'b0;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
+
+    // setup phase, driven a quarter period after the edge
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #(PCLK_PERIOD / 4.0);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+
+    // access phase, with the response taken mid-cycle
+    @(posedge pclk);
+    #(PCLK_PERIOD / 4.0);
+    apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (rst_apb_n !== 1'b1) break;
       if (apb_pready === 1'b1) begin
         done = 1'b1;
@@ -735,12 +874,17 @@ module txhm_top_tb;
         break;
       end
     end
+    apb_waits = waits;
     if (done && !error && waits < 2) fail($sformatf("APB access to %h with %0d wait states", address, waits));
     if (done && !write && $isunknown(read_data) && address != REG_MEM_DATA0 && address < 12'h044) begin
       fail($sformatf("unknown read data from %h", address));
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+
+    // leave the access phase after the edge that ends it
+    @(posedge pclk);
+    #(PCLK_PERIOD / 4.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_busy = 1'b0;
   endtask
 
@@ -772,6 +916,7 @@ module txhm_top_tb;
     logic done;
     apb(write, address, 32'hffffffff, data, error, done);
     if (!done || !error) fail($sformatf("access to %h (write %b) not refused", address, write));
+    if (apb_waits < 2) fail($sformatf("refused access to %h with %0d wait states", address, apb_waits));
     if (!write && data !== 32'h0) fail($sformatf("refused read of %h returned %h", address, data));
   endtask
 
@@ -781,10 +926,15 @@ module txhm_top_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  task automatic set_mask(input logic [63:0] mask);
+    reg_write(REG_MASK_LO, mask[31:0]);
+    reg_write(REG_MASK_HI, mask[63:32]);
+    mask_now = mask;
+  endtask
+
   task automatic program_phase(input int p);
     reg_write(REG_THRESHOLD, {16'h0, phase_threshold[p]});
-    reg_write(REG_MASK_LO, phase_mask[p][31:0]);
-    reg_write(REG_MASK_HI, phase_mask[p][63:32]);
+    set_mask(phase_mask[p]);
     reg_write(REG_CTRL, 32'h1);
   endtask
 
@@ -873,6 +1023,7 @@ module txhm_top_tb;
                               input real smp_ns, input real apb_ns);
     real longest;
     longest = 0.0;
+    away_from_edges();
     if (core) begin
       rst_core_n = 1'b0;
       if (core_ns > longest) longest = core_ns;
@@ -888,14 +1039,17 @@ module txhm_top_tb;
     fork
       if (core) begin
         #(core_ns);
+        away_from_edges();
         rst_core_n = 1'b1;
       end
       if (smp) begin
         #(smp_ns);
+        away_from_edges();
         rst_smp_n = 1'b1;
       end
       if (apb_side) begin
         #(apb_ns);
+        away_from_edges();
         rst_apb_n = 1'b1;
       end
     join
@@ -976,6 +1130,9 @@ module txhm_top_tb;
       reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
       got[32 * word +: 32] = data;
     end
+    for (int word = 4; word < 8; word++) begin
+      reg_expect(REG_MEM_DATA0 + 12'(4 * word), 32'h0);
+    end
     if ((trend_known[element][slot] && got === trend_value[element][slot]) || (old_known && got === old_value) ||
         (new_waiting && got === new_value)) begin
       memory_checks++;
@@ -988,6 +1145,7 @@ module txhm_top_tb;
 
   task automatic run_workload();
     logic [31:0] cycles;
+    int floor;
     program_phase(0);
     stop_after(planned_visits(0, phase_sweeps[0]));
     drain(0);
@@ -995,6 +1153,19 @@ module txhm_top_tb;
     reg_read(REG_ELEM_CYCLES, cycles);
     $display("element time from outside: at most %0.0f clk_core cycles", cycle_bound);
     if (cycles > ELEMENT_LIMIT) fail($sformatf("ELEM_CYCLES %0d over the limit of %0d", cycles, ELEMENT_LIMIT));
+
+    // the longest element streams for the longest time
+    floor = 0;
+    for (int e = 0; e < 64; e++) begin
+      for (int v = 0; v < VISITS; v++) begin
+        if (visit_variant[0][e][v] >= 0 && streaming_cycles(records[4 * visit_variant[0][e][v]]) > floor) begin
+          floor = streaming_cycles(records[4 * visit_variant[0][e][v]]);
+        end
+      end
+    end
+    if (cycles < floor || cycles > floor + ELEMENT_SLACK) begin
+      fail($sformatf("ELEM_CYCLES %0d, expected %0d to %0d", cycles, floor, floor + ELEMENT_SLACK));
+    end
     if (real'(cycles) > cycle_bound || real'(cycles) < cycle_bound - 600.0) begin
       fail($sformatf("ELEM_CYCLES %0d does not fit the bound of %0.0f seen from outside", cycles, cycle_bound));
     end
@@ -1013,10 +1184,12 @@ module txhm_top_tb;
     if (flag_known == 64'h0) fail("no flag earned before the core reset");
     $display("core reset in mid-traffic, flags %h", flag_known);
     #(0.37);
+    away_from_edges();
     rst_core_n = 1'b0;
     new_phase();
     alarm_quiet = phase_flags[1] == 64'h0;
     #(100.0 * period_ns);
+    away_from_edges();
     rst_core_n = 1'b1;
     access_after_reset(1'b1);
 
@@ -1030,6 +1203,21 @@ module txhm_top_tb;
     stop_after(planned_visits(1, phase_sweeps[1]));
     drain(1);
     check_counters(1);
+  endtask
+
+  // counts past 31 and the trend words that the results imply
+  task automatic run_trend();
+    program_phase(0);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    drain(0);
+    check_counters(0);
+    for (int slot = 0; slot < 16; slot++) begin
+      check_trend_word(0, slot);
+      check_trend_word(56, slot);
+    end
+    check_state_word(0, 1'b0);
+    check_state_word(56, 1'b1);
+    if (memory_checks != 34) fail($sformatf("only %0d of 34 memory reads could be checked", memory_checks));
   endtask
 
   task automatic run_capture_fail();
@@ -1065,6 +1253,7 @@ module txhm_top_tb;
     if (value > ELEMENT_LIMIT || value == 0) fail($sformatf("ELEM_CYCLES %0d during the stall", value));
     $display("stall: DROPS %0d, ELEM_CYCLES %0d", phase_drops[0], value);
     hold_ready = 1'b0;
+    consumer_mode = 2;
     drain(0);
     check_counters(0);
   endtask
@@ -1073,13 +1262,17 @@ module txhm_top_tb;
     logic [31:0] value;
     int element;
     int pick;
+    int seen;
+    int started;
+    int guard;
+    int floor;
 
     // reset values
     reg_expect(REG_ID, 32'h54480001);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_MASK_LO, 32'hffffffff);
     reg_expect(REG_MASK_HI, 32'hffffffff);
-    reg_expect(REG_MU_SHIFT, 32'h8a);
+    reg_expect(REG_MU_SHIFT, 32'h69);
     reg_expect(REG_THRESHOLD, 32'h200);
     reg_expect(REG_STATUS, 32'h0);
     reg_expect(REG_DROPS, 32'h0);
@@ -1091,9 +1284,11 @@ module txhm_top_tb;
     reg_expect(REG_MEM_SEL, 32'h0);
 
     // reserved bits, ignored address bits and refused accesses
-    reg_write(REG_MU_SHIFT, 32'hffffff8a);
-    reg_expect(REG_MU_SHIFT, 32'h8a);
-    reg_expect(REG_MU_SHIFT | 12'h003, 32'h8a);
+    reg_write(REG_MU_SHIFT, 32'hffffff57);
+    reg_expect(REG_MU_SHIFT, 32'h57);
+    reg_expect(REG_MU_SHIFT | 12'h003, 32'h57);
+    reg_write(REG_MU_SHIFT, 32'h69);
+    reg_expect(REG_MU_SHIFT, 32'h69);
     reg_write(REG_THRESHOLD, 32'hffff0200);
     reg_expect(REG_THRESHOLD, 32'h200);
     reg_write(REG_CTRL, 32'hfffffffe);
@@ -1135,7 +1330,7 @@ module txhm_top_tb;
     reg_expect(REG_ELEM_CYCLES, 32'h0);
 
     // second sweep with other step shifts
-    reg_write(REG_MU_SHIFT, 32'h69);
+    reg_write(REG_MU_SHIFT, 32'h57);
     reg_write(REG_CTRL, 32'h1);
     while (results_seen < 8) begin
       element = 16 * (pick % 4) + 4;
@@ -1144,13 +1339,48 @@ module txhm_top_tb;
       pick++;
       if (visits_started >= planned_visits(0, 2)) reg_write(REG_CTRL, 32'h0);
     end
+    wait_idle();
+
+    // each partition alone, with ELEM_CYCLES cleared before
+    for (int p = 0; p < 4; p++) begin
+      element = 16 * p + 4;
+      seen = results_seen;
+      started = visits_started;
+      reg_write(REG_ELEM_CYCLES, 32'h0);
+      set_mask(64'h1 << element);
+      reg_write(REG_CTRL, 32'h1);
+      stop_after(started + 1);
+      guard = 0;
+      while (results_seen == seen && guard < 200) begin
+        core_cycles(200);
+        guard++;
+      end
+      wait_idle();
+      reg_read(REG_ELEM_CYCLES, value);
+      floor = streaming_cycles(records[4 * visit_variant[0][element][2]]);
+      if (value < floor || value > floor + ELEMENT_SLACK) begin
+        fail($sformatf("ELEM_CYCLES %0d after element %0d alone, expected %0d to %0d", value, element, floor,
+                       floor + ELEMENT_SLACK));
+      end
+      $display("element %0d alone: ELEM_CYCLES %0d, %0d over the streaming time", element, value, value - floor);
+    end
+    set_mask(phase_mask[0]);
     drain(0);
     for (int p = 0; p < 4; p++) begin
       check_state_word(16 * p + 4, 1'b0);
-      check_trend_word(16 * p + 4, 0);
-      check_trend_word(16 * p + 4, 1);
+      for (int slot = 0; slot < 3; slot++) check_trend_word(16 * p + 4, slot);
     end
     check_counters(0);
+
+    // memory codes 5 to 7 select no memory and read as zeros
+    for (int code = 5; code < 8; code++) begin
+      check_state_word(16 * code - 76, 1'b0);
+      reg_write(REG_MEM_SEL, 32'(code * 256 + 4));
+      reg_expect(REG_MEM_SEL, 32'(code * 256 + 4));
+      for (int word = 0; word < 8; word++) reg_expect(REG_MEM_DATA0 + 12'(4 * word), 32'h0);
+    end
+    reg_write(REG_MEM_SEL, 32'hffffffff);
+    reg_expect(REG_MEM_SEL, 32'h7ff);
     $display("memory: %0d words read and matched", memory_checks);
     if (memory_checks < 24) fail($sformatf("only %0d memory reads could be checked", memory_checks));
   endtask
@@ -1181,7 +1411,7 @@ module txhm_top_tb;
     reg_expect(REG_MASK_LO, phase_mask[0][31:0]);
     reg_expect(REG_MASK_HI, phase_mask[0][63:32]);
     reg_expect(REG_CTRL, 32'h1);
-    reg_expect(REG_MU_SHIFT, 32'h8a);
+    reg_expect(REG_MU_SHIFT, 32'h69);
 
     // rst_apb_n alone at the start of a capture, without an access
     while (!(source_state == SOURCE_STREAM && source_element == 21 && source_sample >= 4)) @(posedge clk_smp);
@@ -1211,7 +1441,6 @@ module txhm_top_tb;
     int offset;
     logic [31:0] old_threshold;
     logic [31:0] threshold;
-    real access_start;
     real core_ns;
     real smp_ns;
     real apb_ns;
@@ -1239,7 +1468,7 @@ module txhm_top_tb;
       // the register file keeps its contents unless the core was reset
       if (choice == 2) begin
         reg_expect(REG_THRESHOLD, threshold);
-        reg_expect(REG_MU_SHIFT, 32'h8a);
+        reg_expect(REG_MU_SHIFT, 32'h69);
         reg_expect(REG_MASK_LO, phase_mask[0][31:0]);
         reg_expect(REG_MASK_HI, phase_mask[0][63:32]);
         reg_expect(REG_CTRL, 32'h1);
@@ -1296,16 +1525,21 @@ module txhm_top_tb;
       program_phase(0);
     end
 
-    // an access while only the core side is in reset ends at once, refused
+    // an access while only the core side is in reset ends after one wait state, refused
+    away_from_edges();
     rst_core_n = 1'b0;
     repeat (3) @(posedge pclk);
-    access_start = $realtime;
     apb(1'b1, REG_THRESHOLD, 32'h0555, data, error, done);
-    if (!done || !error || $realtime - access_start > 3.5 * PCLK_PERIOD) begin
-      fail($sformatf("access during rst_core_n: done %b, error %b after %0.1f ns", done, error,
-                     $realtime - access_start));
+    if (!done || !error || apb_waits != 1) begin
+      fail($sformatf("access during rst_core_n: done %b, error %b after %0d wait states", done, error, apb_waits));
+    end
+    apb(1'b0, REG_ID, 32'h0, data, error, done);
+    if (!done || !error || apb_waits != 1 || data !== 32'h0) begin
+      fail($sformatf("read during rst_core_n: done %b, error %b, data %h after %0d wait states", done, error, data,
+                     apb_waits));
     end
     repeat (8) @(posedge pclk);
+    away_from_edges();
     rst_core_n = 1'b1;
     bench_core_reset();
     repeat (10) @(posedge pclk);
@@ -1349,13 +1583,22 @@ module txhm_top_tb;
     source_sample = 0;
     source_settle = 0;
     visits_started = 0;
+    strobe_seen = 1'b0;
+    select_seen = '0;
     strobe_previous = 1'b0;
     select_previous = '0;
+    strobe_since_reset = 1'b0;
+    stale_beats = 0;
+    order_state = ORDER_FROM_START;
+    order_repeat = 1'b0;
+    mask_now = '1;
+    last_selected = 0;
     smp_quiet = 0;
     source_after_reset = 1'b0;
     source_rewinds = 0;
     consumer_mode = 0;
     hold_ready = 1'b0;
+    pause_left = 0;
     beat_count = 0;
     valid_previous = 1'b0;
     ready_previous = 1'b0;
@@ -1370,6 +1613,7 @@ module txhm_top_tb;
     alarm_quiet = 1'b1;
     memory_checks = 0;
     apb_busy = 1'b0;
+    apb_waits = 0;
     apb_quiet = 0;
     apb_reset_edges = 0;
     for (int e = 0; e < 64; e++) begin
@@ -1429,6 +1673,7 @@ module txhm_top_tb;
     judge = 1;
     for (int step = 0; step < 3; step++) begin
       #(draw(20000) / 1000.0);
+      away_from_edges();
       case ((int'(seed) + step) % 3)
         0: rst_core_n = 1'b1;
         1: rst_smp_n = 1'b1;
@@ -1444,14 +1689,18 @@ module txhm_top_tb;
       "workload": run_workload();
       "edges": run_edges();
       "capture_fail": run_capture_fail();
+      "overrun": run_capture_fail();
       "stall": run_stall();
       "memory": run_memory();
       "resets": run_resets();
       "reset_min": run_reset_min();
+      "trend": run_trend();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     core_cycles(100);
+    $display("%0d captures, %0d stale matching beats in strobe cycles, %0d memory words matched", visits_started,
+             stale_beats, memory_checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
