@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set database $::env(TXHM_CHECK_DB)
 set failures 0
-set tolerance_pct 8.0
+set tolerance_pct 5.0
 set tap_reach 30.0
 
 proc fail {message} {

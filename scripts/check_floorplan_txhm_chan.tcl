@@ -26,12 +26,15 @@ if {abs($core_area / $sized_area - 1.0) > 0.05} {
     $core_area $synthesized_area $area_growth $utilization $aspect]
 }
 
-# Check the utilization of placed cells and taps
+# Check the utilization of placed cells and taps. The 58% target is that of
+# the finished layout, so before the tree and repair the cells fill the
+# outline that much less than the growth allowed for.
 set placed_pct [expr {100.0 * $cell_area / $core_area}]
-if {abs($placed_pct - 100.0 * $utilization) > $tolerance_pct} {
-  fail [format "utilization %.1f%%, target %.0f%% +- %.0f" $placed_pct [expr {100.0 * $utilization}] $tolerance_pct]
+set placed_target [expr {100.0 * $utilization / $area_growth}]
+if {abs($placed_pct - $placed_target) > $tolerance_pct} {
+  fail [format "utilization %.1f%%, target %.1f%% (%.0f%% / %.2f) +- %.0f" $placed_pct $placed_target [expr {100.0 * $utilization}] $area_growth $tolerance_pct]
 } else {
-  pass [format "utilization %.1f%% (target %.0f%% +- %.0f)" $placed_pct [expr {100.0 * $utilization}] $tolerance_pct]
+  pass [format "utilization %.1f%% (target %.1f%% = %.0f%% / %.2f, +- %.0f)" $placed_pct $placed_target [expr {100.0 * $utilization}] $area_growth $tolerance_pct]
 }
 
 # Check the pin bands on the east edge, from the south

@@ -29,19 +29,19 @@ step() {
   fi
 }
 
-# reference model; a failing test passes CI only while tb/pending lists it
+# reference model; a failing test passes CI only while signoff/pending lists it
 model_tests() {
   python3 model/test_model.py
   local status=$?
   local listed failing
-  listed=$(sed -n 's/^model_\(test_[A-Za-z0-9_]*\) .*/\1/p' tb/pending | sort)
+  listed=$(sed -n 's/^model_\(test_[A-Za-z0-9_]*\) .*/\1/p' signoff/pending | sort)
   failing=$(grep -o '^FAIL test_[A-Za-z0-9_]*' $out/model.log | cut -c6- | sort)
   if ! grep -q "^[0-9]* passed, [0-9]* failed$" $out/model.log; then
     echo "model: no summary line"
     return 1
   fi
   if [ "$listed" != "$failing" ]; then
-    echo "model: failing tests and tb/pending differ"
+    echo "model: failing tests and signoff/pending differ"
     echo "failing: $failing"
     echo "listed: $listed"
     return 1

@@ -16,7 +16,7 @@ register interface.
 
 The design is **not signed off**. It is synthesized at full size and placed
 at both levels; clock trees, routing and the full sign-off run come next.
-Open items are in `signoff/pending` and `tb/pending`.
+Open items are in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -106,10 +106,10 @@ planned 26,000 cells of the values that keep the element budget.
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `chan/` partition, `top/` top |
 | `model/` | bit-accurate Python model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbenches of both levels, the state SRAM model, `pending` |
+| `tb/` | self-checking testbenches of both levels and the state SRAM model |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `scripts/` | flow checks, cell report, layout pictures, CI steps |
 | `sim/` | four-state Icarus checks of the reset and the divider phase |
-| `signoff/` | sign-off configurations, locked limits, `pending` |
+| `signoff/` | sign-off configurations, locked limits, `pending` (open items) |
 | `runs/` | the table of runs and a record of each run that decided something |
