@@ -254,6 +254,13 @@ def test_convergence_mu_shift_0x57_at_minus_10_dbfs():
     assert not failures, f"0x57 not converged in {len(failures)} captures"
 
 
+def test_convergence_mu_shift_0x78_at_minus_6_dbfs():
+    report = []
+    failures = convergence(0x78, (-6,), 2 * SEEDS, report)
+    print("\n".join(report))
+    assert not failures, f"0x78 not converged in {len(failures)} captures"
+
+
 def test_no_mu_shift_converges_at_minus_6_dbfs():
     captures = convergence_captures((-6,), 2 * SEEDS)
     best = (0, None)
