@@ -60,7 +60,8 @@ It runs `make ci` (`scripts/ci.sh`): the model's tests; `signoff run --only
 lock,design,bench,mutants` on both levels; the partition flow through global
 placement with its flow and floorplan checks and their planted faults;
 `signoff run --early` on both levels; and the four-state reset and divider
-phase checks with their phase fault. Its last line counts the steps.
+phase checks with their phase fault. Its last line counts the steps. A run
+from a clean checkout took 25 minutes on 15 cores (commit 0e0d324).
 
 ## Tools
 
