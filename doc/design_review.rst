@@ -147,3 +147,59 @@ testbench (``test=NAME``).
        12 um channel that holds the input buffer and the trunk.
      - Top floorplan script and the floorplan check (pin sides, channel
        widths); the sign-off electrical check on the top.
+   * - R14
+     - With one updated map for both users, the results port can clear an
+       element's mark before the neighbor test reaches it. While the test
+       works on element 8, element 9 is written back, sent and cleared, so
+       it is never tested and its flag and ``res_alarm`` stay stale. The
+       outcome then depends on ``res_ready``.
+     - serious
+     - The test takes its elements from a queue of its own that every
+       write-back fills. The results port's map is marked only by the test
+       and by failed captures. An assertion checks that no write-back finds
+       the queue full.
+     - Bench run ``test=workload``: flags of every result against the
+       model with a mostly ready consumer; the queue assertion in every
+       bench run.
+   * - R15
+     - A result held at the results port by ``res_ready`` for a whole sweep
+       is superseded by a write-back that finds the mark already set. The
+       port clears the mark when the old result is taken, so the newest
+       result is never sent. The port also has no place in the state SRAM
+       arbiter.
+     - serious
+     - The port is the third user of the state SRAM arbiter. It clears the
+       mark in the cycle in which its read of the whole word is granted, a
+       mark set in that cycle stays, and the beats come from that copy. An
+       element is not read between its write-back and the test's mark,
+       because its word is then newer than its mark and flag.
+     - Bench run ``test=stall``: ``res_ready`` low for three sweeps, then
+       every result and ``DROPS`` against the model.
+   * - R16
+     - The divider gates stay closed while the phase counters are held at
+       0, so the synchronously reset divided logic gets no edge in reset.
+       After a core reset during a write-back the sequencer resumes in its
+       old phase. Opening the gates in reset instead runs logic timed at
+       1,778 and 3,556 ps at 889 ps.
+     - serious
+     - The phase counters leave reset first, in one cycle at both levels,
+       and the gates follow the phase only. Every other core and
+       divided-clock flip-flop stays in reset for two ``clk_div4`` edges and
+       is released at the start of the third ``clk_div4`` period, in the
+       same cycle at both levels.
+     - Four-state Icarus checks: no divided edge sooner than its period,
+       also in reset; one release cycle on a ``clk_div4`` edge after two
+       ``clk_div4`` edges in reset; divided-clock state made unknown in
+       reset is known after the release. They fail on copies with the gates
+       opened in reset or the partition released with its divider.
+   * - R17
+     - Software reads a 256-bit state word in eight APB accesses. A
+       write-back between them gives the gain of one measurement with the
+       regrowth of the next, and no error is shown.
+     - minor
+     - A write to ``MEM_SEL`` copies the whole word into ``MEM_DATA0`` to
+       ``7`` from one SRAM read, and the registers change only at the next
+       ``MEM_SEL`` write.
+     - Bench run ``test=memory``: state and trend words read through
+       ``MEM_SEL`` during write-back traffic, each compared as one whole
+       record.

@@ -126,32 +126,32 @@ output is taken by one, except the capture read data, which comes straight
 from the SRAMs. Times below are in ``clk_core`` cycles at the partition's
 pins.
 
-====================== ====== ==================================================================
-port                   dir    description
-====================== ====== ==================================================================
-``clk_core``           in     core clock
-``rst_n``              in     synchronous reset from the top, active low
-``scan_mode``          in     as at the top
-``scan_en``            in     as at the top
-``scan_in[7:0]``       in     chain inputs
-``scan_out[7:0]``      out    chain outputs
-``elem_start``         in     one-cycle pulse that starts an element; ignored while ``elem_busy`` is high
-``elem_index[3:0]``    in     local element number (0 to 15), valid with ``elem_start``
-``elem_busy``          out    high from the second cycle after ``elem_start`` until the cycle after
-                              ``wb_last`` is offered
-``cap_rd_en``          out    reads both capture SRAMs at ``cap_rd_addr``
-``cap_rd_addr[7:0]``   out    word address in both capture SRAMs
-``cap_ref_rdata[63:0]`` in    reference word; it is at the pins in the cycle after the cycle in which
-                              ``cap_rd_en`` was high, and the port register takes it at the end of it
-``cap_obs_rdata[63:0]`` in    observation word, same timing
-``wb_valid``           out    ``wb_data`` holds a write-back word; every offered word is taken
-``wb_last``            out    marks the fourth and last word of a record
-``wb_data[63:0]``      out    write-back word (see Result record)
-``wb_ready``           in     permit: the partition offers a word in cycle ``t`` only if
-                              ``wb_ready`` was high in cycle ``t - 2``
-``cfg_part_id[1:0]``   in     partition number, tied at the top
-``cfg_mu_shift[7:0]``  in     LMS step shifts (register ``MU_SHIFT``); sampled at ``elem_start``
-====================== ====== ==================================================================
+======================= ====== ==================================================================
+port                    dir    description
+======================= ====== ==================================================================
+``clk_core``            in     core clock
+``rst_n``               in     synchronous reset from the top, active low
+``scan_mode``           in     as at the top
+``scan_en``             in     as at the top
+``scan_in[7:0]``        in     chain inputs
+``scan_out[7:0]``       out    chain outputs
+``elem_start``          in     one-cycle pulse that starts an element; ignored while ``elem_busy`` is high
+``elem_index[3:0]``     in     local element number (0 to 15), valid with ``elem_start``
+``elem_busy``           out    high from the second cycle after ``elem_start`` until the cycle after
+                               ``wb_last`` is offered
+``cap_rd_en``           out    reads both capture SRAMs at ``cap_rd_addr``
+``cap_rd_addr[7:0]``    out    word address in both capture SRAMs
+``cap_ref_rdata[63:0]`` in     reference word; it is at the pins in the cycle after the cycle in which
+                               ``cap_rd_en`` was high, and the port register takes it at the end of it
+``cap_obs_rdata[63:0]`` in     observation word, same timing
+``wb_valid``            out    ``wb_data`` holds a write-back word; every offered word is taken
+``wb_last``             out    marks the fourth and last word of a record
+``wb_data[63:0]``       out    write-back word (see Result record)
+``wb_ready``            in     permit: the partition offers a word in cycle ``t`` only if
+                               ``wb_ready`` was high in cycle ``t - 2``
+``cfg_part_id[1:0]``    in     partition number, tied at the top
+``cfg_mu_shift[7:0]``   in     LMS step shifts (register ``MU_SHIFT``); sampled at ``elem_start``
+======================= ====== ==================================================================
 
 A capture word holds two samples: bits ``[31:0]`` sample ``2a`` and bits
 ``[63:32]`` sample ``2a + 1`` of word ``a``, each with I in the low 16 bits
@@ -160,6 +160,11 @@ and Q in the high 16 bits.
 The partition reads the capture SRAMs only while ``elem_busy`` is high. It
 offers one record of four words for each element, the last with
 ``wb_last``, and drops ``elem_busy`` in the cycle after the last word.
+
+The partition leaves reset 10 cycles after ``rst_n`` rises. If cycle 0 is
+the first cycle with ``rst_n`` high at the pin, ``elem_start`` is ignored up
+to cycle 9 and taken from cycle 10. The top releases its own logic in the
+same cycle, so it never starts an element earlier.
 
 Result record
 -------------
@@ -237,8 +242,11 @@ offset     name             access reset        fields
 ========== ================ ====== ============ ==========================================================
 
 Counters saturate at all ones. A write to ``MEM_SEL`` completes only when the
-word is in ``MEM_DATA0`` to ``7``; ``apb_pready`` stays low until then. For the
-state memory only ``[5:0]`` of the word number is used. After a trend read
+word is in ``MEM_DATA0`` to ``7``; ``apb_pready`` stays low until then. The
+eight registers are a copy of the whole word from one SRAM read and change
+only at the next ``MEM_SEL`` write, so they always hold one record, even if
+the word is written again while you read them. For the state memory only
+``[5:0]`` of the word number is used. After a trend read
 ``MEM_DATA4`` to ``7`` read 0, and a read of memory 5 to 7 fills all eight
 with 0. When ``CTRL.RUN`` is set again after a clear, the scheduler goes on
 from the visit after the last one it started.
@@ -270,7 +278,11 @@ never meet on one resource.
 * Results. When an element's result is marked again before its earlier
   mark was sent, the earlier result is lost and ``DROPS`` counts one. The
   port sends the marked element with the lowest number first, starting
-  after the current result.
+  after the current result. The port clears a mark when its read of the
+  state word is granted, so a result that is written back and tested while
+  the previous one is being sent or held by ``res_ready`` is sent after it.
+  The port does not read an element between its write-back and the mark of
+  its neighbor test.
 * Neighbor test. Updated elements are tested in the order of their
   write-backs, lowest element first for write-backs in one cycle. A test
   reads the neighbors' counts and drift values as they stand when it

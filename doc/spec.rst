@@ -232,18 +232,25 @@ neighbors and ``sum`` the sum of their drifts,
 
 so an element is flagged when its drift departs from the mean drift of its
 neighbors by more than the threshold, and never before its fourth snapshot.
-The test then marks ``e`` for the results port. ``res_alarm`` is the OR of
-the 64 flags. The flags are cleared by ``rst_core_n``.
+The test then marks ``e`` for the results port. The queue is separate from
+the results port's map, so every written element is tested whether or not
+its result has been sent. ``res_alarm`` is the OR of the 64 flags. The flags
+are cleared by ``rst_core_n``.
 
 Results port
 ~~~~~~~~~~~~
 
-The results port keeps a 64-bit updated map. It picks the marked element
-with the lowest number, reads its state word, fills in the ``flag`` and
-``count`` fields as they stand at that read, clears the mark and sends the
-four beats. A skid buffer at the west edge registers ``res_ready`` and the
-outputs. A consumer that holds ``res_ready`` low loses only results that
-are superseded, and ``DROPS`` counts them.
+The results port keeps a 64-bit updated map, which only the neighbor test
+and failed captures mark. It picks the marked element with the lowest
+number, reads its state word through the state SRAM arbiter, fills in the
+``flag`` and ``count`` fields as they stand at that read and sends the four
+beats from that copy. The mark is cleared in the cycle in which the read is
+granted, and a mark set in the same cycle stays. An element is not picked
+or read between its write-back and the mark of its neighbor test, because
+its state word then already holds the new record while its mark and flag
+still belong to the previous one. A skid buffer at the west edge registers
+``res_ready`` and the outputs. A consumer that holds ``res_ready`` low loses
+only results that are superseded, and ``DROPS`` counts them.
 
 APB and memory access
 ~~~~~~~~~~~~~~~~~~~~~
@@ -256,16 +263,16 @@ holding ``apb_pready`` low. The SRAMs are read through ``MEM_SEL`` and
 Clocks
 ------
 
-=========== ============ ========== =========================================================
-clock       frequency    period     source
-=========== ============ ========== =========================================================
-``clk_core`` 1.125 GHz   888.9 ps   pin at the north-east corner
-``clk_div2`` 562.5 MHz   1777.8 ps  clock gate on ``clk_core`` in each partition
-``clk_div4`` 281.25 MHz  3555.6 ps  clock gate on ``clk_core`` in each partition and at the top
-``clk_smp``  491.52 MHz  2034.5 ps  pin on the south edge, asynchronous
-``pclk``     100 MHz     10 ns      pin on the west edge, asynchronous
-``clk_scan`` 100 MHz     10 ns      the ``clk_core`` pin in shift mode
-=========== ============ ========== =========================================================
+============ ============ ========== =========================================================
+clock        frequency    period     source
+============ ============ ========== =========================================================
+``clk_core`` 1.125 GHz    888.9 ps   pin at the north-east corner
+``clk_div2`` 562.5 MHz    1777.8 ps  clock gate on ``clk_core`` in each partition
+``clk_div4`` 281.25 MHz   3555.6 ps  clock gate on ``clk_core`` in each partition and at the top
+``clk_smp``  491.52 MHz   2034.5 ps  pin on the south edge, asynchronous
+``pclk``     100 MHz      10 ns      pin on the west edge, asynchronous
+``clk_scan`` 100 MHz      10 ns      the ``clk_core`` pin in shift mode
+============ ============ ========== =========================================================
 
 Dividers
 ~~~~~~~~
@@ -275,15 +282,16 @@ integrated clock gates. The counter is 0 in the first cycle after its reset
 ends and counts up by one every cycle. The gate of ``clk_div2`` is enabled
 in cycles with ``ph`` odd and the gate of ``clk_div4`` in cycles with ``ph =
 3``, so each divided edge is the ``clk_core`` edge that ends such a cycle.
-While the counter's reset is asserted both gates are enabled, so that the
-synchronous resets of the divided domains take effect. The gates' test
-enable is ``scan_mode``.
+The gates follow the counter in reset too. They are never forced open,
+because every path inside a divided domain is timed at that domain's period.
+The gates' test enable is ``scan_mode``.
 
 The reset of every counter comes from the ``rst_core_n`` synchronizer
 through exactly three ``clk_core`` flip-flops: at the top a three-stage
 pipeline, and for a partition the top's output register, the partition's
 port register and one internal stage. So all nine divided clocks leave
-reset in the same phase.
+reset in the same phase. The rest of the logic is released later (see
+Resets).
 
 Crossings between ``clk_core`` and the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +329,18 @@ capture FIFO, the sample receiver, the switch control, the capture writer
 and both switch toggles are held in reset. While either ``rst_core_n`` or
 ``rst_apb_n`` is asserted, both sides of the APB bridge are held in reset.
 
+The phase counters leave reset first, all in one ``clk_core`` cycle. Every
+other flip-flop that ``rst_core_n`` resets, on ``clk_core`` or on a divided
+clock, stays in reset for two more ``clk_div4`` edges. It is released on the
+``clk_core`` edge that starts the third ``clk_div4`` period, 8 ``clk_core``
+cycles after the counters. In this way the divided logic takes its
+synchronous reset on edges of its own clock. A two-stage release register
+at each level steps on its own divider's phase, so the top and the four
+partitions leave reset in the same cycle, 13 ``clk_core`` cycles after
+``rst_core_n`` rises. The release register is cleared from the synchronizer
+at the top and from the port register in a partition, so the reset takes
+effect without waiting for the dividers.
+
 ============== ====================== =================================================================
 reset          minimum length         what it alone does
 ============== ====================== =================================================================
@@ -340,7 +360,9 @@ reset          minimum length         what it alone does
 Each length covers the reset's own synchronizer and pipeline plus three
 cycles of every clock on the other side of a crossing that it clears. For
 ``rst_core_n`` that is two synchronizer stages, three pipeline stages and
-five ``pclk`` cycles (57 ``clk_core`` cycles) for the APB bridge.
+five ``pclk`` cycles (57 ``clk_core`` cycles) for the APB bridge. The 8
+cycles of the release step follow the end of the reset, so they add nothing
+to its minimum length.
 
 No port accepts a transfer while the logic behind it is in reset:
 

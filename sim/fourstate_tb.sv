@@ -70,6 +70,43 @@ module fourstate_tb;
   int div2_phase;
   int div4_phase;
 
+  // resets of the logic and of the dividers, top first
+  wire [4:0] logic_rst = {dut.u_chan3.reset_n, dut.u_chan2.reset_n, dut.u_chan1.reset_n,
+                          dut.u_chan0.reset_n, dut.u_resets.core_rst_n};
+  wire [4:0] divider_rst = {dut.u_chan3.divider_reset_n, dut.u_chan2.divider_reset_n,
+                            dut.u_chan1.divider_reset_n, dut.u_chan0.divider_reset_n,
+                            dut.u_resets.divider_rst_n};
+
+  // synchronously reset registers of the divided clocks
+  wire [3:0][7:0] chan_divided;
+  assign chan_divided[0] = {dut.u_chan0.u_sequencer.idle, dut.u_chan0.u_sequencer.run_correlation,
+                            dut.u_chan0.u_sequencer.run_fit, dut.u_chan0.u_sequencer.run_residual,
+                            dut.u_chan0.u_sequencer.run_write, dut.u_chan0.u_lms.in_valid,
+                            dut.u_chan0.u_regrowth.in_residual, dut.u_chan0.u_regrowth.done};
+  assign chan_divided[1] = {dut.u_chan1.u_sequencer.idle, dut.u_chan1.u_sequencer.run_correlation,
+                            dut.u_chan1.u_sequencer.run_fit, dut.u_chan1.u_sequencer.run_residual,
+                            dut.u_chan1.u_sequencer.run_write, dut.u_chan1.u_lms.in_valid,
+                            dut.u_chan1.u_regrowth.in_residual, dut.u_chan1.u_regrowth.done};
+  assign chan_divided[2] = {dut.u_chan2.u_sequencer.idle, dut.u_chan2.u_sequencer.run_correlation,
+                            dut.u_chan2.u_sequencer.run_fit, dut.u_chan2.u_sequencer.run_residual,
+                            dut.u_chan2.u_sequencer.run_write, dut.u_chan2.u_lms.in_valid,
+                            dut.u_chan2.u_regrowth.in_residual, dut.u_chan2.u_regrowth.done};
+  assign chan_divided[3] = {dut.u_chan3.u_sequencer.idle, dut.u_chan3.u_sequencer.run_correlation,
+                            dut.u_chan3.u_sequencer.run_fit, dut.u_chan3.u_sequencer.run_residual,
+                            dut.u_chan3.u_sequencer.run_write, dut.u_chan3.u_lms.in_valid,
+                            dut.u_chan3.u_regrowth.in_residual, dut.u_chan3.u_regrowth.done};
+  wire [9:0] top_divided = {dut.u_neighbor_test.state, dut.u_neighbor_test.cmd_take,
+                            dut.u_neighbor_test.read_request, dut.u_neighbor_test.mark,
+                            |dut.u_neighbor_test.tested, |dut.u_neighbor_test.flags,
+                            dut.u_neighbor_test.count[4:3]};
+
+  bit watching = 0;
+  int cycle = 0;
+  int last_edge [9];
+  int hold_edges;
+  logic [4:0] logic_rst_before;
+  int releases = 0;
+
   // compare the clocks in the high phase of every clk_core cycle
   always @(posedge clk_core) begin
     #(CORE_NS / 8.0);
@@ -99,6 +136,62 @@ module fourstate_tb;
     end
   end
 
+  // Watch the divided clocks also in reset: no edge comes sooner than the
+  // divided period, and the logic leaves reset in one cycle, on a clk_div4
+  // edge, after taking its reset on two clk_div4 edges. An edge counts as
+  // one in reset when the reset was low in the cycle before it.
+  always @(posedge clk_core) begin
+    #(CORE_NS / 8.0);
+    cycle++;
+    if (watching && test == "phase") begin
+      for (int clock = 0; clock < 9; clock++) begin
+        logic level;
+        int period;
+        level = clock < 5 ? div4[clock] : div2[clock - 5];
+        period = clock < 5 ? 4 : 2;
+        if (level === 1'b1) begin
+          if (cycle - last_edge[clock] < period) begin
+            errors++;
+            $display("FAIL %0t: divided clock %0d edge %0d cycles after the last", $time, clock,
+                     cycle - last_edge[clock]);
+          end
+          last_edge[clock] = cycle;
+        end
+      end
+      if (divider_rst !== 5'b11111) begin
+        hold_edges = 0;
+      end else if (logic_rst_before === 5'b00000 && div4 === 5'b11111) begin
+        hold_edges++;
+      end
+      if (logic_rst !== logic_rst_before && (logic_rst & ~logic_rst_before) !== 5'b00000) begin
+        releases++;
+        if (logic_rst_before !== 5'b00000 || logic_rst !== 5'b11111) begin
+          errors++;
+          $display("FAIL %0t: logic resets released apart %b to %b", $time, logic_rst_before, logic_rst);
+        end else if (div4 !== 5'b11111) begin
+          errors++;
+          $display("FAIL %0t: logic released away from a clk_div4 edge", $time);
+        end else if (hold_edges < 2) begin
+          errors++;
+          $display("FAIL %0t: logic released after %0d clk_div4 edges in reset", $time, hold_edges);
+        end
+      end
+    end
+    if (test == "xcheck") begin
+      for (int p = 0; p < 4; p++) begin
+        if (logic_rst[p + 1] === 1'b1 && (^chan_divided[p]) === 1'bx) begin
+          errors++;
+          $display("FAIL %0t: partition %0d divided-clock state unknown after reset %b", $time, p, chan_divided[p]);
+        end
+      end
+      if (logic_rst[0] === 1'b1 && (^top_divided) === 1'bx) begin
+        errors++;
+        $display("FAIL %0t: neighbor test state unknown after reset %b", $time, top_divided);
+      end
+    end
+    logic_rst_before = logic_rst;
+  end
+
   // reset every domain for its minimum length, released apart
   task automatic reset_all(input int offset_ps);
     checking = 0;
@@ -124,6 +217,7 @@ module fourstate_tb;
     div2_phase = 0;
     div4_phase = 0;
     checking = 1;
+    watching = 1;
   endtask
 
   // core reset alone, at a random point of the divided period
@@ -137,6 +231,27 @@ module fourstate_tb;
     div2_phase = 0;
     div4_phase = 0;
     checking = 1;
+  endtask
+
+  // Make the divided-clock state unknown while the dividers are held, so
+  // that only the resets that these registers take afterwards clear it
+  task automatic poison_divided();
+    dut.u_chan0.u_sequencer.idle = 1'bx;
+    dut.u_chan0.u_sequencer.run_correlation = 1'bx;
+    dut.u_chan0.u_sequencer.run_write = 1'bx;
+    dut.u_chan0.u_lms.in_valid = 1'bx;
+    dut.u_chan0.u_regrowth.done = 1'bx;
+    dut.u_chan1.u_sequencer.idle = 1'bx;
+    dut.u_chan1.u_sequencer.run_fit = 1'bx;
+    dut.u_chan1.u_regrowth.in_residual = 1'bx;
+    dut.u_chan2.u_sequencer.idle = 1'bx;
+    dut.u_chan2.u_sequencer.run_residual = 1'bx;
+    dut.u_chan3.u_sequencer.idle = 1'bx;
+    dut.u_chan3.u_lms.in_valid = 1'bx;
+    dut.u_neighbor_test.state = 'x;
+    dut.u_neighbor_test.flags = 'x;
+    dut.u_neighbor_test.tested = 'x;
+    $display("fourstate: divided-clock state made unknown at %0t", $time);
   endtask
 
   // one APB write
@@ -188,7 +303,14 @@ module fourstate_tb;
       // start the scheduler and let captures wait for samples
       apb_write(12'h004, 32'h1);
       repeat (3000) @(posedge clk_core);
-      reset_all($urandom(seed) % 889);
+      fork
+        reset_all($urandom(seed) % 889);
+        begin
+          wait (rst_core_n === 1'b0);
+          repeat (12) @(negedge clk_core);
+          poison_divided();
+        end
+      join
       apb_write(12'h004, 32'h1);
       repeat (1000) @(posedge clk_core);
     end
@@ -196,6 +318,10 @@ module fourstate_tb;
     if (checked == 0) begin
       errors++;
       $display("FAIL: nothing was checked");
+    end
+    if (test == "phase" && releases < 24) begin
+      errors++;
+      $display("FAIL: only %0d reset releases seen", releases);
     end
     $display("fourstate: %0d samples checked, %0d errors", checked, errors);
     if (errors == 0) $display("FOURSTATE PASS %s", test);

@@ -1,15 +1,18 @@
 #!/bin/bash
 # Four-state reset and divider phase checks in Icarus
 #
-# Usage: sim/run_fourstate.sh [--bad | --bad-phase]
+# Usage: sim/run_fourstate.sh [--bad | --bad-phase | --bad-gate | --bad-release]
 # --bad runs both checks on a copy of the RTL whose reset synchronizer never
 # asserts, and passes only if both checks then fail. --bad-phase adds one
 # reset stage in front of the partitions' dividers, and passes only if the
-# phase check then fails.
+# phase check then fails. --bad-gate opens the partitions' gates in reset and
+# passes only if the phase check fails. --bad-release releases the partitions'
+# logic with their dividers and passes only if both checks fail.
+# FOURSTATE_OUT overrides the build folder.
 
 set -u
 cd "$(dirname "$0")/.."
-out=build/sim/fourstate
+out=${FOURSTATE_OUT:-build/sim/fourstate}
 mode=${1:-good}
 rtl=rtl
 mkdir -p $out
@@ -31,8 +34,23 @@ fi
 if [ "$mode" = "--bad-phase" ]; then
   rm -rf $out/bad_rtl
   cp -r rtl $out/bad_rtl
-  sed -i 's/    reset_n <= rst_n_pin;/    rst_n_extra <= rst_n_pin;\n    reset_n <= rst_n_extra;/; s/  logic rst_n_pin;/  logic rst_n_pin;\n  logic rst_n_extra;/' $out/bad_rtl/chan/txhm_chan_reset.sv
-  grep -q "rst_n_extra" $out/bad_rtl/chan/txhm_chan_reset.sv || { echo "FAIL: patch did not apply"; exit 1; }
+  sed -i 's/    divider_reset_n <= rst_n_pin;/    rst_n_extra <= rst_n_pin;\n    divider_reset_n <= rst_n_extra;/; s/  logic       rst_n_pin;/  logic       rst_n_pin;\n  logic       rst_n_extra;/' $out/bad_rtl/chan/txhm_chan_reset.sv
+  [ "$(grep -c "rst_n_extra" $out/bad_rtl/chan/txhm_chan_reset.sv)" -eq 3 ] || { echo "FAIL: patch did not apply"; exit 1; }
+  rtl=$out/bad_rtl
+fi
+
+if [ "$mode" = "--bad-gate" ]; then
+  rm -rf $out/bad_rtl
+  cp -r rtl $out/bad_rtl
+  sed -i 's/assign enable_div2 = phase\[0\];/assign enable_div2 = !reset_n || phase[0];/; s/assign enable_div4 = (phase == 2'"'"'d3);/assign enable_div4 = !reset_n || (phase == 2'"'"'d3);/' $out/bad_rtl/chan/txhm_chan_clkgen.sv
+  [ "$(grep -c "!reset_n ||" $out/bad_rtl/chan/txhm_chan_clkgen.sv)" -eq 2 ] || { echo "FAIL: patch did not apply"; exit 1; }
+  rtl=$out/bad_rtl
+fi
+if [ "$mode" = "--bad-release" ]; then
+  rm -rf $out/bad_rtl
+  cp -r rtl $out/bad_rtl
+  sed -i 's/assign reset_n = release_stage\[1\];/assign reset_n = divider_reset_n;/' $out/bad_rtl/chan/txhm_chan_reset.sv
+  grep -q "assign reset_n = divider_reset_n;" $out/bad_rtl/chan/txhm_chan_reset.sv || { echo "FAIL: patch did not apply"; exit 1; }
   rtl=$out/bad_rtl
 fi
 
@@ -64,6 +82,22 @@ if [ "$mode" = "--bad-phase" ]; then
     exit 0
   fi
   echo "FAIL: the phase check passed with an extra reset stage"
+  exit 1
+fi
+if [ "$mode" = "--bad-gate" ]; then
+  if grep -q "^FOURSTATE FAIL phase" $out/phase.log; then
+    echo "fourstate: the phase check caught the gates opened in reset"
+    exit 0
+  fi
+  echo "FAIL: the phase check passed with the gates opened in reset"
+  exit 1
+fi
+if [ "$mode" = "--bad-release" ]; then
+  if [ $failed -eq 2 ]; then
+    echo "fourstate: both checks caught the early release"
+    exit 0
+  fi
+  echo "FAIL: a check passed with the early release"
   exit 1
 fi
 if [ "$mode" = "--bad" ]; then

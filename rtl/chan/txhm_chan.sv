@@ -28,6 +28,7 @@ module txhm_chan
   input  logic [7:0]  cfg_mu_shift
 );
 
+  logic                 divider_reset_n;
   logic                 reset_n;
   logic [1:0]           phase;
   logic                 clk_div2;
@@ -98,14 +99,16 @@ module txhm_chan
 
   // reset and clocks
   txhm_chan_reset u_reset (
-    .clk_core (clk_core),
-    .rst_n    (rst_n),
-    .reset_n  (reset_n)
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .phase           (phase),
+    .divider_reset_n (divider_reset_n),
+    .reset_n         (reset_n)
   );
 
   txhm_chan_clkgen u_clkgen (
     .clk_core  (clk_core),
-    .reset_n   (reset_n),
+    .reset_n   (divider_reset_n),
     .scan_mode (scan_mode),
     .phase     (phase),
     .clk_div2  (clk_div2),

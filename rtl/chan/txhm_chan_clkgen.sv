@@ -21,9 +21,10 @@ module txhm_chan_clkgen (
     end
   end
 
-  // Open both gates during reset so that the divided domains take it.
-  assign enable_div2 = !reset_n || phase[0];
-  assign enable_div4 = !reset_n || (phase == 2'd3);
+  // Never open the gates in reset, because the divided logic is timed at
+  // its own period
+  assign enable_div2 = phase[0];
+  assign enable_div4 = (phase == 2'd3);
 
   // gate the divided clocks
   txhm_icg u_gate_div2 (

@@ -81,6 +81,13 @@ module txhm_neighbor_port (
     end
   end
 
+  // check that no write-back finds the queue full
+  always @(posedge clk_core) begin
+    if (rst_n && test_push && !pop) begin
+      queue_room_check: assert (3'(queue_write - queue_read) != 3'd4);
+    end
+  end
+
   // Register the head, then look up its count and its neighbors
   always_comb begin
     for (int e = 0; e < 64; e++) begin

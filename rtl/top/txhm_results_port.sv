@@ -3,6 +3,8 @@
 module txhm_results_port (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 write_mark,
+  input  logic [5:0]           write_element,
   input  logic                 fail_mark,
   input  logic [5:0]           fail_element,
   input  logic                 test_mark,
@@ -27,6 +29,10 @@ module txhm_results_port (
 
   logic [2:0]   state;
   logic [63:0]  updated;
+  logic [63:0]  testing;
+  logic [63:0]  testing_next;
+  logic [63:0]  write_set;
+  logic [63:0]  ready;
   logic [63:0]  fail_set;
   logic [63:0]  test_set;
   logic [63:0]  sent;
@@ -36,6 +42,7 @@ module txhm_results_port (
   logic [63:0]  chosen;
   logic [5:0]   chosen_index;
   logic [4:0]   chosen_counts;
+  logic         chosen_testing;
   logic         chosen_flag;
   logic [4:0]   chosen_count;
   logic [255:0] result;
@@ -59,16 +66,36 @@ module txhm_results_port (
     end
   end
 
+  // Hold an element back from its write-back until its test marks it. In
+  // between, its state word is already the new record while its mark and
+  // flag still belong to the old one. The flag for the chosen element is
+  // registered to keep the map off the SRAM request path, and it is exact
+  // in READ, because the choice stands still from INDEX on.
+  assign write_set = {63'd0, write_mark} << write_element;
+  assign testing_next = (testing & ~test_set) | write_set;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      testing <= 64'd0;
+      chosen_testing <= 1'b0;
+    end else begin
+      testing <= testing_next;
+      chosen_testing <= |(chosen & testing_next);
+    end
+  end
+
+  assign ready = updated & ~testing;
+
   // Isolate the lowest marked element in its own stage, through a
   // six-level prefix OR of the marks below each element
   always_comb begin
-    marked_below = updated;
+    marked_below = ready;
     for (int level = 0; level < 6; level++) begin
       marked_below = marked_below | (marked_below << (1 << level));
     end
   end
 
-  assign lowest = updated & ~(marked_below << 1);
+  assign lowest = ready & ~(marked_below << 1);
 
   // Encode the one-hot choice
   always_comb begin
@@ -88,7 +115,7 @@ module txhm_results_port (
       case (state)
         IDLE: begin
           chosen <= lowest;
-          if (|updated) begin
+          if (|ready) begin
             state <= INDEX;
           end
         end
@@ -99,6 +126,8 @@ module txhm_results_port (
         READ: begin
           if (read_grant) begin
             state <= LOAD;
+          end else if (chosen_testing) begin
+            state <= IDLE;
           end
         end
         LOAD: begin
@@ -120,7 +149,7 @@ module txhm_results_port (
     end
   end
 
-  assign read_request = (state == READ);
+  assign read_request = (state == READ) & ~chosen_testing;
 
   // Take the flag and count as they stand in the cycle of the read
   always_comb begin

@@ -196,6 +196,7 @@ module txhm_top (
     .rst_core_n         (rst_core_n),
     .rst_smp_n          (rst_smp_n),
     .rst_apb_n          (rst_apb_n),
+    .period_last        (period_last),
     .core_sync_n        (core_sync_n),
     .core_rst_n         (core_rst_n),
     .divider_rst_n      (divider_rst_n),
@@ -555,7 +556,7 @@ module txhm_top (
 
   txhm_neighbor_test u_neighbor_test (
     .clk_div4      (clk_div4),
-    .rst_n         (divider_rst_n),
+    .rst_n         (core_rst_n),
     .cmd_valid     (cmd_valid),
     .cmd_element   (cmd_element),
     .cmd_count     (cmd_count),
@@ -574,22 +575,24 @@ module txhm_top (
 
   // Results port
   txhm_results_port u_results (
-    .clk_core     (clk_core),
-    .rst_n        (core_rst_n),
-    .fail_mark    (capture_failed),
-    .fail_element (record_element),
-    .test_mark    (result_mark),
-    .test_element (result_element),
-    .flags        (flags),
-    .counts       (counts),
-    .read_request (results_request),
-    .read_addr    (results_addr),
-    .read_grant   (results_grant),
-    .read_data    (state_rdata),
-    .beat_ready   (beat_ready),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .drops        (drops)
+    .clk_core      (clk_core),
+    .rst_n         (core_rst_n),
+    .write_mark    (record_done),
+    .write_element (record_element),
+    .fail_mark     (capture_failed),
+    .fail_element  (record_element),
+    .test_mark     (result_mark),
+    .test_element  (result_element),
+    .flags         (flags),
+    .counts        (counts),
+    .read_request  (results_request),
+    .read_addr     (results_addr),
+    .read_grant    (results_grant),
+    .read_data     (state_rdata),
+    .beat_ready    (beat_ready),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .drops         (drops)
   );
 
   txhm_results_skid u_results_skid (

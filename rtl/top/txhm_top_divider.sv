@@ -9,7 +9,6 @@ module txhm_top_divider (
 );
 
   logic [1:0] phase;
-  logic       gate_enable;
 
   // Count the phase
   always_ff @(posedge clk_core) begin
@@ -20,13 +19,12 @@ module txhm_top_divider (
     end
   end
 
-  // Keep the gate open during reset so that the divided logic sees it
+  // Gate on the phase alone, also in reset
   assign period_last = (phase == 2'd3);
-  assign gate_enable = period_last | ~rst_n;
 
   txhm_icg u_div4_gate (
     .clk         (clk_core),
-    .enable      (gate_enable),
+    .enable      (period_last),
     .test_enable (scan_mode),
     .gclk        (clk_div4)
   );

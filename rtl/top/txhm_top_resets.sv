@@ -7,6 +7,7 @@ module txhm_top_resets (
   input  logic rst_core_n,
   input  logic rst_smp_n,
   input  logic rst_apb_n,
+  input  logic period_last,
   output logic core_sync_n,
   output logic core_rst_n,
   output logic divider_rst_n,
@@ -23,6 +24,7 @@ module txhm_top_resets (
   logic       core_in_smp_n;
   logic       core_in_apb_n;
   logic [2:0] core_stage;
+  logic [1:0] release_stage;
 
   // Synchronize into clk_core
   txhm_rst_sync u_core_sync (
@@ -75,8 +77,21 @@ module txhm_top_resets (
     core_stage <= {core_stage[1:0], core_sync_n};
   end
 
-  assign core_rst_n = core_stage[0];
   assign divider_rst_n = core_stage[2];
+
+  // Release the core logic two clk_div4 edges after the divider starts, on
+  // the edge that starts a clk_div4 period. This is the partitions' cycle
+  // of release, and the neighbor test takes its reset at its own rate.
+  // Assert from the synchronizer, ahead of the divider.
+  always_ff @(posedge clk_core) begin
+    if (!core_sync_n || !divider_rst_n) begin
+      release_stage <= 2'b00;
+    end else if (period_last) begin
+      release_stage <= {release_stage[0], 1'b1};
+    end
+  end
+
+  assign core_rst_n = release_stage[1];
 
   // Hold each crossing while either of its resets is asserted
   assign capture_core_rst_n = core_rst_n & smp_in_core_n;
