@@ -6,7 +6,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 export TMPDIR ?= /tmp
 
 # Correlator lags per cycle, empty for the committed package
@@ -36,16 +36,20 @@ SYNTH_ARGS ?= -noabc
 ADDER_MAP ?=
 
 RUN_STAGE := $(PYTHON) flow/run_stage.py
+# Synthesis calls the platform flow's make by plain name, so that 'make -n'
+# prints the stage instead of running it with a stale result
+ORFS_MAKE := env -u MAKEFLAGS -u MAKELEVEL make
 ORFS_VARS := FLOW_HOME=$(FLOW_HOME) TXHM_ROOT=$(CURDIR) NUM_CORES=$(THREADS) \
              DONT_USE_CELLS="$(DONT_USE)" TXHM_SYNTH_ARGS="$(SYNTH_ARGS)" \
              TXHM_ADDER_MAP="$(ADDER_MAP)"
 
 .PHONY: help
 help:
-	@echo "Partition: chan-synth chan-floorplan chan-pdn chan-scan chan-global chan-place chan-abstract"
-	@echo "Top:       top-synth top-floorplan top-pdn top-scan top-global top-place"
+	@echo "Partition: chan-synth chan-floorplan chan-pdn chan-scan chan-global chan-place chan-cts chan-groute chan-route chan-eco chan-final chan-gds chan-views-start chan-views-final chan"
+	@echo "Top:       top-synth top-floorplan top-pdn top-scan top-global top-place top-cts top-groute top-route top-eco top-final top-gds top"
 	@echo "Checks:    ci-flow check-flow check-floorplan check-cells (LEVEL=chan|top, CHECK_STAGE=5_1_global|5_2_place)"
 	@echo "           check-flow-bad check-floorplan-bad check-cells-bad show that each check fails on a bad case"
+	@echo "Scan:      scan-sim scan-sim-bad (LEVEL=chan|top NETLIST=... CHAN_NETLIST=...)"
 	@echo "Variables: LAGS=2|4|8 synthesizes the partition with a build-time package copy"
 
 # ---------------------------------------------------------------- partition
@@ -67,7 +71,7 @@ chan-synth: $(CHAN_PKG)
 	  $(foreach file,rtl/common/txhm_icg.sv $(CHAN_RTL),--input $(file)) \
 	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
 	  bash -c 'set -e; \
-	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_chan/config.mk) \
+	    $(ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_chan/config.mk) \
 	      WORK_HOME=$(CHAN_ORFS) $(ORFS_VARS) TXHM_PKG=$(abspath $(CHAN_PKG)) \
 	      TXHM_CHAN_RTL="$(abspath $(CHAN_RTL))" TXHM_CHAN_SDC=$(abspath $(CHAN_SDC)) clean_synth synth; \
 	    cp $(CHAN_ORFS_RESULTS)/1_2_yosys.v $(CHAN_DIR)/1_synth.v; \
@@ -77,15 +81,15 @@ chan-synth: $(CHAN_PKG)
 
 # OpenROAD stages: level prefix, stage database, script, inputs
 CHAN_ENV := TXHM_BUILD=$(CHAN_DIR) TXHM_SETTINGS=flow/txhm_chan/settings.tcl TXHM_SDC=$(CHAN_SDC)
-TOP_ENV := TXHM_BUILD=$(TOP_DIR) TXHM_SETTINGS=flow/txhm_top/settings.tcl TXHM_SDC=$(TOP_SDC) \
-           TXHM_CHAN_DIR=$(CHAN_DIR)
+TOP_ENV = TXHM_BUILD=$(TOP_DIR) TXHM_SETTINGS=flow/txhm_top/settings.tcl TXHM_SDC=$(TOP_SDC) \
+          TXHM_CHAN_VIEWS=$(CHAN_START_VIEWS)
 STAGE_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) TXHM_DONT_USE="$(DONT_USE)"
 
 define openroad_stage
 @$(RUN_STAGE) --name $(1)-$(2) --stamp $($(1)_DIR)/$(2).stamp --log $($(1)_DIR)/logs/$(2).log \
   --output $($(1)_DIR)/$(2).odb --input flow/common.tcl --input flow/txhm_$(1)/settings.tcl \
-  --input $($(1)_SDC_FILE) --input flow/$(3) $(foreach file,$(4),--input $(file)) -- \
-  env $(STAGE_ENV) $($(1)_STAGE_ENV) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/$(3)
+  --input $($(1)_SDC_FILE) --input flow/$(3) $(foreach file,$(4),--input $(file)) --value="$(5)" -- \
+  env $(STAGE_ENV) $($(1)_STAGE_ENV) $(5) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/$(3)
 endef
 chan_DIR = $(CHAN_DIR)
 chan_SDC_FILE = $(CHAN_SDC)
@@ -112,30 +116,83 @@ chan-place: chan-global
 	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(CHAN_DIR)/5_2_place.v --top txhm_chan \
 	  | tee $(CHAN_DIR)/reports/5_2_place_cells.rpt
 
-# Partition views, one corner a session so that no corner's delays leak into another
-.PHONY: chan-abstract
-chan-abstract: chan-place
-	@for corner in ss tt ff; do \
-	  $(RUN_STAGE) --name chan-abstract-$$corner --stamp $(CHAN_DIR)/6_abstract_$$corner.stamp \
-	    --log $(CHAN_DIR)/logs/6_abstract_$$corner.log --output $(CHAN_DIR)/txhm_chan_$$corner.lib \
-	    --output $(CHAN_DIR)/txhm_chan.lef \
-	    --input flow/common.tcl --input flow/txhm_chan/settings.tcl --input $(CHAN_SDC) \
-	    --input flow/abstract.tcl --input $(CHAN_DIR)/5_2_place.odb -- \
-	    env $(STAGE_ENV) $(CHAN_ENV) TXHM_CORNER=$$corner \
-	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/abstract.tcl || exit 1; \
-	done
-	@test -f $(CHAN_DIR)/txhm_chan.lef
+# Tree and setup repair at SS, then hold at FF and SS in sessions of one corner
+chan-cts: chan-place
+	$(call openroad_stage,chan,6_1_cts,cts.tcl,$(CHAN_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
+	$(call openroad_stage,chan,6_2_hold_ff,hold.tcl,$(CHAN_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff)
+	$(call openroad_stage,chan,6_cts,hold.tcl,$(CHAN_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts)
 
+chan-groute: chan-cts
+	$(call openroad_stage,chan,7_groute,groute.tcl,$(CHAN_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
+
+chan-route: chan-groute
+	$(call openroad_stage,chan,8_route,route.tcl,$(CHAN_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
+
+# Hold at FF, then setup and hold at SS, on extracted parasitics
+chan-eco: chan-route
+	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
+	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ss TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_eco)
+
+.PHONY: chan-cts chan-groute chan-route chan-eco
+
+chan-final: chan-eco
+	$(call openroad_stage,chan,10_final,final.tcl,$(CHAN_DIR)/9_eco.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
+
+chan-gds: chan-final
+	@$(RUN_STAGE) --name chan-gds --stamp $(CHAN_DIR)/11_gds.stamp --log $(CHAN_DIR)/logs/11_gds.log \
+	  --output $(CHAN_DIR)/final/txhm_chan.gds --input flow/gds.sh --input $(CHAN_DIR)/final/txhm_chan.def -- \
+	  env FLOW_HOME=$(FLOW_HOME) bash flow/gds.sh txhm_chan $(CHAN_DIR)/final
+
+# Partition views from the routed database, one corner a session so that no
+# corner's delays leak into another
+# Partition views, one corner a session so that no corner's delays leak into
+# another. The top is placed, clocked and routed on the views of the partition
+# with its tree (6_cts), and repaired and signed off on the routed views (final).
+# CI starts the top on views of the globally placed partition (5_1_global).
+CHAN_START_SOURCE ?= 6_cts
+CHAN_START_VIEWS = $(CHAN_DIR)/views_$(CHAN_START_SOURCE)
+CHAN_FINAL_VIEWS = $(CHAN_DIR)/views_final
+chan_view_stage_final = chan-final
+chan_view_stage_6_cts = chan-cts
+chan_view_stage_5_2_place = chan-place
+chan_view_stage_5_1_global = chan-global
+chan_view_inputs_final = $(CHAN_DIR)/final/txhm_chan.odb $(CHAN_DIR)/final/txhm_chan.spef
+chan_view_inputs_6_cts = $(CHAN_DIR)/6_cts.odb
+chan_view_inputs_5_2_place = $(CHAN_DIR)/5_2_place.odb
+chan_view_inputs_5_1_global = $(CHAN_DIR)/5_1_global.odb
+
+define chan_views
+@for corner in ss tt ff; do \
+  $(RUN_STAGE) --name chan-views-$(1)-$$corner --stamp $(CHAN_DIR)/views_$(1)/abstract_$$corner.stamp \
+    --log $(CHAN_DIR)/logs/12_views_$(1)_$$corner.log --output $(CHAN_DIR)/views_$(1)/txhm_chan_$$corner.lib \
+    --output $(CHAN_DIR)/views_$(1)/txhm_chan.lef \
+    --input flow/common.tcl --input flow/txhm_chan/settings.tcl --input $(CHAN_SDC) \
+    $(foreach file,flow/abstract.tcl flow/closure_common.tcl flow/txhm_chan/closure.tcl $(chan_view_inputs_$(1)),--input $(file)) -- \
+    env $(STAGE_ENV) $(CHAN_ENV) TXHM_CORNER=$$corner TXHM_VIEW_SOURCE=$(1) \
+    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/abstract.tcl || exit 1; \
+done
+endef
+
+.PHONY: chan-final chan-gds chan-views-start chan-views-final
+chan-views-start: $(chan_view_stage_$(CHAN_START_SOURCE))
+	$(call chan_views,$(CHAN_START_SOURCE))
+
+chan-views-final: chan-final
+	$(call chan_views,final)
+
+.PHONY: chan
+chan: chan-gds chan-views-final
 
 # ---------------------------------------------------------------- top
 
 TOP_ORFS := $(abspath $(TOP_DIR))/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/txhm_top/base
-CHAN_VIEWS := $(CHAN_DIR)/txhm_chan.lef $(CHAN_DIR)/txhm_chan_ss.lib \
-              $(CHAN_DIR)/txhm_chan_tt.lib $(CHAN_DIR)/txhm_chan_ff.lib
+chan_view_files = $(1)/txhm_chan.lef $(1)/txhm_chan_ss.lib $(1)/txhm_chan_tt.lib $(1)/txhm_chan_ff.lib
+CHAN_VIEWS = $(call chan_view_files,$(CHAN_START_VIEWS))
+CHAN_SIGNOFF_VIEWS = $(call chan_view_files,$(CHAN_FINAL_VIEWS))
 
 .PHONY: top-synth
-top-synth: chan-abstract
+top-synth: chan-views-start
 	@mkdir -p $(TOP_DIR)
 	@$(RUN_STAGE) --name top-synth --stamp $(TOP_DIR)/1_synth.stamp \
 	  --log $(TOP_DIR)/logs/1_synth.log --output $(TOP_DIR)/1_synth.v \
@@ -143,9 +200,9 @@ top-synth: chan-abstract
 	  $(foreach file,$(COMMON_RTL) $(TOP_RTL) $(CHAN_VIEWS),--input $(file)) \
 	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
 	  bash -c 'set -e; \
-	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_top/config.mk) \
+	    $(ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/txhm_top/config.mk) \
 	      WORK_HOME=$(TOP_ORFS) $(ORFS_VARS) TXHM_PKG=$(abspath rtl/common/txhm_pkg.sv) \
-	      TXHM_CHAN_DIR=$(abspath $(CHAN_DIR)) TXHM_TOP_RTL="$(abspath $(TOP_RTL))" \
+	      TXHM_CHAN_VIEWS=$(abspath $(CHAN_START_VIEWS)) TXHM_TOP_RTL="$(abspath $(TOP_RTL))" \
 	      TXHM_TOP_SDC=$(abspath $(TOP_SDC)) clean_synth synth; \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v; \
 	    cp $(TOP_ORFS_RESULTS)/1_synth.sdc $(TOP_DIR)/1_synth.sdc'
@@ -169,6 +226,53 @@ top-place: top-global
 	$(call openroad_stage,top,5_2_place,place.tcl,$(TOP_DIR)/5_1_global.odb $(CHAN_VIEWS))
 	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(TOP_DIR)/5_2_place.v --top txhm_top --lef $(CHAN_DIR)/txhm_chan.lef \
 	  | tee $(TOP_DIR)/reports/5_2_place_cells.rpt
+
+# Tree and setup repair at SS, then hold at FF and SS in sessions of one corner
+top-cts: top-place
+	$(call openroad_stage,top,6_1_cts,cts.tcl,$(TOP_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
+	$(call openroad_stage,top,6_2_hold_ff,hold.tcl,$(TOP_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff)
+	$(call openroad_stage,top,6_cts,hold.tcl,$(TOP_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts)
+
+top-groute: top-cts
+	$(call openroad_stage,top,7_groute,groute.tcl,$(TOP_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
+
+top-route: top-groute
+	$(call openroad_stage,top,8_route,route.tcl,$(TOP_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
+
+# Hold at FF, then setup and hold at SS, on extracted parasitics
+top-eco: top-route chan-views-final
+	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+
+top-final: top-eco
+	$(call openroad_stage,top,10_final,final.tcl,$(TOP_DIR)/9_eco.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+
+# The SRAM views have no layout, so their cells stay empty in the GDS
+SRAM_LEFS := $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+top-gds: top-final chan-gds
+	@$(RUN_STAGE) --name top-gds --stamp $(TOP_DIR)/11_gds.stamp --log $(TOP_DIR)/logs/11_gds.log \
+	  --output $(TOP_DIR)/final/txhm_top.gds --input flow/gds.sh --input $(TOP_DIR)/final/txhm_top.def \
+	  --input $(CHAN_DIR)/final/txhm_chan.gds --input $(CHAN_FINAL_VIEWS)/txhm_chan.lef -- \
+	  env FLOW_HOME=$(FLOW_HOME) GDS_ALLOW_EMPTY='fakeram.*' bash flow/gds.sh txhm_top $(TOP_DIR)/final \
+	    $(CHAN_FINAL_VIEWS)/txhm_chan.lef $(SRAM_LEFS) $(CHAN_DIR)/final/txhm_chan.gds
+
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds top
+top: top-gds
+
+# ---------------------------------------------------------------- hand-off and sign-off
+
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: chan top
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in txhm_chan txhm_top; do \
+	  for kind in gds v spef sdc def; do \
+	    file=build/$$level/final/$$level.$$kind; \
+	    if [ -f $$file ]; then cp $$file $(HANDOFF_DIR)/; fi; \
+	  done; \
+	done
+	@cp $(CHAN_SIGNOFF_VIEWS) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
 
 # ---------------------------------------------------------------- checks
 
@@ -238,6 +342,10 @@ pictures:
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_chan/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_chan.png TXHM_PICTURE_UM=0.3 \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------- own checks
+
+-include $(sort $(wildcard mk/*.mk))
 
 # ---------------------------------------------------------------- CI
 

@@ -27,18 +27,22 @@ proc read_physical {} {
   }
 }
 
-proc read_libraries {corner} {
+proc read_libraries {corner {scene {}}} {
   global lib_dir corner_tag vt_flavors macro_libs
   set tag $corner_tag($corner)
+  set option {}
+  if {$scene ne ""} {
+    set option [list -corner $scene]
+  }
   foreach vt $vt_flavors {
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   foreach lib [dict get $macro_libs $corner] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
   }
 }
 

@@ -8,9 +8,13 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout. The test enables are freed for this, because
 # repair_design leaves nets under case analysis alone and scan_en reaches every flop.
+# The clock nets are held, so that the tree builder starts from the clock pins.
 set test_ports [get_ports $test_enables]
 unset_case_analysis $test_ports
+set clock_nets [get_nets $clock_ports]
+set_dont_touch $clock_nets
 repair_design -verbose
+unset_dont_touch $clock_nets
 set_case_analysis 0 $test_ports
 
 # Repair setup at the slow corner

@@ -103,9 +103,14 @@ if {$sync_first_pattern ne ""} {
 }
 puts "scan: $flop_count scan flops, [dict size $followers] synchronizer pairs kept together"
 
-# Order in bands snaking east and west, so that each chain stays compact
+# Order the flops by clock net, so that a chain changes clock only where one
+# group ends and the next begins, and put a lockup latch at each such change.
+# Chains of one clock each are not used, because the partition's divided-clock
+# chains would have no clk_core flop to end on and the lengths would differ
+# widely. The end clock's group comes last, so that most chains end on it.
 set band_height [to_dbu $scan_band_height]
-set keyed {}
+set end_clock [[[block] findBTerm $scan_end_clock] getNet]
+set groups {}
 foreach flop $flops {
   lassign $flop inst clock x y
   if {[lsearch -exact $second_stages $inst] >= 0} {
@@ -113,15 +118,27 @@ foreach flop $flops {
   }
   set band [expr {$y / $band_height}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $along $inst]
+  dict lappend groups $clock [list $band $along $inst]
 }
+set clock_order [lsort [dict keys $groups]]
+if {$end_clock ne "NULL" && [dict exists $groups [$end_clock getName]]} {
+  set clock_order [lsearch -all -inline -exact -not $clock_order [$end_clock getName]]
+  lappend clock_order [$end_clock getName]
+}
+
+# Snake east and west in bands within each group
 set ordered {}
-foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
-  set inst [lindex $item 2]
-  lappend ordered $inst
-  if {[dict exists $followers $inst]} {
-    lappend ordered [dict get $followers $inst]
+foreach clock $clock_order {
+  set keyed [dict get $groups $clock]
+  set group_start [llength $ordered]
+  foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    set inst [lindex $item 2]
+    lappend ordered $inst
+    if {[dict exists $followers $inst]} {
+      lappend ordered [dict get $followers $inst]
+    }
   }
+  puts "scan: [expr {[llength $ordered] - $group_start}] flops on $clock"
 }
 
 # Cut the order into chains of nearly equal length, never after a first stage
@@ -140,7 +157,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # arcs from flops on its divided clocks, so a scan output behind one would go untimed
 # at the top. A chain without such a flop at its end takes the nearest one from another
 # chain, never that chain's own last flop nor a synchronizer stage.
-set end_clock [[[block] findBTerm $scan_end_clock] getNet]
 proc on_end_clock {inst} {
   global end_clock followers second_stages
   return [expr {[[$inst findITerm CLK] getNet] eq $end_clock &&
@@ -178,8 +194,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lset chains $chain [concat [lindex $chains $chain] [list $moved]]
 }
 
-# Connect scan_in, each flop's SI to the previous QN, and the last QN to scan_out
+# Connect scan_in, each flop's SI to the previous QN, and the last QN to scan_out.
+# Where the clock net changes, a latch that is open while the launching clock is
+# low holds the bit for half a cycle, so that skew between the two trees cannot
+# break hold in shift mode.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+if {$lockup_master eq "NULL"} {
+  error "scan: no lockup latch master"
+}
+set lockup_count 0
 set report [open [report_file 5_scan_chains.rpt] w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
@@ -188,12 +212,37 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set port_index [expr {$scan_port_base + $chain}]
   set previous [[scan_port "scan_in\[$port_index\]"] getNet]
+  set previous_clock NULL
+  set previous_inst {}
+  set lines {}
+  set chain_lockups 0
   foreach inst $members {
+    set clock [[$inst findITerm CLK] getNet]
+
+    # Insert a lockup latch on the launching clock
+    if {$previous_clock ne "NULL" && $clock ne $previous_clock} {
+      set name "scan_lockup_${chain}_$chain_lockups"
+      set latch [odb::dbInst_create [block] $lockup_master $name]
+      set latch_output [odb::dbNet_create [block] "${name}_q"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm Q] connect $latch_output
+      $latch setLocation {*}[center $previous_inst]
+      $latch setPlacementStatus PLACED
+      lappend lines "  lockup $name [$previous_clock getName] [$clock getName]"
+      set previous $latch_output
+      incr chain_lockups
+    }
+
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_clock $clock
+    set previous_inst $inst
+    lappend lines "  [$inst getName]"
   }
+  incr lockup_count $chain_lockups
 
   set output_port [scan_port "scan_out\[$port_index\]"]
   set output_net [$output_port getNet]
@@ -205,11 +254,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
 
-  puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
-  foreach inst $members {
-    puts $report "  [$inst getName]"
-  }
+  puts $report "chain $chain length [llength $members] lockups $chain_lockups first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  puts $report [join $lines \n]
+  puts "scan: chain $chain of [llength $members] flops with $chain_lockups lockup latches"
 }
+puts $report "lockups $lockup_count"
 close $report
 global_connect
-puts "scan: stitched $scan_chains chains of at most [expr {($flop_count + $scan_chains - 1) / $scan_chains + 1}] flops"
+puts "scan: stitched $scan_chains chains with $lockup_count lockup latches"

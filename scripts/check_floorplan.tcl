@@ -218,6 +218,9 @@ proc driver_of {net} {
       if {[regexp {^(BUF|INV)} $master]} {
         return [driver_of [[$inst findITerm A] getNet]]
       }
+      if {[string match DLL* $master]} {
+        return [driver_of [[$inst findITerm D] getNet]]
+      }
       return [list inst $inst]
     }
   }

@@ -4,5 +4,11 @@ design = "designs/txhm_chan.json"
 
 [files]
 synth = "build/txhm_chan/1_synth.v"
-odb = "build/txhm_chan/6_final.odb"
-gds = "build/txhm_chan/6_final.gds"
+odb = "build/txhm_chan/final/txhm_chan.odb"
+gds = "build/txhm_chan/final/txhm_chan.gds"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

@@ -2,10 +2,14 @@
 include = ["signoff/txhm_top.limits.toml", "signoff/txhm_top.timing.toml"]
 design = "designs/txhm_top.json"
 
+# Partition views: views_final from the routed partition, views_5_2_place for an early start
+[vars]
+chan_views = "build/txhm_chan/views_final"
+
 [files]
 synth = "build/txhm_top/1_synth.v"
-odb = "build/txhm_top/6_final.odb"
-gds = "build/txhm_top/6_final.gds"
+odb = "build/txhm_top/final/txhm_top.odb"
+gds = "build/txhm_top/final/txhm_top.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,6 +23,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "txhm_chan"
-lef = "build/txhm_chan/txhm_chan.lef"
-gds = "build/txhm_chan/6_final.gds"
-lib = { slow = "build/txhm_chan/txhm_chan_ss.lib", typical = "build/txhm_chan/txhm_chan_tt.lib", fast = "build/txhm_chan/txhm_chan_ff.lib" }
+lef = "$chan_views/txhm_chan.lef"
+gds = "build/txhm_chan/final/txhm_chan.gds"
+lib = { slow = "$chan_views/txhm_chan_ss.lib", typical = "$chan_views/txhm_chan_tt.lib", fast = "$chan_views/txhm_chan_ff.lib" }
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

@@ -31,6 +31,7 @@ set m6_pitch 5.4
 
 # Placement
 set test_enables {scan_en scan_mode}
+set clock_ports {clk_core}
 set place_density 0.62
 set setup_margin 0
 set scan_chains 8

@@ -14,11 +14,11 @@ export VERILOG_FILES = $(TXHM_PKG) \
 export SDC_FILE = $(TXHM_TOP_SDC)
 export SYNTH_HDL_FRONTEND = slang
 
-export ADDITIONAL_LEFS = $(TXHM_CHAN_DIR)/txhm_chan.lef \
+export ADDITIONAL_LEFS = $(TXHM_CHAN_VIEWS)/txhm_chan.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(TXHM_CHAN_DIR)/txhm_chan_ss.lib \
+export ADDITIONAL_LIBS = $(TXHM_CHAN_VIEWS)/txhm_chan_ss.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

@@ -1,9 +1,9 @@
 # Top flow settings
 
 set design txhm_top
-set chan_dir $::env(TXHM_CHAN_DIR)
+set chan_views $::env(TXHM_CHAN_VIEWS)
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
-set macro_lefs [list $chan_dir/txhm_chan.lef]
+set macro_lefs [list $chan_views/txhm_chan.lef]
 foreach sram $sram_masters {
   lappend macro_lefs $::env(FLOW_HOME)/platforms/asap7/lef/$sram.lef
 }
@@ -11,7 +11,7 @@ foreach sram $sram_masters {
 # SRAM views are typical only, so every corner reads them
 set macro_libs {}
 foreach corner {ss tt ff} {
-  set libs [list $chan_dir/txhm_chan_$corner.lib]
+  set libs [list $chan_views/txhm_chan_$corner.lib]
   foreach sram $sram_masters {
     lappend libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib
   }
@@ -49,6 +49,7 @@ set m7_cut_pitch 0.078
 
 # Placement
 set test_enables {scan_en scan_mode}
+set clock_ports {clk_core clk_smp pclk}
 set place_density 0.60
 set setup_margin 0
 set scan_chains 8

@@ -1,0 +1,46 @@
+# Settings and procedures of the stages from the clock tree on
+
+source [file join [file dirname $::env(TXHM_SETTINGS)] closure.tcl]
+
+# Report the worst setup and hold slack of each clock at each corner
+proc report_stage_timing {name title} {
+  set report [open [report_file ${name}_timing.rpt] w]
+  puts $report $title
+  foreach corner_name [sta::scenes] {
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      foreach {delay label} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 1 \
+          -path_group $clock_name -scenes $corner_name]
+        if {[llength $paths] == 0} {
+          puts $report [format "%-4s %-10s %-5s no constrained path" $corner_name $clock_name $label]
+          continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        puts $report [format "%-4s %-10s %-5s worst_slack_ps %.1f" $corner_name $clock_name $label $slack]
+      }
+    }
+  }
+  puts $report [format "tns_setup_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  puts $report [format "tns_hold_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+  close $report
+  report_checks -path_delay max -group_path_count 2 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 >> [report_file ${name}_timing.rpt]
+  report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 >> [report_file ${name}_timing.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${name}_drv.rpt]
+  puts "flow: timing of $name in [report_file ${name}_timing.rpt]"
+}
+
+# Extract the routed parasitics and time with them at every loaded corner. The
+# kit has one set of extraction rules, so one SPEF serves every corner.
+proc extract_routed {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  puts "flow: extracted $spef"
+}

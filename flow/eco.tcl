@@ -1,0 +1,86 @@
+# Timing ECO on the routed database, at one corner
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure_common.tcl]
+
+set corner $::env(TXHM_CORNER)
+set stage_in $::env(TXHM_STAGE_IN)
+set stage_out $::env(TXHM_STAGE_OUT)
+set ::clock_tree_built 1
+read_physical
+load_stage $build_dir/$stage_in.odb $corner
+if {![design_is_routed -verbose]} {
+  error "eco: $stage_in has unrouted nets"
+}
+extract_routed $build_dir/${stage_out}_before.spef
+report_stage_timing ${stage_out}_before "Routed, before the ECO at $corner: extracted parasitics, propagated clocks"
+
+# Skip the round when setup and hold are met at both corners
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing to repair"
+  write_stage $stage_out
+  exit
+}
+
+# Note every instance and its master, so that only new and resized cells move
+set before {}
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup, then hold, with the scan enable free as in the earlier stages
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+if {$corner eq "ss"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# Route the whole block again from a fresh global route. Rerouting only the
+# touched nets left the detailed router with over a million markers to clear
+# around the old wires, which took longer than a full route.
+set unrouted 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "eco: unrouted $unrouted nets"
+global_route -congestion_iterations 50 -congestion_report_file [report_file ${stage_out}_congestion.rpt]
+detailed_route \
+  -output_drc [report_file ${stage_out}_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
+
+# Time the result
+extract_routed $build_dir/$stage_out.spef
+report_stage_timing $stage_out "Routed, after the ECO at $corner: extracted parasitics, propagated clocks"
+write_stage $stage_out

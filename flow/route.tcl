@@ -1,0 +1,22 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure_common.tcl]
+
+set ::clock_tree_built 1
+read_physical
+load_stage $build_dir/7_groute.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_guides $build_dir/7_groute.guide
+
+# Route with a fixed seed and thread count, so that a run repeats exactly
+detailed_route \
+  -output_drc [report_file 8_route_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# Check the antennas. Routing completeness is checked by the next stage on the
+# database as written, because design_is_routed reports open nets in the
+# router's own session.
+check_antennas -report_file [report_file 8_route_antennas.rpt]
+write_stage 8_route

@@ -1,0 +1,25 @@
+# Top closure settings
+
+# Clock tree
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_detached_pins {}
+foreach sram $sram_masters {
+  lappend cts_detached_pins [list master $sram clk]
+}
+lappend cts_detached_pins {instance u_*_clock_mux/u_mux B1}
+set clock_port clk_core
+set divider_pattern {u_divider/*}
+set clock_gate_count 1
+set divider_inset 3.0
+set hold_margin 15
+
+# Routing
+set route_adjustment 0.25
+
+# Fill and views
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set netlist_physical_cells {FILLER* TAPCELL*}
+set eco_hold_margin 5

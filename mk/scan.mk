@@ -1,0 +1,14 @@
+# Scan shift simulation
+
+NETLIST ?= $($(LEVEL)_DIR)/5_2_place.v
+CHAN_NETLIST ?= $(CHAN_DIR)/5_2_place.v
+SCAN_SIM_DIR ?= build/sim/scan_$(LEVEL)
+scan_sim_args = --out $(SCAN_SIM_DIR) $(LEVEL) $(NETLIST) $(if $(filter top,$(LEVEL)),$(CHAN_NETLIST))
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim:
+	bash sim/scan_shift.sh $(scan_sim_args)
+
+# The shift must fail on a copy of the netlist with two scan inputs swapped
+scan-sim-bad:
+	bash sim/scan_shift.sh --bad $(scan_sim_args)
