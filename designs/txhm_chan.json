@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=permits", "+test=saturation", "+test=reset", "+test=delays"]
+    "plusargs": ["+test=workload", "+test=permits", "+test=saturation", "+test=reset", "+test=delays", "+test=reset_writeback"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txhm_model.py",

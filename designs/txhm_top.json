@@ -26,7 +26,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=edges", "+test=capture_fail", "+test=overrun", "+test=stall", "+test=memory", "+test=resets", "+test=reset_min +seed=1", "+test=reset_min +seed=2", "+test=trend"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=capture_fail", "+test=overrun", "+test=stall", "+test=memory", "+test=resets", "+test=reset_min +seed=1", "+test=reset_min +seed=2", "+test=trend", "+test=pending", "+test=overlap"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txhm_model.py",

@@ -50,13 +50,17 @@ MODE_UNSETTLE = 3
 MODE_SWITCH = 4
 MODE_OVERRUN = 5
 
-# consumer modes
+# consumer modes: ready most cycles, stalled, ready one cycle in six, always ready
 CONSUMER_FAST = 0
 CONSUMER_STALL = 1
+CONSUMER_SLOW = 2
+CONSUMER_READY = 3
 
-# expectation kinds
+# expectation kinds: the listed results, a count kept by the bench, or the
+# record of the visit that the result's count names
 EXACT = 0
 LOOSE = 1
+SEQUENCE = 2
 
 UNITY = 4096
 
@@ -150,24 +154,50 @@ def move(sample, transform):
 
 # run description
 class Run:
-    def __init__(self, name, indices, sweeps, threshold=0x200, consumer=CONSUMER_FAST, kind=EXACT):
+    """A top bench run. consumer, release and kind may be one value or one per phase.
+
+    release is the number of write-backs after which a stalled consumer
+    takes the held result and is always ready from then on; 0 keeps it
+    stalled to the end of the phase.
+    """
+
+    def __init__(self, name, indices, sweeps, threshold=0x200, consumer=CONSUMER_FAST, kind=EXACT, release=0,
+                 elements=None):
         self.name = name
         self.indices = indices
         self.sweeps = sweeps
         self.threshold = threshold
         self.consumer = consumer
         self.kind = kind
+        self.release = release
+        self.chosen = elements
         self.visits = {}
         self.results = []
         self.counters = {}
         self.flags = {}
 
-    def elements(self):
-        return [16 * p + i for i in self.indices for p in range(4)]
+    def per_phase(self, value, phase):
+        return value[phase] if isinstance(value, (list, tuple)) else value
 
-    def mask(self):
+    def consumer_of(self, phase):
+        return self.per_phase(self.consumer, phase)
+
+    def release_of(self, phase):
+        return self.per_phase(self.release, phase)
+
+    def kind_of(self, phase):
+        return self.per_phase(self.kind, phase)
+
+    def elements(self, phase=0):
+        if self.chosen is None:
+            return [16 * p + i for i in self.indices for p in range(4)]
+        if isinstance(self.chosen[0], (list, tuple)):
+            return list(self.chosen[phase])
+        return list(self.chosen)
+
+    def mask(self, phase=0):
         value = 0
-        for element in self.elements():
+        for element in self.elements(phase):
             value |= 1 << element
         return value
 
@@ -175,13 +205,16 @@ class Run:
         self.visits[(phase, element, visit)] = (variant, mode)
 
 
-def event_order(run, phase):
+def event_order(run, phase, partition_order=(0, 1, 2, 3)):
     """Write-back order: sweep, then index round, then partition."""
     order = []
+    chosen = set(run.elements(phase))
     for sweep in range(run.sweeps[phase]):
-        for index in run.indices:
-            for partition in range(4):
-                order.append((sweep, 16 * partition + index))
+        for index in range(16):
+            for partition in partition_order:
+                element = 16 * partition + index
+                if element in chosen:
+                    order.append((sweep, element))
     return order
 
 
@@ -193,20 +226,28 @@ def expect(run, variants, partition_order=(0, 1, 2, 3), neighbor_rule=None, mode
         top = model(run.threshold, neighbor_rule)
         latest = {}
         held = None
-        for sweep in range(run.sweeps[phase]):
-            for index in run.indices:
-                for partition in partition_order:
-                    element = 16 * partition + index
-                    variant, mode = run.visits[(phase, element, sweep)]
-                    latest[element] = variant
-                    if mode == MODE_NORMAL:
-                        top.writeback(element, variants.records[variant])
-                    else:
-                        top.capture_failed(element)
-                    if run.consumer == CONSUMER_FAST:
-                        results.append(sent(phase, top.send_next(), latest))
-                    elif held is None:
-                        held = sent(phase, top.send_next(), latest)
+        stalled = run.consumer_of(phase) == CONSUMER_STALL
+        written = 0
+        for sweep, element in event_order(run, phase, partition_order):
+            variant, mode = run.visits[(phase, element, sweep)]
+            latest[element] = variant
+            if mode == MODE_NORMAL:
+                top.writeback(element, variants.records[variant])
+            else:
+                top.capture_failed(element)
+            written += 1
+            if not stalled:
+                results.append(sent(phase, top.send_next(), latest))
+            elif held is None:
+                held = sent(phase, top.send_next(), latest)
+
+            # the stalled consumer takes the held result and is then always ready
+            if stalled and written == run.release_of(phase):
+                results.append(held)
+                held = None
+                stalled = False
+                while top.pending():
+                    results.append(sent(phase, top.send_next(), latest))
         if held is not None:
             results.append(held)
         while top.pending():
@@ -367,6 +408,72 @@ TREND_STEPS = (-300, -150, 0, 150, 300)
 TREND_THRESHOLD = 0x400
 
 
+def make_overlap_runs(variants):
+    """Runs in which a write-back meets a neighbor test, a held result, a memory read or a reset."""
+    runs = []
+
+    # Column 1 with two drifting elements, once with res_ready always high
+    # and once with a slow consumer. Both must earn the same flags. Short
+    # and long delays alternate over the partitions, which brings the
+    # write-backs of neighboring partitions as close as the clocks allow.
+    run = Run("pending", [1, 9], [4, 4], consumer=[CONSUMER_READY, CONSUMER_SLOW])
+    slopes = {25: -250, 49: 250}
+    for element in run.elements():
+        partition, index = divmod(element, 16)
+        capture = (0, 10)[index == 9] if partition % 2 == 0 else (1, 7)[index == 9]
+        for sweep in range(4):
+            scale = UNITY + slopes.get(element, 0) * sweep
+            variant = variants.get(capture, 0, scale, tm.RESET_MU_SHIFT, sweep)
+            run.plan(0, element, sweep, variant)
+            run.plan(1, element, sweep, variant)
+    runs.append(run)
+
+    # Element 5 alone. Phase 0 holds the first result until the second
+    # write-back, phase 1 until the third, phase 2 cuts write-backs with
+    # core resets, with element 21 beside it, and phase 3 releases a held
+    # result around the next write-back.
+    run = Run("overlap", [5], [3, 3, 1, RELEASE_VISITS],
+              consumer=[CONSUMER_STALL, CONSUMER_STALL, CONSUMER_READY, CONSUMER_STALL],
+              kind=[EXACT, EXACT, LOOSE, SEQUENCE], release=[2, 0, 0, 0], elements=[[5], [5], [5, 21], [5]])
+    for visit, capture in enumerate((2, 3, 4)):
+        run.plan(0, 5, visit, variants.get(capture, 0))
+    for visit, capture in enumerate((6, 8, 9)):
+        run.plan(1, 5, visit, variants.get(capture, 0))
+    run.plan(2, 5, 0, variants.get(11, 0))
+    run.plan(2, 21, 0, variants.get(3, 40))
+    for visit in range(RELEASE_VISITS):
+        run.plan(3, 5, visit, variants.get(2, 0, UNITY - 40 * visit))
+    runs.append(run)
+    return runs
+
+
+RELEASE_VISITS = 30
+
+
+def check_overlap_runs(runs, variants):
+    """Stop when the overlap runs could not show what they are for."""
+    pending, overlap = runs
+    results, summary = expect(pending, variants)
+    if summary[0] != summary[1] or summary[0][3] == 0 or summary[0][3] == pending.mask():
+        raise SystemExit(f"pending: the phases must earn the same flags on some elements only, got {summary}")
+    results, summary = expect(overlap, variants)
+    held = [(r[1], r[4]) for r in results if r[0] == 0]
+    dropped = [(r[1], r[4]) for r in results if r[0] == 1]
+    if held != [(5, 1), (5, 2), (5, 3)] or summary[0][2] != 0:
+        raise SystemExit(f"overlap: phase 0 must send every result without drops, got {held}, {summary[0]}")
+    if dropped != [(5, 1), (5, 3)] or summary[1][2] != 1:
+        raise SystemExit(f"overlap: phase 1 must drop the second result, got {dropped}, {summary[1]}")
+    records = [variants.records[overlap.visits[(phase, 5, visit)][0]] for phase in (0, 1) for visit in range(3)]
+    for first, second in zip(records, records[1:]):
+        if first[:2] == second[:2] or first[2:] == second[2:]:
+            raise SystemExit("overlap: successive records of element 5 must differ in both halves")
+    records = [variants.records[overlap.visits[(3, 5, visit)][0]] for visit in range(RELEASE_VISITS)]
+    if len({tuple(words) for words in records}) != RELEASE_VISITS:
+        raise SystemExit("overlap: the records of phase 3 must all differ")
+    if len({words[0] >> 16 & 0x3F for words in records}) != 1:
+        raise SystemExit("overlap: the records of phase 3 must share one delay, and so one element time")
+
+
 FAULTY_RULES = (wrap_rows, wrap_columns, no_south, no_east)
 
 
@@ -423,10 +530,11 @@ def write_run(path, run, results, summary):
     with open(path, "w") as handle:
         header(handle, f"Meiningen-TXHM top bench plan and expected results, run {run.name}")
         for phase, sweeps in enumerate(run.sweeps):
-            config = phase | (sweeps << 8) | (run.threshold << 16) | (run.consumer << 32) | (run.kind << 40)
+            config = phase | (sweeps << 8) | (run.threshold << 16) | (run.consumer_of(phase) << 32)
+            config |= (run.kind_of(phase) << 40) | (run.release_of(phase) << 48)
             handle.write(line(LINE_CONFIG, config))
-            handle.write(line(LINE_MASK_LO, phase | ((run.mask() & 0xFFFFFFFF) << 8)))
-            handle.write(line(LINE_MASK_HI, phase | ((run.mask() >> 32) << 8)))
+            handle.write(line(LINE_MASK_LO, phase | ((run.mask(phase) & 0xFFFFFFFF) << 8)))
+            handle.write(line(LINE_MASK_HI, phase | ((run.mask(phase) >> 32) << 8)))
         for (phase, element, visit), (variant, mode) in sorted(run.visits.items()):
             value = phase | (element << 8) | (visit << 16) | (mode << 24) | (variant << 32)
             handle.write(line(LINE_VISIT, value))
@@ -465,6 +573,10 @@ def chan_jobs(variants):
         if variants.info[variant]["delay"] != lag:
             raise SystemExit(f"delay sweep: lag {lag} gives delay {variants.info[variant]['delay']}")
         jobs.append((4, lag % 16, lag // 16, variant))
+
+    # core resets cut the write-back, then clean elements
+    for number, capture in enumerate((2, 8, 10, 11)):
+        jobs.append((5, 3 + 4 * number, number, variants.get(capture, 20 * number)))
     return jobs
 
 
@@ -489,13 +601,17 @@ def main():
     print("planning the top runs", flush=True)
     runs = make_runs(variants)
     jobs = chan_jobs(variants)
+    overlap_runs = make_overlap_runs(variants)
+    check_overlap_runs(overlap_runs, variants)
+    runs += overlap_runs
     caught = set()
     for run in runs:
         results, summary = expect(run, variants)
         reversed_results, reversed_summary = expect(run, variants, partition_order=(3, 2, 1, 0))
         # a stalled port keeps the first result, which depends on the order by design
         robust = sorted(results) == sorted(reversed_results) and summary == reversed_summary
-        if run.consumer == CONSUMER_FAST and not robust:
+        ready = all(run.consumer_of(phase) != CONSUMER_STALL for phase in range(len(run.sweeps)))
+        if ready and not robust:
             raise SystemExit(f"{run.name}: results depend on the write-back order across partitions")
         caught |= sensitive_runs(run, variants, (results, summary))
         flagged = sorted({r[1] for r in results if r[2]})

@@ -12,6 +12,9 @@ module txhm_chan_tb;
   localparam int ELEMENT_LIMIT = 16000;
   localparam int ELEMENT_TIMEOUT = 40000;
   localparam int ELEMENT_SLACK = 600;
+  localparam int CORE_RESET_CYCLES = 72;
+  localparam int QUIET_CYCLES = 2000;
+  localparam int START_AFTER_RESET = 10;
 
   // ports
   logic        clk_core;
@@ -91,6 +94,8 @@ module txhm_chan_tb;
   int          ready_mode;
   int          ready_low_left;
   int          spurious_starts;
+  int          reset_length;
+  logic        prompt_start;
 
   // clock
   initial begin
@@ -187,11 +192,14 @@ module txhm_chan_tb;
     end
   end
 
-  // write-back permits, driven a quarter period after the edge
+  // write-back permits, driven a quarter period after the edge: always,
+  // withheld at random, or withheld throughout
   always @(posedge clk_core) begin
     logic next_ready;
     next_ready = 1'b1;
-    if (ready_mode == 1) begin
+    if (ready_mode == 2) begin
+      next_ready = 1'b0;
+    end else if (ready_mode == 1) begin
       if (ready_low_left > 0) begin
         ready_low_left <= ready_low_left - 1;
         next_ready = 1'b0;
@@ -299,8 +307,14 @@ module txhm_chan_tb;
     end
   endtask
 
+  // Every phase streams at its stated rate, so the element takes at
+  // least the correlation passes plus 4M cycles each for fit and residual.
+  function automatic int streaming_cycles(input int variant);
+    return (txhm_pkg::MAX_LAG / txhm_pkg::LAGS_PER_CYCLE) * 512 + 8 * (512 - int'(records[variant * 4][21:16]));
+  endfunction
+
   // start one element and check its record; a reset after reset_after cycles
-  // (or after the second write-back word when negative) cuts it short
+  // (or after -reset_after write-back words when negative) cuts it short
   task automatic run_job(input int job, input int reset_after);
     int variant;
     int index;
@@ -326,12 +340,15 @@ module txhm_chan_tb;
     // that elem_start stays a one-cycle pulse.
     if (late_start_driven) core_step();
     late_start_driven = 1'b0;
-    case (draw(4))
-      0: ;
-      1: repeat (1 + draw(6)) core_step();
-      2: repeat (7 + draw(60)) core_step();
-      default: repeat (100 + draw(300)) core_step();
-    endcase
+    if (!prompt_start) begin
+      case (draw(4))
+        0: ;
+        1: repeat (1 + draw(6)) core_step();
+        2: repeat (7 + draw(60)) core_step();
+        default: repeat (100 + draw(300)) core_step();
+      endcase
+    end
+    prompt_start = 1'b0;
 
     // start pulse with the step shifts present only in its cycle
     cfg_part_id = 2'(part);
@@ -368,9 +385,12 @@ module txhm_chan_tb;
         late_start_driven = 1'b1;
       end
 
-      if ((reset_after > 0 && guard == reset_after) || (reset_after < 0 && taken_count >= 2)) begin
-        $display("reset in mid-element %0d after %0d cycles", job, guard);
-        apply_reset(3 + draw(20));
+      if ((reset_after > 0 && guard == reset_after) || (reset_after < 0 && taken_count >= -reset_after)) begin
+        $display("reset in mid-element %0d after %0d cycles and %0d write-back words", job, guard, taken_count);
+        if (ready_mode == 2 && (elem_busy !== 1'b1 || taken_count != 0)) begin
+          fail("the partition is not holding its record when the permits are withheld");
+        end
+        apply_reset(reset_length > 0 ? reset_length : 3 + draw(20));
         return;
       end
       if (guard > ELEMENT_TIMEOUT) begin
@@ -389,10 +409,8 @@ module txhm_chan_tb;
     cycles = int'(last_cycle - start_cycle);
     if (cycles > element_cycles) element_cycles = cycles;
 
-    // Every phase streams at its stated rate, so the element takes at
-    // least the correlation passes plus 4M cycles each for fit and residual.
     // Withheld permits only lengthen the write-back.
-    floor = (txhm_pkg::MAX_LAG / txhm_pkg::LAGS_PER_CYCLE) * 512 + 8 * (512 - int'(expected[0][21:16]));
+    floor = streaming_cycles(variant);
     if (cycles < floor || (ready_mode == 0 && cycles > floor + ELEMENT_SLACK)) begin
       fail($sformatf("job %0d: element took %0d cycles, expected %0d to %0d", job, cycles, floor,
                      floor + ELEMENT_SLACK));
@@ -413,14 +431,79 @@ module txhm_chan_tb;
       if (count > 0 && (wb_valid !== 1'b0 || cap_rd_en !== 1'b0)) fail("wb_valid or cap_rd_en high during reset");
     end
     elem_start = 1'b0;
+    leave_reset();
+  endtask
+
+  // Release the reset. A start in cycle 9 after rst_n rises must be
+  // ignored, and the next element starts in cycle 10, the first in which
+  // the partition takes one.
+  task automatic leave_reset();
     rst_n = 1'b1;
+    repeat (START_AFTER_RESET - 1) core_step();
+    elem_start = 1'b1;
+    elem_index = 4'(draw(16));
     core_step();
+    elem_start = 1'b0;
     in_reset = 1'b0;
-    core_step();
+    prompt_start = 1'b1;
     if (elem_busy !== 1'b0 || wb_valid !== 1'b0 || cap_rd_en !== 1'b0) begin
       fail("partition not idle after reset");
     end
   endtask
+
+  // after a reset the partition offers nothing until it is started again
+  task automatic check_quiet();
+    int offered;
+    offered = 0;
+    prompt_start = 1'b0;
+    for (int count = 0; count < QUIET_CYCLES; count++) begin
+      core_step();
+      if (wb_valid !== 1'b0 || elem_busy !== 1'b0 || cap_rd_en !== 1'b0) offered++;
+    end
+    if (offered > 0) begin
+      fail($sformatf("wb_valid, elem_busy or cap_rd_en high in %0d of the %0d cycles after the reset", offered,
+                     QUIET_CYCLES));
+    end
+    $display("quiet for %0d cycles after the reset", QUIET_CYCLES);
+  endtask
+
+`ifdef TXHM_CLOCK_PROBES
+  // Two rising edges of a divided clock are never closer than its own
+  // period, in reset or not. This reaches inside the design, which the
+  // netlist runs cannot, so it is compiled only with this define.
+  real  divided_rise [2];
+  logic divided_level [2];
+  longint unsigned divided_edges;
+  int   divided_errors;
+
+  task automatic divided_edge(input int index, input logic level, input int ratio, input string name);
+    if (level === 1'b1 && divided_level[index] === 1'b0) begin
+      if (divided_rise[index] >= 0.0 && $realtime - divided_rise[index] < ratio * period_ns - 0.01) begin
+        divided_errors++;
+        if (divided_errors <= 3) begin
+          fail($sformatf("%s rose %0.3f ns after its last rising edge (rst_n %b)", name,
+                         $realtime - divided_rise[index], rst_n));
+        end else begin
+          errors++;
+        end
+      end
+      divided_rise[index] = $realtime;
+      divided_edges++;
+    end
+    divided_level[index] = level;
+  endtask
+
+  final $display("divided clocks: %0d rising edges checked", divided_edges);
+
+  initial begin
+    divided_errors = 0;
+    for (int n = 0; n < 2; n++) divided_rise[n] = -1.0;
+    divided_edges = 0;
+  end
+
+  always @(dut.u_clkgen.clk_div2) divided_edge(0, dut.u_clkgen.clk_div2, 2, "clk_div2");
+  always @(dut.u_clkgen.clk_div4) divided_edge(1, dut.u_clkgen.clk_div4, 4, "clk_div4");
+`endif
 
   // watchdog
   initial begin
@@ -444,6 +527,8 @@ module txhm_chan_tb;
     ready_mode = 0;
     ready_low_left = 0;
     spurious_starts = 0;
+    reset_length = 0;
+    prompt_start = 1'b0;
     in_reset = 1'b1;
     record_done = 1'b0;
     job_active = 1'b0;
@@ -488,6 +573,7 @@ module txhm_chan_tb;
       "saturation": run_number = 2;
       "reset":      run_number = 3;
       "delays":     run_number = 4;
+      "reset_writeback": run_number = 5;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -504,10 +590,7 @@ module txhm_chan_tb;
 
     // reset
     repeat (8) core_step();
-    rst_n = 1'b1;
-    core_step();
-    in_reset = 1'b0;
-    repeat (4) core_step();
+    leave_reset();
 
     case (test_name)
       "permits": begin
@@ -521,7 +604,22 @@ module txhm_chan_tb;
         run_job(selected[1], 9500);
         run_job(selected[2], 11500);
         ready_mode = 1;
-        run_job(selected[0], -1);
+        run_job(selected[0], -2);
+        foreach (selected[n]) run_job(selected[n], 0);
+      end
+      "reset_writeback": begin
+        // Cut the write-back with a reset of the core minimum after each
+        // word, and once while withheld permits hold the whole record.
+        reset_length = CORE_RESET_CYCLES;
+        for (int words = 1; words <= 3; words++) begin
+          run_job(selected[words], -words);
+          check_quiet();
+          run_job(selected[0], 0);
+        end
+        ready_mode = 2;
+        run_job(selected[0], streaming_cycles(int'(jobs[selected[0]][47:32])) + ELEMENT_SLACK + 200);
+        ready_mode = 0;
+        check_quiet();
         foreach (selected[n]) run_job(selected[n], 0);
       end
       default: begin

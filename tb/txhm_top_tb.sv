@@ -9,7 +9,9 @@ module txhm_top_tb;
   localparam int RECORD_LINES = 4096;
   localparam logic [63:0] MISSING = 64'hdead_beef_0bad_f00d;
   localparam int PLAN_LINES = 4096;
-  localparam int PHASES = 2;
+  // Keep PHASES a power of two. Verilator 5.046 returned zeros from the
+  // queues of expected results when the bench was built with three.
+  localparam int PHASES = 4;
   localparam int VISITS = 40;
   localparam int ELEMENT_LIMIT = 16000;
   localparam int ELEMENT_SLACK = 600;
@@ -17,6 +19,12 @@ module txhm_top_tb;
   localparam real OVERRUN_PERIOD = 0.6;
   localparam real PCLK_PERIOD = 10.0;
   localparam real EDGE_MARGIN = 0.06;
+  localparam int RESET_STEPS = 12;
+  localparam int RESET_FIRST = -30;
+  localparam int RESET_STRIDE = 3;
+  localparam int RELEASE_STEPS = 12;
+  localparam int RELEASE_FIRST = -15;
+  localparam int RELEASE_STRIDE = 3;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -51,6 +59,9 @@ module txhm_top_tb;
   localparam int MODE_UNSETTLE = 3;
   localparam int MODE_SWITCH = 4;
   localparam int MODE_OVERRUN = 5;
+  localparam int KIND_EXACT = 0;
+  localparam int KIND_LOOSE = 1;
+  localparam int KIND_SEQUENCE = 2;
 
   // source states
   localparam int SOURCE_IDLE = 0;
@@ -133,6 +144,7 @@ module txhm_top_tb;
   logic [15:0] phase_threshold [PHASES];
   int          phase_consumer [PHASES];
   int          phase_loose [PHASES];
+  int          phase_release [PHASES];
   logic [63:0] phase_mask [PHASES];
   logic [31:0] phase_done [PHASES];
   logic [31:0] phase_fails [PHASES];
@@ -204,6 +216,8 @@ module txhm_top_tb;
   real         cycle_bound;
   logic        alarm_quiet;
   int          planned_mode [64];
+  logic [63:0] captured;
+  real         result_latency [64];
 
   // memory views
   logic [255:0] state_value [64];
@@ -388,6 +402,7 @@ module txhm_top_tb;
       phase_threshold[p] = 16'h0200;
       phase_consumer[p] = 0;
       phase_loose[p] = 0;
+      phase_release[p] = 0;
       phase_mask[p] = '0;
       phase_done[p] = 0;
       phase_fails[p] = 0;
@@ -414,6 +429,7 @@ module txhm_top_tb;
           phase_threshold[line_phase] = entry[31:16];
           phase_consumer[line_phase] = int'(entry[39:32]);
           phase_loose[line_phase] = int'(entry[47:40]);
+          phase_release[line_phase] = int'(entry[55:48]);
           if (line_phase + 1 > phase_count) phase_count = line_phase + 1;
         end
         LINE_MASK_LO: phase_mask[line_phase][31:0] = entry[39:8];
@@ -616,7 +632,7 @@ module txhm_top_tb;
     order_repeat = 1'b0;
     last_selected = element;
 
-    visit = phase_loose[phase] ? 0 : source_visit[element];
+    visit = phase_loose[phase] == KIND_LOOSE ? 0 : source_visit[element];
     if (source_state == SOURCE_SETTLE || source_state == SOURCE_STREAM) begin
       if (source_mode == MODE_NORMAL) begin
         fail($sformatf("new selection %0d while element %0d is at sample %0d", element, source_element,
@@ -644,10 +660,11 @@ module txhm_top_tb;
     visits_started++;
     strobe_time[element] = $realtime;
     $display("capture of element %0d, visit %0d, variant %0d, mode %0d", element, visit, source_variant, source_mode);
-    if (!phase_loose[phase] && phase_consumer[phase] == 0 && expected[phase * 64 + element].size() > 0) begin
+    if (!phase_loose[phase] && phase_consumer[phase] != 1 && expected[phase * 64 + element].size() > 0) begin
       if (expected[phase * 64 + element][0][14]) alarm_quiet = 1'b0;
     end
     planned_mode[element] = source_mode;
+    captured[element] = 1'b1;
     if (source_mode == MODE_NORMAL) begin
       state_pending[element] = result_record(source_variant, element, 1'b0, 0);
       state_waiting[element] = 1'b1;
@@ -663,6 +680,7 @@ module txhm_top_tb;
     core_cycle <= core_cycle + 1;
     if (rst_core_n !== 1'b1) begin
       if (core_reset_cycles >= 2 && judge && res_valid !== 1'b0) protocol_fail(3, "res_valid high while rst_core_n is low");
+      captured = '0;
       core_reset_cycles <= core_reset_cycles + 1;
       beat_count = 0;
       first_beat_armed = 1'b0;
@@ -699,14 +717,16 @@ module txhm_top_tb;
   end
 
   // Consumer pattern, driven a quarter period after the edge: mostly
-  // ready with short pauses, held low during a stall, or ready one cycle in
-  // six so that results queue behind a full skid buffer.
+  // ready with short pauses, held low during a stall, ready one cycle in
+  // six so that results queue behind a full skid buffer, or always ready.
   always @(posedge clk_core) begin
     logic ready;
     if (consumer_mode == 1 && hold_ready) begin
       ready = 1'b0;
     end else if (consumer_mode == 2) begin
       ready = core_cycle % 6 == 0;
+    end else if (consumer_mode == 3) begin
+      ready = 1'b1;
     end else if (pause_left > 0) begin
       ready = 1'b0;
       pause_left--;
@@ -738,7 +758,27 @@ module txhm_top_tb;
     results_seen++;
     results_since_reset++;
 
-    if (phase_loose[phase]) begin
+    // a core reset loses every element in progress
+    if (!captured[element]) begin
+      fail($sformatf("result of element %0d, which was not captured since the last core reset", element));
+    end
+    result_latency[element] = (first_beat_time - last_sample_time[element]) / period_ns;
+
+    if (phase_loose[phase] == KIND_SEQUENCE) begin
+      // the count names the visit whose record this must be, and counts only grow
+      if (failed || count == 0 || count > VISITS || visit_variant[phase][element][count - 1] < 0) begin
+        fail($sformatf("result of element %0d with count %0d, failed %0d, names no planned visit", element, count,
+                       failed));
+        return;
+      end
+      want = result_record(visit_variant[phase][element][count - 1], element, 1'b0, count);
+      if (got !== want) fail($sformatf("element %0d result %h, expected %h", element, got, want));
+      if (count <= bench_count[element]) begin
+        fail($sformatf("result of element %0d with count %0d after one with count %0d", element, count,
+                       bench_count[element]));
+      end
+      bench_count[element] = count;
+    end else if (phase_loose[phase]) begin
       variant = visit_variant[phase][element][0];
       if (variant < 0) begin
         fail($sformatf("result of element %0d, which is not in the plan", element));
@@ -808,7 +848,7 @@ module txhm_top_tb;
     end
     state_waiting[element] = 1'b0;
     flag_known[element] = flag;
-    if (phase_consumer[phase] == 0 && !phase_loose[phase] && res_alarm !== (|flag_known)) begin
+    if (phase_consumer[phase] != 1 && !phase_loose[phase] && res_alarm !== (|flag_known)) begin
       fail($sformatf("res_alarm %b with the flags %h seen in results", res_alarm, flag_known));
     end
     $display("result %0d: element %0d count %0d flag %0d failed %0d", results_seen, element, count, flag, failed);
@@ -1140,6 +1180,44 @@ module txhm_top_tb;
       fail($sformatf("trend word %0d of element %0d reads %h", slot, element, got));
     end
   endtask
+
+`ifdef TXHM_CLOCK_PROBES
+  // Two rising edges of a divided clock are never closer than its own
+  // period, in reset or not. This reaches inside the design, which the
+  // netlist runs cannot, so it is compiled only with this define.
+  real  divided_rise [9];
+  logic divided_level [9];
+  longint unsigned divided_edges;
+
+  task automatic divided_edge(input int index, input logic level, input int ratio, input string name);
+    if (level === 1'b1 && divided_level[index] === 1'b0) begin
+      if (divided_rise[index] >= 0.0 && $realtime - divided_rise[index] < ratio * period_ns - 0.01) begin
+        protocol_fail(12, $sformatf("%s rose %0.3f ns after its last rising edge (rst_core_n %b)", name,
+                                    $realtime - divided_rise[index], rst_core_n));
+      end
+      divided_rise[index] = $realtime;
+      divided_edges++;
+    end
+    divided_level[index] = level;
+  endtask
+
+  final $display("divided clocks: %0d rising edges checked", divided_edges);
+
+  initial begin
+    for (int n = 0; n < 9; n++) divided_rise[n] = -1.0;
+    divided_edges = 0;
+  end
+
+  always @(dut.u_divider.clk_div4) divided_edge(0, dut.u_divider.clk_div4, 4, "top clk_div4");
+  always @(dut.u_chan0.u_clkgen.clk_div2) divided_edge(1, dut.u_chan0.u_clkgen.clk_div2, 2, "u_chan0 clk_div2");
+  always @(dut.u_chan0.u_clkgen.clk_div4) divided_edge(2, dut.u_chan0.u_clkgen.clk_div4, 4, "u_chan0 clk_div4");
+  always @(dut.u_chan1.u_clkgen.clk_div2) divided_edge(3, dut.u_chan1.u_clkgen.clk_div2, 2, "u_chan1 clk_div2");
+  always @(dut.u_chan1.u_clkgen.clk_div4) divided_edge(4, dut.u_chan1.u_clkgen.clk_div4, 4, "u_chan1 clk_div4");
+  always @(dut.u_chan2.u_clkgen.clk_div2) divided_edge(5, dut.u_chan2.u_clkgen.clk_div2, 2, "u_chan2 clk_div2");
+  always @(dut.u_chan2.u_clkgen.clk_div4) divided_edge(6, dut.u_chan2.u_clkgen.clk_div4, 4, "u_chan2 clk_div4");
+  always @(dut.u_chan3.u_clkgen.clk_div2) divided_edge(7, dut.u_chan3.u_clkgen.clk_div2, 2, "u_chan3 clk_div2");
+  always @(dut.u_chan3.u_clkgen.clk_div4) divided_edge(8, dut.u_chan3.u_clkgen.clk_div4, 4, "u_chan3 clk_div4");
+`endif
 
   // tests
 
@@ -1564,6 +1642,280 @@ module txhm_top_tb;
              source_rewinds);
   endtask
 
+  // write-backs that meet a neighbor test, a held result, a memory read or a reset
+
+  task automatic wait_done(input int target);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      reg_read(REG_DONE, value);
+      if (value >= 32'(target)) return;
+      core_cycles(100);
+    end
+    fail($sformatf("DONE never reached %0d", target));
+  endtask
+
+  // Read a word through MEM_SEL and let the next write-back of its element
+  // land between the first data reads and the rest.
+  task automatic split_read(input logic [10:0] select, input int first_words, input int done_target,
+                            output logic [255:0] got);
+    logic [31:0] data;
+    got = '0;
+    reg_read(REG_DONE, data);
+    if (data >= 32'(done_target)) begin
+      fail($sformatf("DONE is %0d before the split read, expected below %0d", data, done_target));
+    end
+    reg_write(REG_MEM_SEL, {21'h0, select});
+    for (int word = 0; word < first_words; word++) begin
+      reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
+      got[32 * word +: 32] = data;
+    end
+    reg_read(REG_DONE, data);
+    if (data >= 32'(done_target)) fail("the write-back landed before the first data reads ended");
+    wait_done(done_target);
+    core_cycles(400);
+    for (int word = first_words; word < 8; word++) begin
+      reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
+      got[32 * word +: 32] = data;
+    end
+    $display("split read of MEM_SEL %h: %0d words before the write-back, %0d after", select, first_words,
+             8 - first_words);
+  endtask
+
+  // the eight words must be the word as it stood at the MEM_SEL write
+  task automatic check_record(input string name, input logic [255:0] got, input logic [255:0] old_value,
+                              input logic [255:0] new_value, input int first_words);
+    logic [255:0] mixed;
+    for (int word = 0; word < 8; word++) begin
+      mixed[32 * word +: 32] = word < first_words ? old_value[32 * word +: 32] : new_value[32 * word +: 32];
+    end
+    if (got === old_value) begin
+      memory_checks++;
+      $display("%s reads as one record, the one before the write-back", name);
+    end else if (got === mixed) begin
+      fail($sformatf("%s mixes two records: words 0 to %0d of the old, the rest of the new (%h)", name,
+                     first_words - 1, got));
+    end else if (got === new_value) begin
+      fail($sformatf("%s reads the record written after the MEM_SEL write (%h)", name, got));
+    end else begin
+      fail($sformatf("%s reads %h, expected %h", name, got, old_value));
+    end
+  endtask
+
+  // the held result is presented and nothing was taken
+  task automatic check_held(input int element, input int count);
+    if (results_since_reset != 0) fail($sformatf("%0d results taken while res_ready was low", results_since_reset));
+    if (res_valid !== 1'b1 || res_data[5:0] !== 6'(element) || res_data[12:8] !== 5'(count)) begin
+      fail($sformatf("held beat: res_valid %b, data %h, expected element %0d count %0d", res_valid, res_data,
+                     element, count));
+    end
+  endtask
+
+  // column 1 with res_ready always high, then with a slow consumer
+  task automatic run_pending();
+    logic [31:0] flags_low;
+    logic [31:0] flags_high;
+    logic [31:0] value;
+    consumer_mode = phase_consumer[0];
+    program_phase(0);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    drain(0);
+    check_counters(0);
+    reg_read(REG_FLAGS_LO, flags_low);
+    reg_read(REG_FLAGS_HI, flags_high);
+
+    // same traffic after a core reset
+    pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+    new_phase();
+    access_after_reset(1'b1);
+    consumer_mode = phase_consumer[1];
+    alarm_quiet = 1'b1;
+    program_phase(1);
+    stop_after(planned_visits(1, phase_sweeps[1]));
+    drain(1);
+    check_counters(1);
+    reg_read(REG_FLAGS_LO, value);
+    if (value !== flags_low) begin
+      fail($sformatf("FLAGS_LO %h with the slow consumer, %h with res_ready high", value, flags_low));
+    end
+    reg_read(REG_FLAGS_HI, value);
+    if (value !== flags_high) begin
+      fail($sformatf("FLAGS_HI %h with the slow consumer, %h with res_ready high", value, flags_high));
+    end
+    $display("pending: flags %h%h with either consumer", flags_high, flags_low);
+  endtask
+
+  task automatic run_overlap();
+    logic [255:0] got;
+    logic [255:0] old_value;
+    logic [255:0] new_value;
+    logic [31:0] value;
+    int cycles;
+    int offset;
+    real target;
+    int guard;
+    int seen;
+    int drops;
+    logic [31:0] done;
+
+    // Hold the first result of element 5 while the second is written back,
+    // reading the state word across that write-back.
+    hold_ready = 1'b1;
+    consumer_mode = phase_consumer[0];
+    program_phase(0);
+    wait_done(1);
+    old_value = result_record(visit_variant[0][5][0], 5, 1'b0, 0);
+    new_value = result_record(visit_variant[0][5][1], 5, 1'b0, 0);
+    split_read({3'd0, 8'd5}, 4, 2, got);
+    check_record("state word of element 5", got, old_value, new_value, 4);
+    wait_done(phase_release[0]);
+    core_cycles(400);
+    check_held(5, 1);
+    stop_after(planned_visits(0, phase_sweeps[0]));
+    hold_ready = 1'b0;
+    consumer_mode = 3;
+    drain(0);
+    check_counters(0);
+
+    // Hold the first result over two more write-backs, so that the second
+    // is superseded, reading the trend word across the first write-back.
+    pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+    new_phase();
+    access_after_reset(1'b1);
+    hold_ready = 1'b1;
+    consumer_mode = phase_consumer[1];
+    program_phase(1);
+    old_value = {128'h0, snapshot(result_record(visit_variant[0][5][0], 5, 1'b0, 0))};
+    new_value = {128'h0, snapshot(result_record(visit_variant[1][5][0], 5, 1'b0, 0))};
+    split_read({3'd1, 4'd5, 4'd0}, 2, 1, got);
+    check_record("trend word 0 of element 5", got, old_value, new_value, 2);
+    stop_after(planned_visits(1, phase_sweeps[1]));
+    wait_done(phase_done[1]);
+    core_cycles(400);
+    check_held(5, 1);
+    hold_ready = 1'b0;
+    consumer_mode = 3;
+    drain(1);
+    check_counters(1);
+
+    // Measure one element, then cut its write-back with core resets swept
+    // over the window in which the partition offers its words. ELEM_CYCLES
+    // ends with the taking of wb_last, and the words are offered one
+    // clk_div4 period apart, so the sweep starts 30 cycles before it.
+    pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+    new_phase();
+    access_after_reset(1'b1);
+    consumer_mode = phase_consumer[2];
+    program_phase(2);
+    guard = 0;
+    while (bench_count[5] == 0 && guard < 400) begin
+      core_cycles(100);
+      guard++;
+    end
+    if (bench_count[5] == 0) fail("no result of element 5 to measure");
+    reg_read(REG_ELEM_CYCLES, value);
+    cycles = int'(value);
+    $display("element 5: ELEM_CYCLES %0d, first beat %0.0f clk_core cycles after its last sample", cycles,
+             result_latency[5]);
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      wait_capture(5);
+      if (step > 0) begin
+        reg_read(REG_DONE, value);
+        if (value != 0) fail($sformatf("DONE %0d after the reset of step %0d, before any element could end", value,
+                                       step - 1));
+      end
+      offset = RESET_FIRST + RESET_STRIDE * step;
+      target = last_sample_time[5] + real'(cycles + offset) * period_ns;
+      if (target > $realtime) #(target - $realtime);
+      $display("core reset %0d clk_core cycles after the last sample of element 5", cycles + offset);
+      pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+      access_after_reset(1'b1);
+      program_phase(2);
+    end
+
+    // clean elements after the last reset
+    guard = 0;
+    while ((bench_count[5] == 0 || bench_count[21] == 0) && guard < 800) begin
+      core_cycles(100);
+      guard++;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    wait_idle();
+    core_cycles(400);
+    if (bench_count[5] == 0 || bench_count[21] == 0) fail("elements 5 and 21 did not both report after the last reset");
+    reg_expect(REG_CAP_FAILS, 32'h0);
+    reg_expect(REG_DROPS, 32'h0);
+    reg_read(REG_DONE, value);
+    if (value != 32'(results_since_reset)) fail($sformatf("DONE %0d with %0d results", value, results_since_reset));
+    $display("overlap: %0d results after the last reset", results_since_reset);
+
+    // Hold a result while the next is marked, then let the consumer take
+    // one result at times swept over the following write-back, so that the
+    // port picks element 5 just before, during and after the write-back of
+    // its new record and before that record's neighbor test.
+    pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+    new_phase();
+    access_after_reset(1'b1);
+    hold_ready = 1'b1;
+    consumer_mode = phase_consumer[3];
+    program_phase(3);
+    wait_done(1);
+    reg_read(REG_ELEM_CYCLES, value);
+    cycles = int'(value);
+    wait_done(2);
+    core_cycles(400);
+    check_held(5, 1);
+    drops = 0;
+    for (int step = 0; step < RELEASE_STEPS; step++) begin
+      wait_capture(5);
+      offset = RELEASE_FIRST + RELEASE_STRIDE * step;
+      if (step >= RELEASE_STEPS - 2) offset = 30 + 20 * (step - RELEASE_STEPS + 2);
+      target = last_sample_time[5] + real'(cycles + offset) * period_ns;
+      if (target > $realtime) #(target - $realtime);
+      seen = results_since_reset;
+      hold_ready = 1'b0;
+      guard = 0;
+      while (results_since_reset == seen && guard < 2000) begin
+        @(posedge clk_core);
+        guard++;
+      end
+      hold_ready = 1'b1;
+      if (results_since_reset == seen) fail($sformatf("no result taken in release step %0d", step));
+
+      // A drop leaves no mark behind the held result, so hold over one more write-back.
+      core_cycles(200);
+      reg_read(REG_DROPS, value);
+      $display("release %0d clk_core cycles after the last sample of element 5: DROPS %0d", cycles + offset, value);
+      if (int'(value) > drops) begin
+        drops = int'(value);
+        wait_capture(5);
+      end
+    end
+    reg_write(REG_CTRL, 32'h0);
+    hold_ready = 1'b0;
+    consumer_mode = 3;
+    wait_idle();
+    core_cycles(400);
+    reg_read(REG_DONE, done);
+    reg_read(REG_DROPS, value);
+    if (value + 32'(results_since_reset) != done) begin
+      fail($sformatf("DONE %0d, but %0d results sent and DROPS %0d", done, results_since_reset, value));
+    end
+    $display("overlap: %0d records written, %0d sent, %0d dropped", done, results_since_reset, value);
+  endtask
+
+  // wait for the end of the next capture of an element
+  task automatic wait_capture(input int element);
+    real last;
+    int guard;
+    last = last_sample_time[element];
+    guard = 0;
+    while (last_sample_time[element] == last && guard < 40000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (last_sample_time[element] == last) fail($sformatf("no capture of element %0d", element));
+  endtask
+
   // main
 
   initial begin
@@ -1611,6 +1963,7 @@ module txhm_top_tb;
     first_beat_armed = 1'b0;
     cycle_bound = 0.0;
     alarm_quiet = 1'b1;
+    captured = '0;
     memory_checks = 0;
     apb_busy = 1'b0;
     apb_waits = 0;
@@ -1622,6 +1975,7 @@ module txhm_top_tb;
       strobe_time[e] = 0.0;
       last_sample_time[e] = 0.0;
       planned_mode[e] = MODE_NORMAL;
+      result_latency[e] = 0.0;
       state_known[e] = 1'b0;
       state_waiting[e] = 1'b0;
       state_value[e] = '0;
@@ -1664,7 +2018,7 @@ module txhm_top_tb;
     end
     load_plan(test_name);
     consumer_mode = phase_consumer[0];
-    alarm_quiet = phase_flags[0] == 64'h0 || phase_consumer[0] == 0;
+    alarm_quiet = phase_flags[0] == 64'h0 || phase_consumer[0] != 1;
     $display("test %s, seed %0d: %0d phases, %0d sweeps, clk_core period %0.6f ns", test_name, seed, phase_count,
              phase_sweeps[0], period_ns);
 
@@ -1695,6 +2049,8 @@ module txhm_top_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "trend": run_trend();
+      "pending": run_pending();
+      "overlap": run_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
