@@ -347,6 +347,11 @@ pictures:
 
 -include $(sort $(wildcard mk/*.mk))
 
+# Rebuild both levels to GDS, run the sign-off command on each and every own check
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 # ---------------------------------------------------------------- CI
 
 .PHONY: ci

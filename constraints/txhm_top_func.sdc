@@ -93,11 +93,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 # their ports against clk_scan. A chain may begin or end on a register of any
 # clock, so the ports are bounded here like the asynchronous crossings below,
 # not cut. The input delay is the tester's 40% of the cycle, as in shift mode.
-# The outputs take no delay, so that no clock is implied for them.
+# The outputs take no delay, so that no clock is implied for them. The input
+# delay counts from the clock edge at the pin, not from the mean arrival,
+# because the bound ignores clock latency and would otherwise take the tree's
+# insertion twice.
 set scan_data_in [get_ports {scan_in[*]}]
 set scan_data_out [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 355 $scan_data_in
-set_input_delay {*}$core_outside -min 0 $scan_data_in
+set_input_delay -clock clk_core -max 355 $scan_data_in
+set_input_delay -clock clk_core -min 0 $scan_data_in
 set_max_delay 888.889 -ignore_clock_latency -from $scan_data_in
 set_max_delay 888.889 -ignore_clock_latency -to $scan_data_out
 set_false_path -hold -from $scan_data_in

@@ -158,9 +158,12 @@ testbench (``test=NAME``).
        write-back fills. The results port's map is marked only by the test
        and by failed captures. An assertion checks that no write-back finds
        the queue full.
-     - Bench run ``test=workload``: flags of every result against the
-       model with a mostly ready consumer; the queue assertion in every
-       bench run.
+     - Bench run ``test=pending``: column 1 swept four times with
+       ``res_ready`` always high, then with a consumer ready one cycle in
+       six, each flag, ``FLAGS_LO``/``HI`` and ``res_alarm`` against the
+       model; the queue assertion in every bench run. Write-backs are at
+       least 670 cycles apart with the specified clocks, so the race itself
+       is not reached.
    * - R15
      - A result held at the results port by ``res_ready`` for a whole sweep
        is superseded by a write-back that finds the mark already set. The
@@ -173,8 +176,10 @@ testbench (``test=NAME``).
        mark set in that cycle stays, and the beats come from that copy. An
        element is not read between its write-back and the test's mark,
        because its word is then newer than its mark and flag.
-     - Bench run ``test=stall``: ``res_ready`` low for three sweeps, then
-       every result and ``DROPS`` against the model.
+     - Bench runs ``test=stall`` and ``test=overlap``: a result held across
+       one and two write-backs, then the newest sent and ``DROPS`` counted,
+       and a consumer released at twelve offsets around a write-back, each
+       result matched to its visit.
    * - R16
      - The divider gates stay closed while the phase counters are held at
        0, so the synchronously reset divided logic gets no edge in reset.
@@ -192,6 +197,9 @@ testbench (``test=NAME``).
        ``clk_div4`` edges in reset; divided-clock state made unknown in
        reset is known after the release. They fail on copies with the gates
        opened in reset or the partition released with its divider.
+       Partition run ``test=reset_writeback`` resets in every write-back
+       word, and top run ``test=overlap`` resets the core at twelve offsets
+       through a write-back.
    * - R17
      - Software reads a 256-bit state word in eight APB accesses. A
        write-back between them gives the gain of one measurement with the
@@ -200,6 +208,6 @@ testbench (``test=NAME``).
      - A write to ``MEM_SEL`` copies the whole word into ``MEM_DATA0`` to
        ``7`` from one SRAM read, and the registers change only at the next
        ``MEM_SEL`` write.
-     - Bench run ``test=memory``: state and trend words read through
-       ``MEM_SEL`` during write-back traffic, each compared as one whole
-       record.
+     - Bench runs ``test=memory`` and ``test=overlap``: state and trend
+       words read through ``MEM_SEL``, with a write-back between the reads
+       of the first and the last data words, each compared as one record.

@@ -52,8 +52,8 @@ model_tests() {
 step model model_tests
 
 # function of both levels on the RTL, with mutants
-step chan_function signoff run signoff/txhm_chan.toml --only lock,design,bench,mutants --out $out/chan_function -j $jobs
-step top_function signoff run signoff/txhm_top.toml --only lock,design,bench,mutants --out $out/top_function -j $jobs
+step chan_function signoff run signoff/txhm_chan.toml --only lock,design,bench,coverage,mutants --out $out/chan_function -j $jobs
+step top_function signoff run signoff/txhm_top.toml --only lock,design,bench,coverage,mutants --out $out/top_function -j $jobs
 
 # partition flow through global placement, with the flow and floorplan checks
 step chan_flow make ci-flow

@@ -6,6 +6,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_detached_pins {}
+set cts_macro_clock_pins {}
 set hold_margin 15
 
 # Routing
