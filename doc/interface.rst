@@ -116,6 +116,51 @@ The RTL drives ``scan_out`` low. The chains are stitched after synthesis, so
 they exist only in the netlist. Hold ``scan_mode`` and ``scan_en`` low in
 functional operation.
 
+Port timing
+~~~~~~~~~~~
+
+Every input and output is timed against the mean arrival of its clock at the
+block's own registers, not against the clock pin. The integrating chip must
+therefore clock the logic that drives and receives these ports with the same
+insertion delay as the block's registers, which it gets by balancing its own
+tree to the block's clock pins with the latency below. The budget is the
+part of the cycle that lies outside the block, and the minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_alarm``
+     - ``clk_core``
+     - 355 ps
+     - 355 ps
+   * - ``smp_tvalid``, ``smp_tdata``, ``smp_tuser``
+     - ``clk_smp``
+     - 915 ps
+     -
+   * - ``sw_sel``, ``sw_strobe``
+     - ``clk_smp``
+     -
+     - 815 ps
+   * - APB
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+
+In functional mode ``scan_in`` and ``scan_out`` are bounded only by a
+maximum delay of one ``clk_core`` period, and ``scan_in`` counts 355 ps from
+the clock edge at the pin.
+
+The mean arrival of ``clk_core`` at the top's registers is 497 ps after the
+``clk_core`` pin at SS (run r07, after the clock tree). The chip's registers
+that drive ``res_ready`` and receive ``res_valid``, ``res_data`` and
+``res_alarm`` must be clocked within the chip's skew allowance of that
+latency; clocked at the pin instead, the results outputs would lose about
+500 ps of their 355 ps budget.
+
 Partition ports (``txhm_chan``)
 -------------------------------
 
@@ -173,9 +218,9 @@ A record is 256 bits. The partition sends it as four write-back words, the
 top stores it as the element's word in the state SRAM, and the results port
 sends it as four beats.
 
-=========== ========== ===================================================================
-word, bits  name       content
-=========== ========== ===================================================================
+=============== ========== ===================================================================
+word, bits      name       content
+=============== ========== ===================================================================
 0 ``[5:0]``     element    element number ``16p + index``
 0 ``[6]``       flag       neighbor-test flag; 0 in write-back and state, filled in by the results port
 0 ``[7]``       failed     1 if the capture failed; every other field but element, flag and count is then 0
@@ -189,7 +234,7 @@ word, bits  name       content
 2 ``[31:0]``    res_pwr    residual power
 2 ``[63:32]``   hp_pwr     high-pass residual power (regrowth)
 3 ``[15:0]``    gain       gain metric ``|w1|^2``
-=========== ========== ===================================================================
+=============== ========== ===================================================================
 
 All bits not listed are 0.
 
@@ -216,30 +261,30 @@ Addresses are byte offsets. An access to an address that is not listed, or
 a write to a read-only register, ends with ``apb_pslverr`` high, writes
 nothing and reads 0. Reserved bits read 0.
 
-========== ================ ====== ============ ==========================================================
-offset     name             access reset        fields
-========== ================ ====== ============ ==========================================================
+========== ================ ====== ============== ==========================================================
+offset     name             access reset          fields
+========== ================ ====== ============== ==========================================================
 ``0x000``  ``ID``           RO     ``0x54480001`` block identifier and version
-``0x004``  ``CTRL``         RW     ``0``        ``[0]`` RUN: the scheduler starts new captures while 1
-``0x008``  ``ELEM_MASK_LO`` RW     all ones     bit ``e`` enables element ``e`` (0 to 31)
-``0x00C``  ``ELEM_MASK_HI`` RW     all ones     bit ``e - 32`` enables element ``e`` (32 to 63)
+``0x004``  ``CTRL``         RW     ``0``          ``[0]`` RUN: the scheduler starts new captures while 1
+``0x008``  ``ELEM_MASK_LO`` RW     all ones       bit ``e`` enables element ``e`` (0 to 31)
+``0x00C``  ``ELEM_MASK_HI`` RW     all ones       bit ``e - 32`` enables element ``e`` (32 to 63)
 ``0x010``  ``MU_SHIFT``     RW     ``0x00000069`` ``[3:0]`` step shift of ``w1``, ``[7:4]`` step shift of ``w3``
 ``0x014``  ``THRESHOLD``    RW     ``0x00000200`` ``[15:0]`` drift threshold of the neighbor test
-``0x018``  ``STATUS``       RO     ``0``        ``[0]`` a capture is in progress, ``[4:1]`` partitions busy
-                                                (bit ``p + 1``), ``[5]`` ``res_alarm``
-``0x01C``  ``DROPS``        RO     ``0``        results superseded before they were sent (saturates)
-``0x020``  ``CAP_FAILS``    RO     ``0``        failed captures (saturates)
-``0x024``  ``ELEM_CYCLES``  RW     ``0``        most ``clk_core`` cycles from ``elem_start`` to the
-                                                taking of ``wb_last``, over all elements; a write clears it
-``0x028``  ``DONE``         RO     ``0``        records written back (saturates)
-``0x02C``  ``FLAGS_LO``     RO     ``0``        flags of elements 0 to 31
-``0x030``  ``FLAGS_HI``     RO     ``0``        flags of elements 32 to 63
-``0x040``  ``MEM_SEL``      RW     ``0``        ``[7:0]`` word, ``[10:8]`` memory (0 state, 1 to 4 trend
-                                                bank 0 to 3, 5 to 7 none); a write starts a read of that word
-``0x044``  ``MEM_DATA0``    RO     ``0``        bits ``[31:0]`` of the word read
-...        ...              ...    ...          ...
-``0x060``  ``MEM_DATA7``    RO     ``0``        bits ``[255:224]``; a trend word fills ``MEM_DATA0`` to ``3``
-========== ================ ====== ============ ==========================================================
+``0x018``  ``STATUS``       RO     ``0``          ``[0]`` a capture is in progress, ``[4:1]`` partitions busy
+                                                  (bit ``p + 1``), ``[5]`` ``res_alarm``
+``0x01C``  ``DROPS``        RO     ``0``          results superseded before they were sent (saturates)
+``0x020``  ``CAP_FAILS``    RO     ``0``          failed captures (saturates)
+``0x024``  ``ELEM_CYCLES``  RW     ``0``          most ``clk_core`` cycles from ``elem_start`` to the
+                                                  taking of ``wb_last``, over all elements; a write clears it
+``0x028``  ``DONE``         RO     ``0``          records written back (saturates)
+``0x02C``  ``FLAGS_LO``     RO     ``0``          flags of elements 0 to 31
+``0x030``  ``FLAGS_HI``     RO     ``0``          flags of elements 32 to 63
+``0x040``  ``MEM_SEL``      RW     ``0``          ``[7:0]`` word, ``[10:8]`` memory (0 state, 1 to 4 trend
+                                                  bank 0 to 3, 5 to 7 none); a write starts a read of that word
+``0x044``  ``MEM_DATA0``    RO     ``0``          bits ``[31:0]`` of the word read
+...        ...              ...    ...            ...
+``0x060``  ``MEM_DATA7``    RO     ``0``          bits ``[255:224]``; a trend word fills ``MEM_DATA0`` to ``3``
+========== ================ ====== ============== ==========================================================
 
 Counters saturate at all ones. A write to ``MEM_SEL`` completes only when the
 word is in ``MEM_DATA0`` to ``7``; ``apb_pready`` stays low until then. The
