@@ -195,6 +195,24 @@ for {set part 0} {$part < 4} {incr part} {
   }
 }
 
+# Keep a strip beside the pin edge of each trend bank and the state SRAM free
+# of cells, past the taps that end the rows at the halo. Their 128 and 256
+# data pins sit on one edge, and with the hold buffers of those pins packed
+# against it the detailed router found no path to some of them (DRT-0255).
+foreach sram [[block] getInsts] {
+  if {![regexp {^u_(trend[0-3]|state)/} [$sram getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  set near [to_dbu [expr {$macro_halo + 0.5}]]
+  set far [to_dbu [expr {$macro_halo + 0.5 + $sram_pin_keepout}]]
+  if {[$sram getOrient] in {R0 MX}} {
+    odb::dbBlockage_create [block] [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]
+  } else {
+    odb::dbBlockage_create [block] [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]
+  }
+}
+
 # Cut rows around the macros, drop rows too short for a tap, and insert the taps
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L \

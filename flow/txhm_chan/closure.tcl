@@ -17,6 +17,6 @@ set clock_gate_count 2
 set divider_inset 3.0
 
 # Fill and views
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set netlist_physical_cells {FILLER* TAPCELL*}
 set eco_hold_margin 5

@@ -24,6 +24,6 @@ set hold_margin 15
 set route_adjustment 0.25
 
 # Fill and views
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set netlist_physical_cells {FILLER* TAPCELL*}
 set eco_hold_margin 5
