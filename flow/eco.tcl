@@ -21,7 +21,7 @@ set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: nothing to repair"
-  write_stage $stage_out
+  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
   exit
 }
 
@@ -80,7 +80,8 @@ global_route -congestion_iterations 50 -congestion_report_file [report_file ${st
 detailed_route \
   -output_drc [report_file ${stage_out}_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
 
-# Time the result
+# Write the database before extraction, which drops the router's patches,
+# then time the result
+write_stage $stage_out
 extract_routed $build_dir/$stage_out.spef
 report_stage_timing $stage_out "Routed, after the ECO at $corner: extracted parasitics, propagated clocks"
-write_stage $stage_out

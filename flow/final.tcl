@@ -53,3 +53,6 @@ puts $report [format "core_height_um %.3f" [to_um [$core dy]]]
 puts $report [format "core_area_um2 %.1f" $core_area]
 puts $report [format "utilization_pct %.1f" [expr {100.0 * $used_area / $core_area}]]
 close $report
+
+# Keep the filled database as the stage's own too
+file copy -force $final_dir/$design.odb $build_dir/10_final.odb

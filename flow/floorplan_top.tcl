@@ -172,9 +172,12 @@ if {$state_stacked} {
   set column_x [expr {$state_x + $state_width + $strip + $trend_width}]
 }
 set column_x [snap_down $column_x $site_width]
-place_block [find_macro {^u_trend0/}] [expr {$column_x - $trend_width}] [expr {$north_top - $trend_height}] R0
+# Put the west banks' pin edge on the grid of the capture SRAMs. Off it, by the
+# 16.72 um bank width, the router found no access to some of their pins.
+set west_bank_x [snap_down [expr {$column_x - $trend_width}] [expr {4 * $site_width}]]
+place_block [find_macro {^u_trend0/}] $west_bank_x [expr {$north_top - $trend_height}] R0
 place_block [find_macro {^u_trend1/}] $column_x [expr {$north_top - $trend_height}] MY
-place_block [find_macro {^u_trend2/}] [expr {$column_x - $trend_width}] $south_y MX
+place_block [find_macro {^u_trend2/}] $west_bank_x $south_y MX
 place_block [find_macro {^u_trend3/}] $column_x $south_y R180
 
 # Center the state SRAM on the middle channel, pins west toward the results port
@@ -195,21 +198,49 @@ for {set part 0} {$part < 4} {incr part} {
   }
 }
 
-# Keep a strip beside the pin edge of each trend bank and the state SRAM free
-# of cells, past the taps that end the rows at the halo. Their 128 and 256
-# data pins sit on one edge, and with the hold buffers of those pins packed
-# against it the detailed router found no path to some of them (DRT-0255).
+# Take the rows out of a strip beside the pin edge of each trend bank and the
+# state SRAM, as the capture channels have none. Their 128 and 256 data pins sit
+# on one edge, and with rows, rails and cells up to the halo the detailed router
+# found no path to some of the west banks' pins (DRT-0255), also with the strip
+# only blocked for placement.
+set strips {}
 foreach sram [[block] getInsts] {
   if {![regexp {^u_(trend[0-3]|state)/} [$sram getName]]} {
     continue
   }
   set box [$sram getBBox]
-  set near [to_dbu [expr {$macro_halo + 0.5}]]
-  set far [to_dbu [expr {$macro_halo + 0.5 + $sram_pin_keepout}]]
+  set width [to_dbu [expr {$macro_halo + $sram_pin_keepout}]]
   if {[$sram getOrient] in {R0 MX}} {
-    odb::dbBlockage_create [block] [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]
+    lappend strips [list [expr {[$box xMin] - $width}] [$box xMin] [$box yMin] [$box yMax]]
   } else {
-    odb::dbBlockage_create [block] [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]
+    lappend strips [list [$box xMax] [expr {[$box xMax] + $width}] [$box yMin] [$box yMax]]
+  }
+}
+foreach strip $strips {
+  lassign $strip strip_x0 strip_x1 strip_y0 strip_y1
+  foreach row [[block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $strip_y0 || [$row_box yMin] >= $strip_y1 ||
+        [$row_box xMax] <= $strip_x0 || [$row_box xMin] >= $strip_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$row_box xMin]
+    set row_x1 [$row_box xMax]
+    set row_y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($strip_x0 - $row_x0) / $site_step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create [block] ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_step
+    }
+    set right_x [expr {$row_x0 + int(ceil(double($strip_x1 - $row_x0) / $site_step)) * $site_step}]
+    set right_sites [expr {($row_x1 - $right_x) / $site_step}]
+    if {$right_sites > 0} {
+      odb::dbRow_create [block] ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_step
+    }
   }
 }
 
