@@ -335,7 +335,7 @@ ci-flow: chan-global
 
 # ---------------------------------------------------------------- pictures
 
-PICTURE_STAGE ?= 5_2_place
+PICTURE_STAGE ?= 10_final
 .PHONY: pictures
 pictures:
 	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_top/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_top.png TXHM_PICTURE_UM=0.6 \

@@ -211,3 +211,28 @@ testbench (``test=NAME``).
      - Bench runs ``test=memory`` and ``test=overlap``: state and trend
        words read through ``MEM_SEL``, with a write-back between the reads
        of the first and the last data words, each compared as one record.
+   * - R18
+     - The top's static drop run loads M7 with the SRAMs' locked power and
+       the top's own cells only. The four partitions, which draw through
+       the same M7 straps and hold most of the cells, are left out, so both
+       levels can pass while the chip's total drop exceeds 3%.
+     - serious
+     - The top's drop is judged with each partition's M6 supply pins loaded
+       with that partition's own power on the sustained workload (14.54 mW
+       a partition at TT). The sign-off command does this for a hardened
+       block by default.
+     - Not run yet: the top has no routed database. The check is that the
+       top run's current equals the SRAMs', the top cells' and four
+       partitions' together.
+   * - R19
+     - The 355 ps results budgets do not say which clock they count from.
+       Counted from the ``clk_core`` pin, the outputs have 38 ps left after
+       the tree; counted from a balanced clock, the chip must know the
+       latency.
+     - serious
+     - Every port budget counts from the mean clock arrival at the block's
+       registers (``at_mean_arrival`` in the constraints). The interface's
+       Port timing section gives that arrival, 497 ps after the pin at SS,
+       which the chip's results logic must be clocked with.
+     - Sign-off's port checks on the mean arrival; the arrival from the
+       top's tree (run r07).
