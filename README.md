@@ -12,11 +12,15 @@ element in 13 SRAMs, flags elements whose trend departs from their array
 neighbors, and reports results over a 64-bit valid/ready port and an APB3
 register interface.
 
-![Top after placement](doc/layout_top.png)
+![Partition after routing](doc/layout_chan.png)
 
-The design is **not signed off**. It is synthesized at full size and placed
-at both levels; clock trees, routing and the full sign-off run come next.
-Open items are in `signoff/pending`, each with its figure.
+The design is **not signed off**. The partition has been taken through the
+whole flow to a routed, filled layout and GDS and through a whole sign-off
+run, which passes every check but three (listed in `signoff/pending`). The
+top is placed, clocked and globally routed; its detailed route stops on pin
+access to the two west trend banks, so it has no routed database, GDS or
+whole sign-off run yet. Open items are in `signoff/pending`, each with its
+figure.
 
 ## Targets and results
 
@@ -24,49 +28,59 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
 | target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
 |---|---|---|---|
-| clk_core 1.125 GHz, placed WNS at SS within 5% of the period (-44 ps) | +13.1 ps, TNS 0 | +85.1 ps, TNS 0 | r03, r04 at 03d5d4d |
-| clk_div2 562.5 MHz, placed WNS at SS | +70.2 ps | (none at the top) | r03 |
-| clk_div4 281.25 MHz, placed WNS at SS | +465.5 ps | +54.3 ps | r03, r04 |
-| clk_smp 491.52 MHz and pclk 100 MHz, placed WNS at SS | | +875.9 ps, +4,569.3 ps | r04 |
-| element time at most 16,000 clk_core cycles | 12,406 (partition bench) | 12,407 (top bench, `ELEM_CYCLES`) | benches at 03d5d4d |
-| planned cells 26,000 a partition, 14,000 at the top (ceilings 52,000 and 28,000) | **71,764, missed** | **34,934, missed** | r03, r04 |
-| SLVT at most 28% of cells | 27.1% placed | 14.5% placed | r03, r04 |
-| partition utilization 58% of the finished layout, aspect 3:2 | outline 108.9 x 163.6 um (1.50); 50.2% placed, before tree and repair | | r03 |
-| plain top channels at most 12 um | | 11.77 um north, 11.88 um middle and capture | r04 |
-| layers M1 to M6 (partition), M1 to M7 (top) | held by the flow check | held by the flow check | r03, r04 |
-| insertion delay 595 ps (clk_core), 715 ps (divided); skew 80 / 100 / 100 ps | not measured, no clock tree yet | not measured; the path from the pin to the farthest partition clock pin (`u_chan2`) is 507.7 um, against about 350 um in the plan | r04 |
-| static IR drop 1.0% (partition) and 2.0% (top) of the 3% | not measured | not measured | |
-| every divider leaves reset in one phase (four-state simulation) | passes: 9 clocks equal in 2,133 samples over 24 resets | | `sim/run_fourstate.sh` at 03d5d4d |
-| no control output unknown after reset (four-state simulation) | passes: 4,325 samples | | `sim/run_fourstate.sh` at 03d5d4d |
-| sign-off (`signoff run`) in both modes | not run in full: layout not routed | not run in full | |
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +17.5 ps at SS, +127.9 at TT, +173.2 at FF (sign-off, extracted) | -0.0 ps at SS after global route (global-route parasitics) | r08 at 570d79a; top 7_groute at b571708 |
+| hold at SS, TT and FF, `func` | met: +23.4, +17.6, +9.3 ps | **-3.5 ps** at SS after global route, before the ECO | r08; top 7_groute |
+| `shift` mode | setup met (+3.39 ns); **hold missed** by 54.6 ps on scan_en to SE pins (13 endpoints) | not run | r08 |
+| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r08 |
+| planned cells 26,000 a partition, 14,000 at the top (ceilings 52,000 and 28,000) | **71,456, missed** | **35,421, missed** | r08, r07 |
+| SLVT at most 28% of cells | 27.0% synthesized | 15.1% synthesized | r08, r07 |
+| partition utilization 58% of the finished layout, aspect 3:2 | **51.2%** of a 108.9 x 163.6 um core (1.50) | | r08 |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.9 / 289.2 / 285.0 ps | **801.1 ps** clk_core (partition pins included), 494.0 ps clk_div4, placement parasitics | r08; top 7_groute |
+| skew 80 ps within a domain | **143.0 ps** clk_core (two phase-counter flops), 32.8 clk_div2, 21.3 clk_div4 | **466.9 ps** clk_core, 12.2 clk_div4 | r08; top 7_groute |
+| skew 100 ps between clk_core and divided clocks at crossing pairs | within 23.8 ps | **134.6 ps** | r08; top 7_groute |
+| skew 100 ps across the hierarchy | | partitions' registers 3 to 87 ps from the top's | top 7_groute |
+| plain top channels at most 12 um | | 11.77 um north, 11.88 um middle and capture | r04 floorplan, unchanged |
+| static IR drop 1.0% (partition) and 2.0% (top) | 0.27% at 14.54 mW (TT, workload) | not run | r08 |
+| divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` at 0742ae6 |
+| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | passes on a placed netlist (40 chains, scratch run before this pass) | `make scan-sim` at 570d79a |
+| sign-off (`signoff run`) in both modes | whole run: 3 checks open (slack, electrical, rtl) | early run (constraints, taps) passes | r08 |
 
-Timing figures are at placement, with ideal clocks, placement parasitics,
-5% OCV and 25 ps setup uncertainty; the top's figures rest on the
-typical-only SRAM views and are estimates.
+Partition figures are the sign-off command's unless the own scripts are
+named (insertion, skew: `make check-clocks`, on the routed partition and
+its SPEF). The top's figures rest on the typical-only SRAM views and are
+estimates.
 
 The cell counts are far over the plan. The LMS fit alone is about 42,000
-cells: its 20 products of 16 by 16 bits (estimate, gradient and third-order
-basis, one sample a `clk_div2` cycle) are built without the platform's adder
-map, because with the map the fit missed its period by 680 ps (r01). Both
-levels stay within sign-off's size check (1.5 times the ceiling), but the
-dies grow to 111 x 166 um (partition) and 349 x 356 um (top) against the
-plan's 65 x 98 and 272 x 208 um.
+cells: its 20 products of 16 by 16 bits are built without the platform's
+adder map, because with the map the fit missed its period by 680 ps (r01).
+Both levels stay within sign-off's size check, but the dies grow to
+111 x 166 um (partition) and 349 x 356 um (top) against the plan's 65 x 98
+and 272 x 208 um.
+
+## RTL freeze
+
+The RTL is frozen at commit 0742ae6: the runs of this pass call for no
+further RTL change. The last changes released the divided logic at a fixed
+phase after the dividers (review R16) and held results until the neighbor
+test marks them (R15). After freeze an RTL change needs a reason from a
+report, a review or a failing test. The open items of this pass are in the
+flow and the constraints, not the RTL.
 
 ## Test command
 
     bash .ci/run
 
 It runs `make ci` (`scripts/ci.sh`): the model's tests; `signoff run --only
-lock,design,bench,mutants` on both levels; the partition flow through global
-placement with its flow and floorplan checks and their planted faults;
-`signoff run --early` on both levels; and the four-state reset and divider
-phase checks with their phase fault. Its last line counts the steps. A run
-from a clean checkout took 25 minutes on 15 cores (commit 0e0d324).
+lock,design,bench,coverage,mutants` on both levels; the partition flow
+through global placement with its flow and floorplan checks and their
+planted faults; `signoff run --early` on both levels (the top on views of the
+globally placed partition); and the four-state checks with their four
+planted faults. Its last line counts the steps.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
-sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+sign-off (its `--record` option writes `runs/signoff.csv`), and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog and Python 3. Nothing else is
 installed.
 
@@ -74,15 +88,23 @@ installed.
 
 | target | what it does |
 |---|---|
-| `make chan-synth` ... `make chan-place` | partition: synthesis, floorplan, power grid, scan swap, global placement, placement |
-| `make chan-abstract` | the partition's LEF and one Liberty view a corner, for the top |
-| `make top-synth` ... `make top-place` | top, on the partition's views |
+| `make chan` | partition: synthesis, floorplan, power grid, scan swap, global placement with scan stitching, placement, clock tree and hold repair, global and detailed routing, ECO, fill, GDS and the routed views |
+| `make top` | top on the partition's views, to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | rebuilds both levels, runs `signoff run` on each and every own check with its planted fault (`scripts/signoff_all.sh`) |
+| `make check-clocks`, `check-crossings`, `check-flat`, `check-channels`, `check-cells-final` | the own checks (`LEVEL=chan|top`, `TIMING_STAGE=final`), each with a `-bad` twin |
+| `make scan-sim LEVEL=chan|top NETLIST=...` | scan shift through every chain of a netlist, and `scan-sim-bad` |
 | `make ci-flow` | the partition through global placement, with the flow and floorplan checks |
 | `make pictures` | the layout pictures in doc/ |
 | `make LAGS=2 chan-synth` | the partition at another `LAGS_PER_CYCLE`, from a build-time copy of the package |
 
 Stages keep a database each under `build/txhm_chan/` and `build/txhm_top/`
-and run again only when the content of their inputs changes.
+and run again only when the content of their inputs changes. The top is
+placed, clocked and routed on views of the partition after its clock tree
+(`views_6_cts`) and repaired and signed off on the routed views
+(`views_final`), each written in a session of one corner. Hold is repaired
+in sessions of one corner each, FF first, because with both corners loaded
+a divided clock takes the slow latency up to its gate at FF too.
 
 ## Correlator lags per cycle
 
@@ -111,6 +133,7 @@ planned 26,000 cells of the values that keep the element budget.
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `scripts/` | flow checks, cell report, layout pictures, CI steps |
-| `sim/` | four-state Icarus checks of the reset and the divider phase |
+| `sim/` | four-state Icarus checks of the reset and the divider phase, and the scan shift simulation |
+| `mk/` | make fragments of the own checks and the scan simulation |
 | `signoff/` | sign-off configurations, locked limits, `pending` (open items) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` from `signoff run --record` |
