@@ -336,9 +336,10 @@ ci-flow: chan-global
 # ---------------------------------------------------------------- pictures
 
 PICTURE_STAGE ?= 10_final
+TOP_PICTURE_STAGE ?= 7_groute
 .PHONY: pictures
 pictures:
-	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_top/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_top.png TXHM_PICTURE_UM=0.6 \
+	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_top/$(TOP_PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_top.png TXHM_PICTURE_UM=0.6 \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_chan/$(PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_chan.png TXHM_PICTURE_UM=0.3 \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/layout_picture.tcl

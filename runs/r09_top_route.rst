@@ -20,11 +20,13 @@ as placed                           18           u_trend0, 1, 2
 4 um placement blockage at the edge 14           u_trend0, u_trend2
 west banks on the capture grid,     13           u_trend0, u_trend2
 6 um strip with no rows
+SRAM grid straps 1.5 um inside the  18           u_trend0, u_trend2
+macro, no halo
 =================================== ============ =====================
 
-Neither cells nor rows in front of the pins cause it, since the last try
-has none within 7 um. What the west edges share is the SRAM power grid: its
-M5 straps start 0.3 um inside the grid's halo, which puts a VDD and VSS
-pair 0.5 to 0.8 um in front of every west pin edge and none in front of the
-east ones. That is not yet tested. The top therefore has no routed
-database, GDS, final netlist or whole sign-off run in this pass.
+Neither cells nor rows in front of the pins cause it, since the third try
+has none within 7 um, nor the SRAM grid's M5 straps, which the fourth try
+moved off the pin edges (that change is not kept). The failing routing
+boxes all span x = 155.61 to 159.60 um, one global-routing cell on the pin
+edge; the cause is not found. The top therefore has no routed database,
+GDS, final netlist or whole sign-off run in this pass.

@@ -14,6 +14,8 @@ register interface.
 
 ![Partition after routing](doc/layout_chan.png)
 
+![Top after global routing](doc/layout_top.png)
+
 The design is **not signed off**. The partition has been taken through the
 whole flow to a routed, filled layout and GDS and through a whole sign-off
 run, which passes every check but three (listed in `signoff/pending`). The
