@@ -45,7 +45,7 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 | static IR drop 1.0% (partition) and 2.0% (top) | 0.27% at 14.54 mW (TT, workload) | not run | r08 |
 | divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` at 0742ae6 |
 | scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | passes on a placed netlist (40 chains, scratch run before this pass) | `make scan-sim` at 570d79a |
-| sign-off (`signoff run`) in both modes | whole run: 3 checks open (slack, electrical, rtl) | early run (constraints, taps) passes | r08 |
+| sign-off (`signoff run`) in both modes | whole run SIGNOFF OPEN: 25 checks pass, 3 open (slack, electrical, rtl), all listed | early run (constraints, taps) passes | r08 |
 
 Partition figures are the sign-off command's unless the own scripts are
 named (insertion, skew: `make check-clocks`, on the routed partition and
