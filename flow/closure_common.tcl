@@ -2,6 +2,20 @@
 
 source [file join [file dirname $::env(TXHM_SETTINGS)] closure.tcl]
 
+# Free the scan enable for hold repair and time it as the shift constraints
+# do: held no earlier than the mean register arrival. The functional
+# constraints hold it at 0 and give it no input delay, so without this the
+# shift paths from scan_en to the SE pins are never repaired.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay -min 0 {*}[at_mean_arrival clk_core] $port
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Report the worst setup and hold slack of each clock at each corner
 proc report_stage_timing {name title} {
   set report [open [report_file ${name}_timing.rpt] w]

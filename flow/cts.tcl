@@ -145,24 +145,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# Clock the phase counter from the net of the gates it enables, so that the
-# gate enable paths see no tree skew
-set gate_clock_net {}
-foreach inst $divider_cells {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gate_clock_net [[$inst findITerm CLK] getNet]
-  }
-}
-foreach inst $divider_cells {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $gate_clock_net
-  puts "cts: [$inst getName] clocked from [$gate_clock_net getName]"
-}
-
 # Join each held pin to the leaf net of the nearest register, so that an SRAM
 # is clocked with the registers around it
 foreach pin $held_pins {

@@ -15,7 +15,9 @@ if {![design_is_routed -verbose]} {
 extract_routed $build_dir/${stage_out}_before.spef
 report_stage_timing ${stage_out}_before "Routed, before the ECO at $corner: extracted parasitics, propagated clocks"
 
-# Skip the round when setup and hold are met at both corners
+# Skip the round when setup and hold are met at this corner, the shift paths
+# from the scan enable included
+free_scan_enable
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
@@ -36,9 +38,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 if {$corner eq "ss"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # Legalize only the new and resized cells
 set changed {}

@@ -5,9 +5,13 @@ source [file join [file dirname [info script]] common.tcl]
 read_physical
 load_stage $build_dir/4_scan.odb
 
-# Drop synthesis buffers and isolate the ports
+# Drop synthesis buffers and isolate the ports. buffer_ports skips inputs under
+# case analysis, so the test enables are freed for it.
 remove_buffers
+set test_ports [get_ports $test_enables]
+unset_case_analysis $test_ports
 buffer_ports
+set_case_analysis 0 $test_ports
 
 # Place for timing at the slow corner
 global_placement -timing_driven -density $place_density

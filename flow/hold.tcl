@@ -11,11 +11,11 @@ read_physical
 load_stage $build_dir/$stage_in.odb $corner
 estimate_parasitics -placement
 
-# Repair hold with the scan enable free, so that the shift paths into SI pins
-# are repaired too
-unset_case_analysis [get_ports scan_en]
+# Repair hold with the scan enable free, so that the shift paths into SI and
+# SE pins are repaired too
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # Recover setup at the slow corner without taking out hold buffers
 if {$corner eq "ss"} {

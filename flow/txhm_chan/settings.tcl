@@ -7,7 +7,9 @@ set ocv_derate 0.05
 
 # Floorplan
 set utilization 0.58
-set area_growth 1.18
+# Growth of cell area from synthesis to the finished layout, from the first
+# routed run (r08: 8,672.6 um2 synthesized, 9,056 um2 final)
+set area_growth 1.044
 set aspect_ratio 1.5
 set core_margin 1.08
 set pin_layer M4
