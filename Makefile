@@ -47,7 +47,7 @@ ORFS_VARS := FLOW_HOME=$(FLOW_HOME) TXHM_ROOT=$(CURDIR) NUM_CORES=$(THREADS) \
 help:
 	@echo "Partition: chan-synth chan-floorplan chan-pdn chan-scan chan-global chan-place chan-cts chan-groute chan-route chan-eco chan-final chan-gds chan-views-start chan-views-final chan"
 	@echo "Top:       top-synth top-floorplan top-pdn top-scan top-global top-place top-cts top-groute top-route top-eco top-final top-gds top"
-	@echo "Checks:    ci-flow check-flow check-floorplan check-cells (LEVEL=chan|top, CHECK_STAGE=5_1_global|5_2_place)"
+	@echo "Checks:    ci-flow ci-top-flow check-flow check-floorplan check-cells (LEVEL=chan|top, CHECK_STAGE=5_1_global|5_2_place)"
 	@echo "           check-flow-bad check-floorplan-bad check-cells-bad show that each check fails on a bad case"
 	@echo "Scan:      scan-sim scan-sim-bad (LEVEL=chan|top NETLIST=... CHAN_NETLIST=...)"
 	@echo "Variables: LAGS=2|4|8 synthesizes the partition with a build-time package copy"
@@ -143,12 +143,11 @@ chan-gds: chan-final
 	  --output $(CHAN_DIR)/final/txhm_chan.gds --input flow/gds.sh --input $(CHAN_DIR)/final/txhm_chan.def -- \
 	  env FLOW_HOME=$(FLOW_HOME) bash flow/gds.sh txhm_chan $(CHAN_DIR)/final
 
-# Partition views from the routed database, one corner a session so that no
-# corner's delays leak into another
 # Partition views, one corner a session so that no corner's delays leak into
-# another. The top is placed, clocked and routed on the views of the partition
-# with its tree (6_cts), and repaired and signed off on the routed views (final).
-# CI starts the top on views of the globally placed partition (5_1_global).
+# another. The top is synthesized and placed on the views of the partition with
+# its tree (6_cts), and clocked, routed, repaired and signed off on the routed
+# views (final), since its tree is balanced to the views' clock insertion. CI
+# places the top on views of the globally placed partition (5_1_global).
 CHAN_START_SOURCE ?= 6_cts
 CHAN_START_VIEWS = $(CHAN_DIR)/views_$(CHAN_START_SOURCE)
 CHAN_FINAL_VIEWS = $(CHAN_DIR)/views_final
@@ -228,19 +227,19 @@ top-place: top-global
 	  | tee $(TOP_DIR)/reports/5_2_place_cells.rpt
 
 # Tree and setup repair at SS, then hold at FF and SS in sessions of one corner
-top-cts: top-place
-	$(call openroad_stage,top,6_1_cts,cts.tcl,$(TOP_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
-	$(call openroad_stage,top,6_2_hold_ff,hold.tcl,$(TOP_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff)
-	$(call openroad_stage,top,6_cts,hold.tcl,$(TOP_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts)
+top-cts: top-place chan-views-final
+	$(call openroad_stage,top,6_1_cts,cts.tcl,$(TOP_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_2_hold_ff,hold.tcl,$(TOP_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_cts,hold.tcl,$(TOP_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-groute: top-cts
-	$(call openroad_stage,top,7_groute,groute.tcl,$(TOP_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
+	$(call openroad_stage,top,7_groute,groute.tcl,$(TOP_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-route: top-groute
-	$(call openroad_stage,top,8_route,route.tcl,$(TOP_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_VIEWS))
+	$(call openroad_stage,top,8_route,route.tcl,$(TOP_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 # Hold at FF, then setup and hold at SS, on extracted parasitics
-top-eco: top-route chan-views-final
+top-eco: top-route
 	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
@@ -288,14 +287,17 @@ check-cells:
 	$(PYTHON) scripts/cell_report.py $($(LEVEL)_DIR)/$(CHECK_STAGE).v --top txhm_$(LEVEL)
 
 # The check must fail on the deliberately bad case, with each fault named
+floorplan_faults_chan := "write-back: 1 of" "top routing layer" "scan:"
+floorplan_faults_top := "macro pins off their tracks"
+floorplan_bad_log = $($(LEVEL)_DIR)/logs/check_floorplan_bad.log
 check-floorplan-bad:
-	@env $(check_env) TXHM_CHECK_FAULT=tests/cases/floorplan_bad_chan.tcl \
+	@env $(check_env) TXHM_CHECK_FAULT=tests/cases/floorplan_bad_$(LEVEL).tcl \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(CHAN_DIR)/logs/check_floorplan_bad.log 2>&1; status=$$?; \
-	grep "check_floorplan: FAIL" $(CHAN_DIR)/logs/check_floorplan_bad.log; \
+	  > $(floorplan_bad_log) 2>&1; status=$$?; \
+	grep "check_floorplan: FAIL" $(floorplan_bad_log); \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi; \
-	for fault in "write-back: 1 of" "top routing layer" "scan:"; do \
-	  grep -q "FAIL.*$$fault" $(CHAN_DIR)/logs/check_floorplan_bad.log || \
+	for fault in $(floorplan_faults_$(LEVEL)); do \
+	  grep -q "FAIL.*$$fault" $(floorplan_bad_log) || \
 	    { echo "check-floorplan-bad: fault '$$fault' not detected"; exit 1; }; \
 	done; \
 	echo "check-floorplan-bad: every planted fault detected"
@@ -332,6 +334,13 @@ ci-flow: chan-global
 	$(MAKE) --no-print-directory check-floorplan LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-flow-bad LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=chan CHECK_STAGE=5_1_global
+
+# Top through global placement on the partition's placement views, with the
+# floorplan check and its bad case
+.PHONY: ci-top-flow
+ci-top-flow: top-global
+	$(MAKE) --no-print-directory check-floorplan LEVEL=top CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=top CHECK_STAGE=5_1_global
 
 # ---------------------------------------------------------------- pictures
 

@@ -146,8 +146,14 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # Join each held pin to the leaf net of the nearest register, so that an SRAM
-# is clocked with the registers around it
+# is clocked with the registers around it. Pins of the chained masters get a
+# buffer chain of their own below instead, because a leaf that also drove an
+# SRAM 30 to 75 um away came late by up to 300 ps.
 foreach pin $held_pins {
+  if {[[[$pin getInst] getMaster] getName] in $cts_chained_masters} {
+    lappend macro_pins $pin
+    continue
+  }
   set pin_box [$pin getBBox]
   set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -177,9 +183,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 # Feed each hardened block's clock pin from the register tree, at the arrival
-# that puts its own registers at the mean arrival of the registers here. The
-# builder's own balancing put a 600 ps chain of delay buffers in front of the
-# blocks instead, so the blocks are kept off the tree and joined here.
+# that puts its own registers at the mean arrival of the registers here, and
+# each chained SRAM's at that mean. The builder's own balancing put a 600 ps
+# chain of delay buffers in front of the blocks instead, so the blocks are
+# kept off the tree and joined here.
 if {[llength $macro_pins] > 0} {
   set register_times {}
   foreach inst $sram_neighbors {
@@ -209,7 +216,9 @@ if {[llength $macro_pins] > 0} {
   foreach pin $macro_pins {
     set inst [$pin getInst]
     set name [$inst getName]
-    set insertion [macro_insertion [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    set insertion [expr {$master in $cts_chained_masters ? 0.0 : [macro_insertion $master]}]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
     set target [expr {$register_mean - $insertion}]
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -230,7 +239,7 @@ if {[llength $macro_pins] > 0} {
     set best {}
     foreach candidate $ranked {
       lassign $candidate error driver_name net x y
-      set chain [macro_chain $net $x $y $pin $name]
+      set chain [macro_chain $net $x $y $pin $tag]
       estimate_parasitics -placement
       set arrival [get_property [get_pins "$name/[[$pin getMTerm] getName]"] arrival_max_rise]
       if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
@@ -240,7 +249,7 @@ if {[llength $macro_pins] > 0} {
     }
     lassign $best error candidate arrival length
     lassign $candidate error driver_name net x y
-    macro_chain $net $x $y $pin $name
+    macro_chain $net $x $y $pin $tag
     puts $report [format "%-10s insertion %.1f target %.1f pin arrival %.1f from %s through %d buffers" \
       $name $insertion $target $arrival $driver_name $length]
   }

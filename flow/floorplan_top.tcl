@@ -172,17 +172,46 @@ if {$state_stacked} {
   set column_x [expr {$state_x + $state_width + $strip + $trend_width}]
 }
 set column_x [snap_down $column_x $site_width]
-# Put the west banks' pin edge on the grid of the capture SRAMs. Off it, by the
-# 16.72 um bank width, the router found no access to some of their pins.
 set west_bank_x [snap_down [expr {$column_x - $trend_width}] [expr {4 * $site_width}]]
-place_block [find_macro {^u_trend0/}] $west_bank_x [expr {$north_top - $trend_height}] R0
-place_block [find_macro {^u_trend1/}] $column_x [expr {$north_top - $trend_height}] MY
-place_block [find_macro {^u_trend2/}] $west_bank_x $south_y MX
-place_block [find_macro {^u_trend3/}] $column_x $south_y R180
+place_block [find_macro {^u_trend0/}] $west_bank_x [expr {$north_top - $trend_height}] R0 1
+place_block [find_macro {^u_trend1/}] $column_x [expr {$north_top - $trend_height}] MY 1
+place_block [find_macro {^u_trend2/}] $west_bank_x $south_y MX 1
+place_block [find_macro {^u_trend3/}] $column_x $south_y R180 1
 
 # Center the state SRAM on the middle channel, pins west toward the results port
 place_block [find_macro {^u_state/}] [snap_down $state_x $site_width] \
-  [snap_down [expr {$middle_y - $state_height / 2.0}] $pin_pitch] R0
+  [snap_down [expr {$middle_y - $state_height / 2.0}] $pin_pitch] R0 1
+
+# Move each center SRAM by less than an M4 pitch, up in the south half and down
+# in the north half, so that its pin centers lie on M4 tracks. The pins are
+# 24 nm squares at a 288 nm pitch, and with the banks' heights on the M4 grid
+# their centers fell between two tracks, where the detailed router found no
+# access to some of them (DRT-0255).
+set m4_grid [[block] findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach pattern {^u_trend0/ ^u_trend1/ ^u_trend2/ ^u_trend3/ ^u_state/} {
+  set sram [find_macro $pattern]
+  set residues {}
+  foreach iterm [$sram getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set residues [expr {($center - $track_origin) % $track_step}] 1
+  }
+  if {[dict size $residues] != 1} {
+    error "floorplan: [$sram getName] pins lie on [dict size $residues] offsets from the M4 tracks"
+  }
+  set residue [lindex [dict keys $residues] 0]
+  lassign [$sram getLocation] x y
+  if {$residue != 0 && $y < [to_dbu $middle_y]} {
+    set y [expr {$y + $track_step - $residue}]
+  } elseif {$residue != 0} {
+    set y [expr {$y - $residue}]
+  }
+  place_block $sram [to_um $x] [to_um $y] [$sram getOrient]
+}
 
 # Keep cells out of the capture channels, where rows would be too short for taps
 for {set part 0} {$part < 4} {incr part} {
@@ -195,52 +224,6 @@ for {set part 0} {$part < 4} {incr part} {
     odb::dbBlockage_create [block] [to_dbu [expr {$margin_x + $chan_width}]] $low_y [$box xMin] $high_y
   } else {
     odb::dbBlockage_create [block] [$box xMax] $low_y [to_dbu $east_x] $high_y
-  }
-}
-
-# Take the rows out of a strip beside the pin edge of each trend bank and the
-# state SRAM, as the capture channels have none. Their 128 and 256 data pins sit
-# on one edge, and with rows, rails and cells up to the halo the detailed router
-# found no path to some of the west banks' pins (DRT-0255), also with the strip
-# only blocked for placement.
-set strips {}
-foreach sram [[block] getInsts] {
-  if {![regexp {^u_(trend[0-3]|state)/} [$sram getName]]} {
-    continue
-  }
-  set box [$sram getBBox]
-  set width [to_dbu [expr {$macro_halo + $sram_pin_keepout}]]
-  if {[$sram getOrient] in {R0 MX}} {
-    lappend strips [list [expr {[$box xMin] - $width}] [$box xMin] [$box yMin] [$box yMax]]
-  } else {
-    lappend strips [list [$box xMax] [expr {[$box xMax] + $width}] [$box yMin] [$box yMax]]
-  }
-}
-foreach strip $strips {
-  lassign $strip strip_x0 strip_x1 strip_y0 strip_y1
-  foreach row [[block] getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMax] <= $strip_y0 || [$row_box yMin] >= $strip_y1 ||
-        [$row_box xMax] <= $strip_x0 || [$row_box xMin] >= $strip_x1} {
-      continue
-    }
-    set site [$row getSite]
-    set site_step [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_x0 [$row_box xMin]
-    set row_x1 [$row_box xMax]
-    set row_y [$row_box yMin]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($strip_x0 - $row_x0) / $site_step}]
-    if {$left_sites > 0} {
-      odb::dbRow_create [block] ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_step
-    }
-    set right_x [expr {$row_x0 + int(ceil(double($strip_x1 - $row_x0) / $site_step)) * $site_step}]
-    set right_sites [expr {($row_x1 - $right_x) / $site_step}]
-    if {$right_sites > 0} {
-      odb::dbRow_create [block] ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_step
-    }
   }
 }
 

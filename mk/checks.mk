@@ -10,7 +10,8 @@ CHECK_REPORTS ?= $($(LEVEL)_DIR)/reports
 timing_final = $(filter final,$(TIMING_STAGE))
 TIMING_DB ?= $(if $(timing_final),$($(LEVEL)_DIR)/final/txhm_$(LEVEL).odb,$($(LEVEL)_DIR)/$(TIMING_STAGE).odb)
 TIMING_SPEF ?= $(if $(timing_final),$($(LEVEL)_DIR)/final/txhm_$(LEVEL).spef)
-CHECK_CHAN_VIEWS ?= $(if $(timing_final),$(CHAN_FINAL_VIEWS),$(CHAN_START_VIEWS))
+timing_on_tree = $(filter 6_% 7_% 8_% 9_% 10_% final,$(TIMING_STAGE))
+CHECK_CHAN_VIEWS ?= $(if $(timing_on_tree),$(CHAN_FINAL_VIEWS),$(CHAN_START_VIEWS))
 timing_env = $(STAGE_ENV) $($(LEVEL)_STAGE_ENV) TXHM_CHAN_VIEWS=$(CHECK_CHAN_VIEWS) \
              TXHM_CHECK_DB=$(TIMING_DB) TXHM_CHECK_SPEF=$(TIMING_SPEF) TXHM_CHECK_REPORTS=$(CHECK_REPORTS)
 

@@ -88,6 +88,46 @@ foreach pattern {^u_trend0/ ^u_trend1/ ^u_trend2/ ^u_trend3/ ^u_state/} {
   }
 }
 
+# Check that every macro signal pin is centered on a track of its layer. The
+# SRAM pins are 24 nm squares, and off the track the router finds no access.
+set off_track {}
+set macro_pins 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer ""
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+      }
+    }
+    if {$layer eq ""} {
+      continue
+    }
+    incr macro_pins
+    set box [$iterm getBBox]
+    set grid [[block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {($center - $origin) % $step != 0} {
+      lappend off_track [format "%s on %s at %.3f" [$iterm getName] [$layer getName] [to_um $center]]
+    }
+  }
+}
+if {[llength $off_track] > 0} {
+  fail "[llength $off_track] of $macro_pins macro pins off their tracks, first [lindex $off_track 0]"
+} else {
+  pass "all $macro_pins macro pins on their tracks"
+}
+
 # Check the macro keep-outs and channel blockages
 set halo [to_dbu $macro_halo]
 set intruders 0

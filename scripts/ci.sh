@@ -61,6 +61,7 @@ step chan_flow make ci-flow
 # constraints and taps of every level
 step chan_early signoff run signoff/txhm_chan.toml --early build/txhm_chan/5_1_global.odb --out $out/chan_early -j $jobs
 step top_synth make top-synth CHAN_START_SOURCE=5_1_global
+step top_flow make ci-top-flow CHAN_START_SOURCE=5_1_global
 step top_early signoff run signoff/txhm_top.toml --early build/txhm_top/1_synth.v -D chan_views=build/txhm_chan/views_5_1_global --out $out/top_early -j $jobs
 
 # four-state reset and divider phase checks, and the phase fault

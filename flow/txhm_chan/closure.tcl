@@ -7,6 +7,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_detached_pins {}
 set cts_macro_clock_pins {}
+set cts_chained_masters {}
 set hold_margin 15
 
 # Routing

@@ -10,12 +10,15 @@ foreach sram $sram_masters {
   lappend cts_detached_pins [list master $sram clk]
 }
 lappend cts_detached_pins {instance u_*_clock_mux/u_mux B1}
+set cts_chained_masters $sram_masters
 set cts_macro_clock_pins {{u_chan0 clk_core} {u_chan1 clk_core} {u_chan2 clk_core} {u_chan3 clk_core}}
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_tries 6
 set cts_macro_step 80
 set clock_port clk_core
-set divider_pattern {u_divider/*}
+# Only the gate goes to the clock pin. On the register tree, the phase counter
+# there got a leaf of its own at the end of a 300 ps branch.
+set divider_pattern {u_divider/u_div4_gate/*}
 set clock_gate_count 1
 set divider_inset 3.0
 set hold_margin 15

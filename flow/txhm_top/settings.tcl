@@ -27,7 +27,6 @@ set capture_channel 11.9
 set own_utilization 0.55
 set own_growth 1.18
 set macro_halo 1.08
-set sram_pin_keepout 6.0
 set partition_halo 0.54
 set min_row_width 14.0
 set min_logic_strip 15.0
