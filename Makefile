@@ -67,7 +67,8 @@ chan-synth: $(CHAN_PKG)
 	@mkdir -p $(CHAN_DIR)
 	@$(RUN_STAGE) --name chan-synth --stamp $(CHAN_DIR)/1_synth.stamp \
 	  --log $(CHAN_DIR)/logs/1_synth.log --output $(CHAN_DIR)/1_synth.v \
-	  --input flow/txhm_chan/config.mk --input $(CHAN_PKG) --input $(CHAN_SDC) \
+	  --input flow/txhm_chan/config.mk --input flow/txhm_chan/canonicalize.tcl \
+	  --input $(CHAN_PKG) --input $(CHAN_SDC) \
 	  $(foreach file,rtl/common/txhm_icg.sv $(CHAN_RTL),--input $(file)) \
 	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
 	  bash -c 'set -e; \

@@ -20,6 +20,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Keep the register names of the RTL
+export SYNTH_CANONICALIZE_TCL = $(TXHM_ROOT)/flow/txhm_chan/canonicalize.tcl
+
 # Map adders and multipliers through ABC for delay
 export ADDER_MAP_FILE = $(TXHM_ADDER_MAP)
 export SYNTH_ARGS = $(TXHM_SYNTH_ARGS)
