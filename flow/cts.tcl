@@ -71,6 +71,13 @@ proc macro_insertion {master} {
   error "cts: no slow view of $master"
 }
 
+# Level options that only the top sets
+foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gates {} cts_macro_tolerance 10.0} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+
 read_physical
 load_stage $build_dir/5_2_place.odb
 estimate_parasitics -placement
@@ -137,11 +144,29 @@ if {$gate_count != $clock_gate_count} {
 }
 detailed_placement
 
+# Drive the clock port's loads from one strong buffer at the pin. The port's
+# driving cell took 78 ps into the port net's 23 fF at the top.
+if {$cts_port_buffer ne ""} {
+  set port_net [$clock_pin getNet]
+  set root [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_port_buffer] clkbuf_port_$clock_port]
+  set root_net [odb::dbNet_create [block] clknet_port_$clock_port]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation [expr {$divider_x - [[$root getMaster] getWidth]}] $divider_y
+  $root setPlacementStatus PLACED
+  detailed_placement
+}
+
 # Build the trees
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_extra_options
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -187,15 +212,141 @@ estimate_parasitics -placement
 # each chained SRAM's at that mean. The builder's own balancing put a 600 ps
 # chain of delay buffers in front of the blocks instead, so the blocks are
 # kept off the tree and joined here.
-if {[llength $macro_pins] > 0} {
-  set register_times {}
-  foreach inst $sram_neighbors {
-    if {[lsearch -exact $divider_cells $inst] >= 0} {
+# Read a clock's late rising arrival at a pin from its paths
+proc late_arrival {pin clock_name} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock] && $clock eq $clock_name} {
+      set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Arrivals of the registers of a clock. Registers behind a gate also see the
+# master clock, so the master's own are those with no other clock.
+proc clock_arrivals {clock_name} {
+  global clock_port cts_chained_masters
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {[string match ICG* $master_name] || ([$master isBlock] && $master_name ni $cts_chained_masters)} {
       continue
     }
-    lappend register_times [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clock_name ni $clocks || ($clock_name eq $clock_port && [llength $clocks] > 1)} {
+      continue
+    }
+    set time [late_arrival $pin $clock_name]
+    if {$time ne ""} {
+      lappend times $time
+    }
   }
-  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  if {[llength $times] == 0} {
+    error "cts: no register of $clock_name"
+  }
+  return $times
+}
+
+proc register_mean {{clock_name ""}} {
+  global clock_port
+  set times [clock_arrivals [expr {$clock_name eq "" ? $clock_port : $clock_name}]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc pin_arrival {pin} {
+  global cts_balanced_gates clock_port
+  set sta_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  if {[[$pin getInst] getName] in $cts_balanced_gates} {
+    sta::worst_slack_cmd max
+    return [late_arrival $sta_pin $clock_port]
+  }
+  return [get_property $sta_pin arrival_max_rise]
+}
+
+# Rank the tree nets by an estimate of the pin arrival that a chain from them
+# would give. Time the first, rank again with the estimate's error at it, and
+# try the best few of the new ranking. Keep the one closest to the target.
+proc chain_to_target {pin target tag tree_nets} {
+  global cts_macro_tries
+  # A gate stays on the tree until here. Timed with its clock pin open, the
+  # generated clock behind it crashed OpenSTA in Genclks::copyGenClkSrcPaths.
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set ranked {}
+  foreach candidate $tree_nets {
+    lassign $candidate driver_name net x y arrival
+    set distance [to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set estimate [expr {$arrival + 30.0 + 0.3 * $distance}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $driver_name $net $x $y $estimate]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set best {}
+  set tried {}
+  for {set round 0} {$round < 2} {incr round} {
+    foreach candidate [lrange $ranked 0 [expr {$round == 0 ? 0 : $cts_macro_tries - 1}]] {
+      lassign $candidate error driver_name net x y estimate
+      if {$driver_name in $tried} {
+        continue
+      }
+      lappend tried $driver_name
+      set chain [macro_chain $net $x $y $pin $tag]
+      estimate_parasitics -placement
+      set arrival [pin_arrival $pin]
+      if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($arrival - $target)}] $candidate $arrival [llength [lindex $chain 0]]]
+      }
+      remove_chain $chain $pin
+      set bias [expr {$arrival - $estimate}]
+    }
+    set reranked {}
+    foreach candidate $ranked {
+      lassign $candidate error driver_name net x y estimate
+      lappend reranked [list [expr {abs($estimate + $bias - $target)}] $driver_name $net $x $y $estimate]
+    }
+    set ranked [lsort -real -index 0 $reranked]
+  }
+  lassign $best error candidate arrival length
+  lassign $candidate error driver_name net x y
+  set chain [macro_chain $net $x $y $pin $tag]
+  return [list $chain $driver_name $length]
+}
+
+# Take a gate's clock pin off the tree too, as a block whose insertion is the
+# mean arrival of its registers after it, so that the gated registers meet the
+# others. The builder left clk_div4 at the top 145 ps early.
+set chained {}
+foreach pin $macro_pins {
+  set master [[$pin getInst] getMaster]
+  if {[$master getName] in $cts_chained_masters} {
+    dict set chained $pin 0.0
+  } else {
+    dict set chained $pin [macro_insertion [$master getName]]
+  }
+}
+foreach gate_name $cts_balanced_gates {
+  set gate [[block] findInst $gate_name]
+  set gclk [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
+  set gated_clock [get_name [lindex [get_property $gclk clocks] 0]]
+  set gate_pin [$gate findITerm CLK]
+  set insertion [expr {[register_mean $gated_clock] - [pin_arrival $gate_pin]}]
+  lappend macro_pins $gate_pin
+  dict set chained $gate_pin $insertion
+}
+
+if {[llength $macro_pins] > 0} {
   set tree_nets {}
   foreach inst [[block] getInsts] {
     if {![string match clkbuf_* [$inst getName]] || ![string match *clk_core* [$inst getName]]} {
@@ -207,55 +358,43 @@ if {[llength $macro_pins] > 0} {
   }
   set port [[block] findBTerm $clock_port]
   set port_box [$port getBBox]
-  set port_load [lindex [[$port getNet] getITerms] 0]
-  set arrival [get_property [get_pins "[[$port_load getInst] getName]/[[$port_load getMTerm] getName]"] arrival_max_rise]
+  set arrival [pin_arrival [lindex [[$port getNet] getITerms] 0]]
   lappend tree_nets [list $clock_port [$port getNet] [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $arrival]
+
+  # Chain every pin, then chain again those that the later chains pushed off
+  # their target
   set report [open [report_file 6_cts_macro_clocks.rpt] w]
-  puts $report [format "register mean arrival at SS %.1f ps" $register_mean]
-  foreach pin $macro_pins {
-    set inst [$pin getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set insertion [expr {$master in $cts_chained_masters ? 0.0 : [macro_insertion $master]}]
-    regsub -all {[^A-Za-z0-9_]} $name _ tag
-    set target [expr {$register_mean - $insertion}]
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # Rank the tree nets and the clock port by an estimate of the pin arrival
-    # that a chain of buffers from them would give
-    set ranked {}
-    foreach candidate $tree_nets {
-      lassign $candidate driver_name net x y arrival
-      set distance [to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set estimate [expr {$arrival + 30.0 + 0.3 * $distance}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $driver_name $net $x $y]
-    }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts_macro_tries - 1}]]
-
-    # Try the best few, and keep the one closest to the target
-    set best {}
-    foreach candidate $ranked {
-      lassign $candidate error driver_name net x y
-      set chain [macro_chain $net $x $y $pin $tag]
-      estimate_parasitics -placement
-      set arrival [get_property [get_pins "$name/[[$pin getMTerm] getName]"] arrival_max_rise]
-      if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($arrival - $target)}] $candidate $arrival [llength [lindex $chain 0]]]
+  set chains {}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set mean [register_mean]
+    puts $report [format "pass %d: register mean arrival at SS %.1f ps" $pass $mean]
+    foreach pin $macro_pins {
+      set name [[$pin getInst] getName]
+      regsub -all {[^A-Za-z0-9_]} $name _ tag
+      set insertion [dict get $chained $pin]
+      set target [expr {$mean - $insertion}]
+      if {$pass == 2} {
+        set arrival [pin_arrival $pin]
+        if {abs($arrival - $target) <= $cts_macro_tolerance} {
+          continue
+        }
+        remove_chain [dict get $chains $pin] $pin
       }
-      remove_chain $chain $pin
+      lassign [chain_to_target $pin $target $tag $tree_nets] chain driver_name length
+      dict set chains $pin $chain
+      estimate_parasitics -placement
+      puts $report [format "%-20s insertion %.1f target %.1f pin arrival %.1f from %s through %d buffers" \
+        $name $insertion $target [pin_arrival $pin] $driver_name $length]
     }
-    lassign $best error candidate arrival length
-    lassign $candidate error driver_name net x y
-    macro_chain $net $x $y $pin $tag
-    puts $report [format "%-10s insertion %.1f target %.1f pin arrival %.1f from %s through %d buffers" \
-      $name $insertion $target $arrival $driver_name $length]
   }
-  close $report
   detailed_placement
   estimate_parasitics -placement
+  puts $report [format "legalized: register mean arrival at SS %.1f ps" [register_mean]]
+  foreach pin $macro_pins {
+    puts $report [format "%-20s pin arrival %.1f" [[$pin getInst] getName] [pin_arrival $pin]]
+  }
+  close $report
 }
 
 report_clock_skew -digits 1 > [report_file 6_cts_skew_before_repair.rpt]

@@ -20,8 +20,10 @@ report_stage_timing ${stage_out}_before "Routed, before the ECO at $corner: extr
 free_scan_enable
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+  [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $drv_count]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0} {
   puts "eco: nothing to repair"
   file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
   exit
@@ -35,6 +37,9 @@ foreach inst [[block] getInsts] {
 
 # Repair setup, then hold, with the scan enable free as in the earlier stages
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+if {$drv_count > 0} {
+  repair_design
+}
 if {$corner eq "ss"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }

@@ -211,7 +211,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "scan: chain $chain has [llength $members] flops"
   }
   set port_index [expr {$scan_port_base + $chain}]
-  set previous [[scan_port "scan_in\[$port_index\]"] getNet]
+
+  # Buffer the scan input, which had no load when the ports were buffered
+  set port [scan_port "scan_in\[$port_index\]"]
+  set input_buffer [odb::dbInst_create [block] $buffer_master "scan_in_buffer_$port_index"]
+  set previous [odb::dbNet_create [block] "scan_in_buffered_$port_index"]
+  [$input_buffer findITerm A] connect [$port getNet]
+  [$input_buffer findITerm Y] connect $previous
+  set port_box [$port getBBox]
+  set core [[block] getCoreArea]
+  $input_buffer setLocation [expr {max([$core xMin], min([$port_box xMin], [$core xMax] - [[$input_buffer getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min([$port_box yMin], [$core yMax] - [[$input_buffer getMaster] getHeight]))}]
+  $input_buffer setPlacementStatus PLACED
   set previous_clock NULL
   set previous_inst {}
   set lines {}

@@ -12,6 +12,7 @@ set hold_margin 15
 
 # Routing
 set route_adjustment 0.25
+set drv_margin 10
 set clock_port clk_core
 set divider_pattern {u_clkgen/*}
 set clock_gate_count 2

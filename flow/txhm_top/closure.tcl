@@ -5,6 +5,8 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set cts_port_buffer BUFx24_ASAP7_75t_L
+set cts_extra_options {}
 set cts_detached_pins {}
 foreach sram $sram_masters {
   lappend cts_detached_pins [list master $sram clk]
@@ -15,6 +17,8 @@ set cts_macro_clock_pins {{u_chan0 clk_core} {u_chan1 clk_core} {u_chan2 clk_cor
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_tries 6
 set cts_macro_step 80
+set cts_macro_tolerance 10.0
+set cts_balanced_gates {u_divider/u_div4_gate/u_gate}
 set clock_port clk_core
 # Only the gate goes to the clock pin. On the register tree, the phase counter
 # there got a leaf of its own at the end of a 300 ps branch.
@@ -25,6 +29,7 @@ set hold_margin 15
 
 # Routing
 set route_adjustment 0.25
+set drv_margin 10
 
 # Fill and views
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
