@@ -10,3 +10,5 @@ r06,2026-12-23,c73bbc1 + stages,txhm_chan,6_cts,4,71764,,,4.5,0.0,9.9,,,scratch 
 r07,2026-12-23,19de7b8,txhm_top,6_cts,4,35421,,,2.4,0.0,33.6,,,partition pins fed by buffer chains at 251 to 368 ps against a 262 ps target; clk_div4 +4.0; 6446 hold buffers
 r08,2026-12-23,570d79a,txhm_chan,final,4,71456,9056.4,51.2,17.5,0.0,9.3,0,0,signoff run: func met at SS TT FF; shift hold -54.6 ps on scan_en; power 14.54 mW; IR 0.27%; latency 251 ps
 r09,2026-12-23,b571708,txhm_top,8_route,4,35421,,,-0.0,0.0,-3.5,0,,detailed route stops on DRT-0255 at 13 pins of u_trend0 and u_trend2; global route and timing from 7_groute
+r10,2026-12-23,1b1bb7c,txhm_top,8_route,4,35421,,,,,,0,14579,scratch run on the r09 placement with the trend banks on the M4 tracks: no DRT-0255 in the first pass (14579 violations after it); not routed further
+r11,2026-12-23,c8036b9,txhm_chan,final,4,71902,9102.1,58.2,7.2,0.0,5.6,0,0,signoff run: func and shift met at SS TT FF; rtl passes; electrical open (4 slews 1 to 9 ps over at SS; scan_in 1 4 6 7 unbuffered); skew 34.1 ps

@@ -17,6 +17,14 @@ module txhm_top_tb;
   localparam int ELEMENT_SLACK = 600;
   localparam real SMP_PERIOD = 2.034505;
   localparam real OVERRUN_PERIOD = 0.6;
+  localparam real BURST_PERIOD = 0.3;
+  localparam int BURST_BEATS = 15;
+  localparam int BURST_GAP = 10;
+  localparam int BURST_TAIL = 8;
+  localparam int BURST_FIRST = 8;
+  localparam int BURST_STRIDE = 25;
+  localparam int BURST_COUNT = 16;
+  localparam int BURST_LAST = 512 - BURST_BEATS;
   localparam real PCLK_PERIOD = 10.0;
   localparam real EDGE_MARGIN = 0.06;
   localparam int RESET_STEPS = 12;
@@ -196,6 +204,12 @@ module txhm_top_tb;
   real         strobe_time [64];
   real         last_sample_time [64];
   int          source_rewinds;
+  logic        source_bursts;
+  int          burst_gap;
+  int          burst_left;
+  int          fast_left;
+  int          bursts_sent;
+  int          burst_captures;
 
   // results consumer and scoreboard
   int          consumer_mode;
@@ -497,6 +511,13 @@ module txhm_top_tb;
     int          variant;
 
     smp_cycle <= smp_cycle + 1;
+
+    // fall back to the specified rate a few cycles after a burst
+    if (fast_left > 0) begin
+      fast_left--;
+      if (fast_left == 0) smp_half = SMP_PERIOD / 2.0;
+    end
+
     if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1) begin
       smp_quiet <= 0;
       strobe_since_reset <= 1'b0;
@@ -561,6 +582,34 @@ module txhm_top_tb;
         valid = source_mode == MODE_OVERRUN || draw(100) < 85;
         element = 6'(source_element);
         settled = 1'b1;
+
+        // A burst capture sends 15 beats back to back at the burst rate,
+        // between a quiet gap at the specified rate and a quiet tail at the
+        // burst rate. The gap empties the FIFO, so a burst leaves up to 15
+        // beats in it but never fills it.
+        if (source_bursts) begin
+          if (fast_left > 0) begin
+            valid = 1'b0;
+          end else if (burst_gap > 0) begin
+            valid = 1'b0;
+            burst_gap--;
+            if (burst_gap == 0) begin
+              burst_left = BURST_BEATS;
+              smp_half = BURST_PERIOD / 2.0;
+              fast_left = 0;
+            end
+          end else if (burst_left > 0) begin
+            valid = 1'b1;
+            burst_left--;
+            if (burst_left == 0) begin
+              fast_left = BURST_TAIL;
+              bursts_sent++;
+            end
+          end else if (burst_start(source_sample)) begin
+            valid = 1'b0;
+            burst_gap = BURST_GAP - 1;
+          end
+        end
         if (valid) begin
           beat = variant_beat(source_variant, source_sample);
           if (source_mode == MODE_STOP && source_sample >= 300) valid = 1'b0;
@@ -615,6 +664,14 @@ module txhm_top_tb;
     return -1;
   endfunction
 
+  // Burst starts step through every FIFO address, so that some burst
+  // begins at each pointer value. The last burst ends with sample 511.
+  function automatic logic burst_start(input int sample);
+    if (sample == BURST_LAST) return 1'b1;
+    return sample >= BURST_FIRST && (sample - BURST_FIRST) % BURST_STRIDE == 0 &&
+           (sample - BURST_FIRST) / BURST_STRIDE < BURST_COUNT;
+  endfunction
+
   // take the plan entry of a new selection
   task automatic start_visit(input int element);
     int visit;
@@ -650,9 +707,15 @@ module txhm_top_tb;
     source_variant = visit_variant[phase][element][visit];
     source_mode = visit_mode[phase][element][visit];
 
-    // Only an overrun capture runs clk_smp faster than clk_core can drain
-    // the capture FIFO. The specified clocks never fill it.
+    // Only an overrun capture, and the bursts of the overrun run's other
+    // captures, run clk_smp faster than clk_core can drain the capture FIFO.
+    // The specified clocks never fill it and never leave beats in it.
     smp_half = (source_mode == MODE_OVERRUN ? OVERRUN_PERIOD : SMP_PERIOD) / 2.0;
+    source_bursts = test_name == "overrun" && source_mode == MODE_NORMAL;
+    burst_gap = 0;
+    burst_left = 0;
+    fast_left = 0;
+    if (source_bursts) burst_captures++;
     source_sample = 0;
     source_settle = 3 + int'(draw(6));
     source_state = SOURCE_SETTLE;
@@ -1305,6 +1368,17 @@ module txhm_top_tb;
     check_counters(0);
   endtask
 
+  // Captures between the overruns arrive in bursts faster than clk_core
+  // drains them. None fills the FIFO, so each must end with its record.
+  task automatic run_overrun();
+    run_capture_fail();
+    $display("overrun: %0d bursts in %0d burst captures", bursts_sent, burst_captures);
+    if (burst_captures == 0) fail("no capture was sent in bursts");
+    if (bursts_sent != burst_captures * (BURST_COUNT + 1)) begin
+      fail($sformatf("%0d bursts sent, expected %0d", bursts_sent, burst_captures * (BURST_COUNT + 1)));
+    end
+  endtask
+
   task automatic run_stall();
     logic [31:0] value;
     longint unsigned guard;
@@ -1948,6 +2022,12 @@ module txhm_top_tb;
     smp_quiet = 0;
     source_after_reset = 1'b0;
     source_rewinds = 0;
+    source_bursts = 1'b0;
+    burst_gap = 0;
+    burst_left = 0;
+    fast_left = 0;
+    bursts_sent = 0;
+    burst_captures = 0;
     consumer_mode = 0;
     hold_ready = 1'b0;
     pause_left = 0;
@@ -2043,7 +2123,7 @@ module txhm_top_tb;
       "workload": run_workload();
       "edges": run_edges();
       "capture_fail": run_capture_fail();
-      "overrun": run_capture_fail();
+      "overrun": run_overrun();
       "stall": run_stall();
       "memory": run_memory();
       "resets": run_resets();
