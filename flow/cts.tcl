@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] closure_common.tcl]
 
 # Lay a chain of clock buffers from a net to a block's clock pin, along the
-# horizontal and then the vertical leg, one buffer for each step or part of one
+# horizontal and then the vertical leg, one buffer for each step or part of one.
+# The first buffer stands at the driver, because a step of wire hung on a tree
+# net slowed every register below it, by 60 ps on the top's upper levels.
 proc macro_chain {net from_x from_y pin name} {
   global cts_macro_buffer cts_macro_step
   set master [[ord::get_db] findMaster $cts_macro_buffer]
@@ -17,7 +19,7 @@ proc macro_chain {net from_x from_y pin name} {
   set nets {}
   set previous $net
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / $count}]
+    set along [expr {$length * ($index - 1) / $count}]
     set leg [expr {abs($to_x - $from_x)}]
     if {$along <= $leg} {
       set x [expr {$from_x + ($to_x > $from_x ? $along : -$along)}]
@@ -387,12 +389,14 @@ if {[llength $macro_pins] > 0} {
       puts $report [format "%-20s insertion %.1f target %.1f pin arrival %.1f from %s through %d buffers" \
         $name $insertion $target [pin_arrival $pin] $driver_name $length]
     }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  detailed_placement
-  estimate_parasitics -placement
-  puts $report [format "legalized: register mean arrival at SS %.1f ps" [register_mean]]
+  set mean [register_mean]
+  puts $report [format "legalized: register mean arrival at SS %.1f ps" $mean]
   foreach pin $macro_pins {
-    puts $report [format "%-20s pin arrival %.1f" [[$pin getInst] getName] [pin_arrival $pin]]
+    set target [expr {$mean - [dict get $chained $pin]}]
+    puts $report [format "%-20s target %.1f pin arrival %.1f" [[$pin getInst] getName] $target [pin_arrival $pin]]
   }
   close $report
 }
