@@ -206,7 +206,7 @@ top-synth: chan-views-start
 	      TXHM_TOP_SDC=$(abspath $(TOP_SDC)) clean_synth synth; \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v; \
 	    cp $(TOP_ORFS_RESULTS)/1_synth.sdc $(TOP_DIR)/1_synth.sdc'
-	@$(PYTHON) scripts/cell_report.py $(TOP_DIR)/1_synth.v --top txhm_top --lef $(CHAN_DIR)/txhm_chan.lef \
+	@$(PYTHON) scripts/cell_report.py $(TOP_DIR)/1_synth.v --top txhm_top --lef $(CHAN_START_VIEWS)/txhm_chan.lef \
 	  | tee $(TOP_DIR)/1_synth_cells.rpt
 
 .PHONY: top-floorplan top-pdn top-scan top-global top-place
@@ -224,7 +224,7 @@ top-global: top-scan
 
 top-place: top-global
 	$(call openroad_stage,top,5_2_place,place.tcl,$(TOP_DIR)/5_1_global.odb $(CHAN_VIEWS))
-	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(TOP_DIR)/5_2_place.v --top txhm_top --lef $(CHAN_DIR)/txhm_chan.lef \
+	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(TOP_DIR)/5_2_place.v --top txhm_top --lef $(CHAN_START_VIEWS)/txhm_chan.lef \
 	  | tee $(TOP_DIR)/reports/5_2_place_cells.rpt
 
 # Tree and setup repair at SS, then hold at FF and SS in sessions of one corner

@@ -67,3 +67,25 @@ tree script and the partition's closure settings that only concern the top
 (new top-only options with empty defaults), so that the finished tree and
 route were not run again. The first log of the tree stage was lost to a
 second make that started the stage again and was stopped.
+
+r12: the rerun from global placement
+------------------------------------
+
+With the scan inputs buffered and the 10% repair margin (commit e03c86a,
+from global placement on), the partition routed with 0 router violations
+and the ECO found nothing to repair at FF or SS, with no slew or capacitance
+violation left. The whole sign-off run then failed only on its stale pending
+row for electrical, which was removed; the run repeated on the same layout
+is the partition's verdict (see the README).
+
+=============================== ====================
+figure                          r12
+=============================== ====================
+utilization of the core         58.2% (9,101.9 um2)
+setup func SS / TT / FF (ps)    +11.9 / +133.8 / +174.5
+hold func SS / TT / FF (ps)     +8.8 / +9.0 / +8.3
+setup / hold shift SS (ps)      +3,163.8 / +10.7
+clk_core skew, insertion (SS)   35.8 ps, 284.5 ps (check-clocks)
+power, IR drop                  14.67 mW, 0.43%
+router violations, DRC          0, 0
+=============================== ====================

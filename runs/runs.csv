@@ -12,3 +12,4 @@ r08,2026-12-23,570d79a,txhm_chan,final,4,71456,9056.4,51.2,17.5,0.0,9.3,0,0,sign
 r09,2026-12-23,b571708,txhm_top,8_route,4,35421,,,-0.0,0.0,-3.5,0,,detailed route stops on DRT-0255 at 13 pins of u_trend0 and u_trend2; global route and timing from 7_groute
 r10,2026-12-23,1b1bb7c,txhm_top,8_route,4,35421,,,,,,0,14579,scratch run on the r09 placement with the trend banks on the M4 tracks: no DRT-0255 in the first pass (14579 violations after it); not routed further
 r11,2026-12-23,c8036b9,txhm_chan,final,4,71902,9102.1,58.2,7.2,0.0,5.6,0,0,signoff run: func and shift met at SS TT FF; rtl passes; electrical open (4 slews 1 to 9 ps over at SS; scan_in 1 4 6 7 unbuffered); skew 34.1 ps
+r12,2026-12-23,e03c86a,txhm_chan,final,4,71902,9101.9,58.2,11.9,0.0,8.3,0,0,signoff run: every check passes but the stale electrical row; scan inputs buffered at stitching; skew 35.8 ps; IR 0.43%; 14.67 mW
