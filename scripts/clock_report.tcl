@@ -18,13 +18,17 @@ set lines {}
 
 # Set the limits, in ps
 set insertion_limit [dict create clk_core 595.0 clk_div2 715.0 clk_div4 715.0]
-set skew_limit 80.0
 set crossing_limit 100.0
 set level_limit 100.0
+
+# The partition holds each domain to 80 ps. The top holds its own registers
+# and the partitions' together to 100 ps, the limit across the hierarchy.
 if {$design eq "txhm_top"} {
   set level_clocks {clk_core clk_div4}
+  set skew_limit 100.0
 } else {
   set level_clocks {clk_core clk_div2 clk_div4}
+  set skew_limit 80.0
 }
 
 proc say {message} {
@@ -161,7 +165,7 @@ if {[catch {
   set edgeless 0
   foreach pin [all_registers -clock_pins] {
     set instance [$pin instance]
-    if {[string match ICG* [[$instance cell] name]]} {
+    if {[string match ICG* [[$instance cell] name]] || [[$instance cell] name] eq "txhm_chan"} {
       continue
     }
     set vertex [lindex [$pin vertices] 0]
@@ -198,6 +202,29 @@ if {[catch {
   }
   if {$edgeless > 0} {
     fail "$edgeless register clock pins launch nothing"
+  }
+
+  # Add each partition's registers to clk_core at the top, at the pin's arrival
+  # plus the view's clock insertion with the late derate
+  if {$design eq "txhm_top"} {
+    set view [lsearch -inline -glob [dict get $macro_libs $corner] */txhm_chan_$corner.lib]
+    if {$view eq ""} {
+      error "no partition view among the libraries of $corner"
+    }
+    set insertion [view_insertion $view]
+    if {[dict get $insertion max] <= 0.0} {
+      fail "partition view $view has no clock insertion, written before its tree"
+    }
+    foreach part {u_chan0 u_chan1 u_chan2 u_chan3} {
+      set at_pin [dict get [late_arrivals [get_pins $part/clk_core] rise] clk_core]
+      dict set partition_pins $part $at_pin
+      foreach kind {min max} {
+        set name "$part registers, $kind"
+        set time [expr {$at_pin + (1.0 + $ocv_derate) * [dict get $insertion $kind]}]
+        dict set arrival $name $time
+        dict lappend members clk_core $name
+      }
+    }
   }
 
   # Check insertion and skew of each clock
@@ -298,21 +325,18 @@ if {[catch {
     fail "no register pair crosses between [join $level_clocks {, }]"
   }
 
-  # Compare each partition's registers with the top's own through the partition view
+  # Compare each partition's mean register arrival with the top's own
   if {$design eq "txhm_top"} {
-    set view [lsearch -inline -glob [dict get $macro_libs $corner] */txhm_chan_$corner.lib]
-    if {$view eq ""} {
-      error "no partition view among the libraries of $corner"
-    }
-    set insertion [view_insertion $view]
     set view_late [expr {(1.0 + $ocv_derate) * ([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
-    if {[dict get $insertion max] <= 0.0} {
-      fail "partition view $view has no clock insertion, written before its tree"
+    set own {}
+    foreach name [dict get $members clk_core] {
+      if {![string match "u_chan* registers, *" $name]} {
+        lappend own [dict get $arrival $name]
+      }
     }
-    set top_mean [dict get $clock_mean clk_core]
+    set top_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
     foreach part {u_chan0 u_chan1 u_chan2 u_chan3} {
-      set pin [get_pins $part/clk_core]
-      set at_pin [dict get [late_arrivals $pin rise] clk_core]
+      set at_pin [dict get $partition_pins $part]
       set level_skew [expr {$at_pin + $view_late - $top_mean}]
       say [format "%s clk_core pin %.1f ps, view insertion %.1f-%.1f ps, partition mean %.1f ps, top mean %.1f ps" \
         $part $at_pin [dict get $insertion min] [dict get $insertion max] \
