@@ -336,12 +336,13 @@ ci-flow: chan-global
 	$(MAKE) --no-print-directory check-flow-bad LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=chan CHECK_STAGE=5_1_global
 
-# Top through global placement on the partition's placement views, with the
-# floorplan check and its bad case
+# Top through placement on the partition's placement views, with the
+# floorplan check and its bad case. The macro keep-outs hold only once the
+# cells are legalized.
 .PHONY: ci-top-flow
-ci-top-flow: top-global
-	$(MAKE) --no-print-directory check-floorplan LEVEL=top CHECK_STAGE=5_1_global
-	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=top CHECK_STAGE=5_1_global
+ci-top-flow: top-place
+	$(MAKE) --no-print-directory check-floorplan LEVEL=top CHECK_STAGE=5_2_place
+	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=top CHECK_STAGE=5_2_place
 
 # ---------------------------------------------------------------- pictures
 

@@ -61,12 +61,13 @@ and 272 x 208 um.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0742ae6: the runs of this pass call for no
-further RTL change. The last changes released the divided logic at a fixed
-phase after the dividers (review R16) and held results until the neighbor
-test marks them (R15). After freeze an RTL change needs a reason from a
-report, a review or a failing test. The open items of this pass are in the
-flow and the constraints, not the RTL.
+The RTL is frozen at commit 0742ae6. The last changes released the divided
+logic at a fixed phase after the dividers (review R16) and held results
+until the neighbor test marks them (R15). After freeze an RTL change needs a
+reason from a report, a review or a failing test. The runs since then called
+for flow, synthesis and testbench changes only: synthesis now maps the
+partition's register arrays to flip-flops before its memory passes, so that
+every register keeps its RTL name (r11).
 
 ## Test command
 
@@ -75,9 +76,10 @@ flow and the constraints, not the RTL.
 It runs `make ci` (`scripts/ci.sh`): the model's tests; `signoff run --only
 lock,design,bench,coverage,mutants` on both levels; the partition flow
 through global placement with its flow and floorplan checks and their
-planted faults; `signoff run --early` on both levels (the top on views of the
-globally placed partition); and the four-state checks with their four
-planted faults. Its last line counts the steps.
+planted faults; the top through placement on views of the globally placed
+partition, with its floorplan check and planted fault; `signoff run
+--early` on both levels; and the four-state checks with their four planted
+faults. Its last line counts the steps.
 
 ## Tools
 
@@ -96,17 +98,26 @@ installed.
 | `make signoff` | rebuilds both levels, runs `signoff run` on each and every own check with its planted fault (`scripts/signoff_all.sh`) |
 | `make check-clocks`, `check-crossings`, `check-flat`, `check-channels`, `check-cells-final` | the own checks (`LEVEL=chan|top`, `TIMING_STAGE=final`), each with a `-bad` twin |
 | `make scan-sim LEVEL=chan|top NETLIST=...` | scan shift through every chain of a netlist, and `scan-sim-bad` |
-| `make ci-flow` | the partition through global placement, with the flow and floorplan checks |
+| `make ci-flow`, `ci-top-flow` | the partition through global placement or the top through placement, with the floorplan check and its bad case (the partition also with the flow check) |
 | `make pictures` | the layout pictures in doc/ |
 | `make LAGS=2 chan-synth` | the partition at another `LAGS_PER_CYCLE`, from a build-time copy of the package |
 
 Stages keep a database each under `build/txhm_chan/` and `build/txhm_top/`
 and run again only when the content of their inputs changes. The top is
-placed, clocked and routed on views of the partition after its clock tree
-(`views_6_cts`) and repaired and signed off on the routed views
-(`views_final`), each written in a session of one corner. Hold is repaired
-in sessions of one corner each, FF first, because with both corners loaded
-a divided clock takes the slow latency up to its gate at FF too.
+synthesized and placed on views of the partition after its clock tree
+(`views_6_cts`), and clocked, routed, repaired and signed off on the routed
+views (`views_final`), each written in a session of one corner, because its
+tree is balanced to the clock insertion that the views give. Hold is
+repaired in sessions of one corner each, FF first, because with both
+corners loaded a divided clock takes the slow latency up to its gate at FF
+too.
+
+The top's tree is built by the tree builder from one BUFx24 at the clock
+pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
+off it, and each gets a chain of BUFx12f from the tree net that puts its
+registers nearest the mean arrival of the top's registers (for a partition,
+through its view's insertion), chosen by timing the candidates in two
+passes (r13).
 
 ## Correlator lags per cycle
 
