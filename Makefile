@@ -347,7 +347,7 @@ ci-top-flow: top-place
 # ---------------------------------------------------------------- pictures
 
 PICTURE_STAGE ?= 10_final
-TOP_PICTURE_STAGE ?= 7_groute
+TOP_PICTURE_STAGE ?= 10_final
 .PHONY: pictures
 pictures:
 	QT_QPA_PLATFORM=offscreen TXHM_PICTURE_DB=build/txhm_top/$(TOP_PICTURE_STAGE).odb TXHM_PICTURE_PNG=doc/layout_top.png TXHM_PICTURE_UM=0.6 \

@@ -47,3 +47,40 @@ The skew across the hierarchy still misses 100 ps. Its latest registers are
 the write-back registers of `g_part[0].u_port` and `g_part[1].u_port`, about
 100 ps after the mean on one leaf, and the earliest are `u_chan1`'s; the
 leaf was not examined further.
+
+Detailed route
+--------------
+
+The top routed in its first pass without any pin-access stop (r10's fix),
+but four violations stayed through the router's 64 passes, all alike::
+
+    violation type: Metal Spacing
+      srcs: net:cap_ref_rdata\[0\] inst:u_cap_obs0/u_macro
+      bbox = (117.2880, 246.5760) - (117.3120, 246.6240) on Layer M4
+
+Each capture pair is stacked with the two SRAMs abutting, because each SRAM
+is placed so that its rd_out[0] meets the partition's first data pin, and the
+partition's ref and obs pin groups stand exactly one SRAM height apart. The
+reference SRAM's rd_out[0] lies 48 to 72 nm from its edge, so the wire that
+reaches it runs 48 nm from the observation SRAM's M4 obstruction, which
+covers that whole macro. No route to that pin can keep the spacing. The fix
+is a gap between the two SRAMs of a pair, which moves one of them off its
+partition pins by a few M4 tracks; it needs the top's floorplan and
+everything after it again, and was not done in this pass.
+
+Sign-off and own checks on the routed top
+-----------------------------------------
+
+The FF ECO repaired hold (-17.6 ps, 20 cells) and the SS ECO 19 slew and
+capacitance violations (3 cells), each with a full reroute; the four spacing
+violations came back both times. The whole sign-off run (commit 12eb120)
+ended SIGNOFF FAIL; most failing checks fail only on pending rows from
+before the top had a layout, which are now replaced by the real misses.
+Figures: setup +31.0 ps at SS, hold in func met, hold in shift -190.1 ps,
+power 171.6 mW, IR drop 0.69%, DRC passes on the deck's windows, LVS passes,
+levels passes on the partition's SIGNOFF PASS. Own checks: check-clocks
+insertion 515.3 ps and skew 123.3 ps (fails), check-flat -7.1 ps (fails),
+check-crossings fails on three untimed reset synchronizer stages,
+check-channels and the cell report pass, and the scan shift passes all 40
+chains of the final netlists. None of these was repeated after the
+pending list and the [[allow]] entry for three unread inputs were changed.

@@ -13,3 +13,4 @@ r09,2026-12-23,b571708,txhm_top,8_route,4,35421,,,-0.0,0.0,-3.5,0,,detailed rout
 r10,2026-12-23,1b1bb7c,txhm_top,8_route,4,35421,,,,,,0,14579,scratch run on the r09 placement with the trend banks on the M4 tracks: no DRT-0255 in the first pass (14579 violations after it); not routed further
 r11,2026-12-23,c8036b9,txhm_chan,final,4,71902,9102.1,58.2,7.2,0.0,5.6,0,0,signoff run: func and shift met at SS TT FF; rtl passes; electrical open (4 slews 1 to 9 ps over at SS; scan_in 1 4 6 7 unbuffered); skew 34.1 ps
 r12,2026-12-23,e03c86a,txhm_chan,final,4,71902,9101.9,58.2,11.9,0.0,8.3,0,0,signoff run: every check passes but the stale electrical row; scan inputs buffered at stitching; skew 35.8 ps; IR 0.43%; 14.67 mW
+r13,2026-12-23,12eb120,txhm_top,final,4,35421,5416.3,,31.0,0.0,-190.1,0,4,signoff run SIGNOFF FAIL: shift hold -190.1 ps (205 endpoints); 4 M4 spacing violations at the capture pairs; insertion 515.3 ps; hierarchy skew 123.3 ps; flat setup -7.1 ps

@@ -32,3 +32,9 @@ lib = { slow = "$chan_views/txhm_chan_ss.lib", typical = "$chan_views/txhm_chan_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Specified inputs that the design ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "smp_tuser[7]"]
+reason = "the interface specification ignores the byte offset of the word-aligned APB address and the top bit of the sample user field"

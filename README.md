@@ -14,15 +14,18 @@ register interface.
 
 ![Partition after routing](doc/layout_chan.png)
 
-![Top after global routing](doc/layout_top.png)
+![Top after routing](doc/layout_top.png)
 
-The design is **not signed off**. The partition has been taken through the
-whole flow to a routed, filled layout and GDS and through a whole sign-off
-run, which passes every check but three (listed in `signoff/pending`). The
-top is placed, clocked and globally routed; its detailed route stops on pin
-access to the two west trend banks, so it has no routed database, GDS or
-whole sign-off run yet. Open items are in `signoff/pending`, each with its
-figure.
+The design is **not signed off**. The partition is: its whole sign-off run
+on the r12 layout ends SIGNOFF PASS. The top has been taken through the
+whole flow on the routed partition's views to a routed, filled layout and
+GDS, and through a whole sign-off run (r13), which ends SIGNOFF FAIL. Most
+of its failing checks fail only on pending rows written before the top had
+a layout; the real misses are listed in `signoff/pending`, each with its
+figure: shift-mode hold (-190 ps), four M4 spacing violations at the
+capture pairs, the partition LEF in the top's database, clock slew at TT,
+a crossing entry without its reset gate, three unread inputs now allowed,
+and gate-level simulation stopped by a partition assertion before reset.
 
 ## Targets and results
 
@@ -30,22 +33,22 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
 | target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
 |---|---|---|---|
-| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +17.5 ps at SS, +127.9 at TT, +173.2 at FF (sign-off, extracted) | -0.0 ps at SS after global route (global-route parasitics) | r08 at 570d79a; top 7_groute at b571708 |
-| hold at SS, TT and FF, `func` | met: +23.4, +17.6, +9.3 ps | **-3.5 ps** at SS after global route, before the ECO | r08; top 7_groute |
-| `shift` mode | setup met (+3.39 ns); **hold missed** by 54.6 ps on scan_en to SE pins (13 endpoints) | not run | r08 |
-| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r08 |
-| planned cells 26,000 a partition, 14,000 at the top (ceilings 52,000 and 28,000) | **71,456, missed** | **35,421, missed** | r08, r07 |
-| SLVT at most 28% of cells | 27.0% synthesized | 15.1% synthesized | r08, r07 |
-| partition utilization 58% of the finished layout, aspect 3:2 | **51.2%** of a 108.9 x 163.6 um core (1.50) | | r08 |
-| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.9 / 289.2 / 285.0 ps | **801.1 ps** clk_core (partition pins included), 494.0 ps clk_div4, placement parasitics | r08; top 7_groute |
-| skew 80 ps within a domain | **143.0 ps** clk_core (two phase-counter flops), 32.8 clk_div2, 21.3 clk_div4 | **466.9 ps** clk_core, 12.2 clk_div4 | r08; top 7_groute |
-| skew 100 ps between clk_core and divided clocks at crossing pairs | within 23.8 ps | **134.6 ps** | r08; top 7_groute |
-| skew 100 ps across the hierarchy | | partitions' registers 3 to 87 ps from the top's | top 7_groute |
-| plain top channels at most 12 um | | 11.77 um north, 11.88 um middle and capture | r04 floorplan, unchanged |
-| static IR drop 1.0% (partition) and 2.0% (top) | 0.27% at 14.54 mW (TT, workload) | not run | r08 |
-| divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` at 0742ae6 |
-| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | passes on a placed netlist (40 chains, scratch run before this pass) | `make scan-sim` at 570d79a |
-| sign-off (`signoff run`) in both modes | whole run SIGNOFF OPEN: 25 checks pass, 3 open (slack, electrical, rtl), all listed | early run (constraints, taps) passes | r08 |
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +11.9 ps at SS, +133.8 at TT, +174.5 at FF (sign-off, extracted) | met at SS: +31.0 ps (sign-off, partition views); **-7.1 ps** flat over both levels (`make check-flat`) | r12 at e03c86a; r13 at 12eb120 |
+| hold, `func` | met: +8.8, +9.0, +8.3 ps | met: +26.7 ps at SS (flow, extracted) | r12; r13 |
+| `shift` mode | met: setup +3.16 ns, hold +10.7 ps at SS | **hold missed**, -190.1 ps at SS on 205 endpoints | r12; r13 |
+| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r12; r13 |
+| planned cells 26,000 a partition, 14,000 at the top (ceilings 52,000 and 28,000) | **71,902, missed** | **35,421, missed** | r12; r13 |
+| SLVT at most 28% of cells | 27.0% synthesized | 15.1% synthesized | r12; r07 |
+| partition utilization 58% of the finished layout, aspect 3:2 | 58.2% of a 102.4 x 153.9 um core (1.50) | | r12 |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 284.5 / 287.4 / 277.0 ps | 515.3 ps clk_core (partition registers included), 451.4 ps clk_div4 | r12; r13 |
+| skew 80 ps within a partition domain | 35.8 ps clk_core, 30.0 clk_div2, 22.0 clk_div4 | | r12 |
+| skew 100 ps across the hierarchy | | **123.3 ps** (partitions' means within 34 ps of the top's) | r13 |
+| skew 100 ps between clk_core and divided clocks at crossing pairs | within 24.6 ps | within 13.5 ps | r12; r13 |
+| plain top channels at most 12 um | | passes (`make check-channels` on 9_eco) | r13 |
+| static IR drop 1.0% (partition) and 2.0% (top) | 0.43% at 14.67 mW | 0.69% at 171.6 mW, each partition at its own 14.67 mW | r12; r13 |
+| divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` |
+| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r12; r13 |
+| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks | SIGNOFF FAIL, misses in `signoff/pending` | r12; r13 |
 
 Partition figures are the sign-off command's unless the own scripts are
 named (insertion, skew: `make check-clocks`, on the routed partition and
