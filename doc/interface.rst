@@ -195,7 +195,7 @@ port                    dir    description
 ``wb_ready``            in     permit: the partition offers a word in cycle ``t`` only if
                                ``wb_ready`` was high in cycle ``t - 2``
 ``cfg_part_id[1:0]``    in     partition number, tied at the top
-``cfg_mu_shift[7:0]``   in     LMS step shifts (register ``MU_SHIFT``); sampled at ``elem_start``
+``cfg_mu_shift[7:0]``   in     LMS step shifts at -8 dBFS (register ``MU_SHIFT``); sampled at ``elem_start``
 ======================= ====== ==================================================================
 
 A capture word holds two samples: bits ``[31:0]`` sample ``2a`` and bits
@@ -268,7 +268,8 @@ offset     name             access reset          fields
 ``0x004``  ``CTRL``         RW     ``0``          ``[0]`` RUN: the scheduler starts new captures while 1
 ``0x008``  ``ELEM_MASK_LO`` RW     all ones       bit ``e`` enables element ``e`` (0 to 31)
 ``0x00C``  ``ELEM_MASK_HI`` RW     all ones       bit ``e - 32`` enables element ``e`` (32 to 63)
-``0x010``  ``MU_SHIFT``     RW     ``0x00000069`` ``[3:0]`` step shift of ``w1``, ``[7:4]`` step shift of ``w3``
+``0x010``  ``MU_SHIFT``     RW     ``0x00000069`` ``[3:0]`` step shift of ``w1``, ``[7:4]`` step shift of ``w3``,
+                                                  both for a reference at -8 dBFS
 ``0x014``  ``THRESHOLD``    RW     ``0x00000200`` ``[15:0]`` drift threshold of the neighbor test
 ``0x018``  ``STATUS``       RO     ``0``          ``[0]`` a capture is in progress, ``[4:1]`` partitions busy
                                                   (bit ``p + 1``), ``[5]`` ``res_alarm``
@@ -296,9 +297,13 @@ the word is written again while you read them. For the state memory only
 with 0. When ``CTRL.RUN`` is set again after a clear, the scheduler goes on
 from the visit after the last one it started.
 
-The reset value of ``MU_SHIFT`` suits references near -8 dBFS, at which the
-fit converges within its two epochs. Near -10 dBFS use ``0x57`` and near
--6 dBFS ``0x78``.
+``MU_SHIFT`` gives the step shifts for a reference near -8 dBFS. The
+partition moves them for each capture by the measured reference power, one
+step of ``w1`` and three of ``w3`` for each 3 dB (see *Meiningen-TXHM
+specification*, LMS fit), so you need not know the drive level of an
+element. With the reset value the fit converges within its two epochs from
+-10 to -6 dBFS. A larger value slows the fit at every level and a smaller
+one speeds it up.
 
 ``DROPS``, ``CAP_FAILS``, ``DONE``, ``ELEM_CYCLES`` and the flags are reset by
 ``rst_core_n``. A reset of ``pclk`` alone (``rst_apb_n``) keeps every register.

@@ -106,6 +106,14 @@ pass. The correlator evaluates ``LAGS_PER_CYCLE`` lags a pass (package
 ``txhm_pkg``; 2, 4 or 8), so it makes ``64 / LAGS_PER_CYCLE`` passes over
 the capture.
 
+In the first pass the partition also sums the power of the reference bytes,
+
+::
+
+    P = sum over n = 0 .. 511 of  r8I[n]^2 + r8Q[n]^2
+
+which fits 25 bits and sets the step shifts of the fit.
+
 LMS fit
 ~~~~~~~
 
@@ -135,8 +143,8 @@ and the others are 0. For sample ``m``:
     eQ = sat16(yQ - sat16(SQ >> 13))
     G1I = eI*xI + eQ*xQ        G1Q = eQ*xI - eI*xQ
     G3I = eI*zI + eQ*zQ        G3Q = eQ*zI - eI*zQ
-    A1 = sat26(A1 + (G1 >> S1))      with S1 = MU_SHIFT[3:0]
-    A3 = sat26(A3 + (G3 >> S3))      with S3 = MU_SHIFT[7:4]
+    A1 = sat26(A1 + (G1 >> S1))
+    A3 = sat26(A3 + (G3 >> S3))
 
 The fit is a delayed LMS. Sample ``m`` is estimated with the accumulators
 that hold the updates of samples 0 to ``m - 3``. Its estimate is formed in
@@ -144,8 +152,35 @@ one ``clk_div2`` cycle, its error and gradient in the next, and the
 accumulate (shift, 26-bit add, saturate) in the third, so the
 error-to-coefficient loop is 3 ``clk_div2`` cycles. Updates
 are applied in sample order, and all ``2M`` are applied before the fit
-ends. ``w1`` and ``w3`` in the record are the final ``W`` values. The shifts
-are taken from ``cfg_mu_shift`` at ``elem_start``.
+ends. ``w1`` and ``w3`` in the record are the final ``W`` values.
+
+The loop gain of the ``w1`` update grows with the mean of ``|x|^2`` and that
+of the ``w3`` update with the mean of ``|z|^2``, which grows as the cube of
+the reference power. The partition therefore moves the shifts of
+``MU_SHIFT`` (taken from ``cfg_mu_shift`` at ``elem_start``) by the
+reference power ``P`` of the capture (see Correlation). With bit ``k`` the
+leading one of ``P``,
+
+::
+
+    L  = 8k + P[k-1:k-3]         (bits below bit 0 read as 0, L = 0 for P = 0)
+    d  = L - 161
+    S1 = min(max(MU_SHIFT[3:0] + (d >> 3), 0), 15)
+    S3 = min(max(MU_SHIFT[7:4] + ((3d + 2) >> 3), 0), 15)
+
+``L`` is ``log2 P`` in eighths, with the three bits below the leading one
+taken as a linear fraction. An octave of ``P`` (3 dB) moves ``S1`` by one
+and ``S3`` by three. ``S1`` is truncated and ``S3`` rounded. Both shifts
+equal those of ``MU_SHIFT`` for ``L`` of 161 and 162 (``log2 P`` from 20.17
+to 20.46), which holds a -8 dBFS reference (``log2 P`` from 20.30 to 20.40
+over the model's -8 dBFS captures). ``MU_SHIFT`` therefore gives the shifts
+at -8 dBFS, and its reset value keeps its meaning there.
+
+The shifts are formed in a pipeline after the first correlation pass and
+stay unchanged through the fit and the residual. With the reset value the
+model converges every capture of its convergence tests at -10, -8 and -6
+dBFS (``test_convergence_reset_mu_shift``, 12 of 12, against 7 of 12 with
+the fixed shifts ``0x69``).
 
 Residual and regrowth
 ~~~~~~~~~~~~~~~~~~~~~

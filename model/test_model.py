@@ -134,6 +134,42 @@ def test_correlation_full_scale_fits():
     assert peak < (1 << 30)
 
 
+# independent form of the reference level from the float mantissa
+def level_from_mantissa(power):
+    if power == 0:
+        return 0
+    mantissa, exponent = math.frexp(power)
+    return 8 * (exponent - 1) + int((2 * mantissa - 1) * 8)
+
+
+def test_reference_level_matches_mantissa_form():
+    rng = random.Random(5)
+    powers = list(range(64)) + [1 << 24, (1 << 24) - 1] + [rng.randrange(1 << 25) for _ in range(2000)]
+    for power in powers:
+        assert tm.reference_level(power) == level_from_mantissa(power), power
+    ref, obs = random_capture(rng, 3000)
+    assert tm.reference_power(ref) == sum((i >> 8) ** 2 + (q >> 8) ** 2 for i, q in ref)
+
+
+def test_step_shifts_follow_the_level():
+    # the reset value stands unchanged at -8 dBFS
+    for capture in convergence_captures((-8,), 2 * SEEDS):
+        assert tm.step_shifts(capture[6], tm.RESET_MU_SHIFT) == tm.RESET_MU_SHIFT, capture[:3]
+    # one octave of power moves S1 by one and S3 by three
+    shifts = []
+    for octave in range(19, 23):
+        ref = [(-32768, 0)] * (1 << (octave - 14)) + [(0, 0)] * (512 - (1 << (octave - 14)))
+        assert tm.reference_power(ref) == 1 << octave
+        shifts.append(tm.step_shifts(ref, tm.RESET_MU_SHIFT))
+    print("  shifts from 0x69 at powers 2^19 to 2^22: " + " ".join(f"{value:#04x}" for value in shifts))
+    assert [value & 0xF for value in shifts] == [7, 8, 9, 10]
+    assert [value >> 4 for value in shifts] == [2, 5, 8, 11]
+    # both shifts clamp at 0 and 15
+    assert tm.step_shifts([(0, 0)] * 512, 0x69) == 0x00
+    assert tm.step_shifts([(-32768, -32768)] * 512, 0x69) == 0xFC
+    assert tm.step_shifts([(-32768, -32768)] * 512, 0xFF) == 0xFF
+
+
 def test_lms_matches_complex_form():
     rng = random.Random(9)
     cases = [
@@ -259,22 +295,6 @@ def test_convergence_mu_shift_0x78_at_minus_6_dbfs():
     failures = convergence(0x78, (-6,), 2 * SEEDS, report)
     print("\n".join(report))
     assert not failures, f"0x78 not converged in {len(failures)} captures"
-
-
-def test_no_mu_shift_converges_at_minus_6_dbfs():
-    captures = convergence_captures((-6,), 2 * SEEDS)
-    best = (0, None)
-    for mu_shift in range(256):
-        good = 0
-        for capture in captures:
-            if not converged(capture, mu_shift):
-                break
-            good += 1
-        if good > best[0]:
-            best = (good, mu_shift)
-        assert good < len(captures), f"{mu_shift:#04x} converges all {len(captures)} captures at -6 dBFS"
-    print(f"  at -6 dBFS the best step shifts converge the first {best[0]} of {len(captures)} captures "
-          f"({best[1]:#04x})")
 
 
 def test_element_cycle_estimate():

@@ -19,7 +19,8 @@ Partition use::
 partition offers them on ``wb_data``. ``info`` is a dict with the
 intermediate values: ``delay``, ``peak``, ``mag`` (64 values), ``w1``,
 ``w3`` (tuples ``(I, Q)``), ``res_pwr``, ``hp_pwr``, ``gain``, ``fit_len``
-(``M``) and ``residual`` (list of ``(RI, RQ)``).
+(``M``), ``residual`` (list of ``(RI, RQ)``), ``ref_power``, ``ref_level``
+and ``shifts`` (the step shifts of the fit, ``S3`` in bits 7:4).
 
 Command line::
 
@@ -39,6 +40,7 @@ ELEMENTS = 64
 PARTITIONS = 4
 REGROWTH_TAPS = (-1, 2, -3, 4, -3, 2, -1)
 RESET_MU_SHIFT = 0x69
+LEVEL_AT_RESET_SHIFTS = 161
 MASK64 = (1 << 64) - 1
 
 
@@ -86,6 +88,29 @@ def correlate(ref, obs):
     return delay, peak, mags
 
 
+# reference level and step shifts
+def reference_power(ref):
+    """Power of the reference from the top 8 bits of each component."""
+    return sum((i >> 8) ** 2 + (q >> 8) ** 2 for i, q in ref)
+
+
+def reference_level(power):
+    """Log2 of the power in eighths: 8 k + the three bits below the leading one."""
+    if power == 0:
+        return 0
+    padded = power << 3
+    k = power.bit_length() - 1
+    return 8 * k + ((padded >> k) & 7)
+
+
+def step_shifts(ref, mu_shift):
+    """Step shifts of the fit, MU_SHIFT moved by the reference level."""
+    difference = reference_level(reference_power(ref)) - LEVEL_AT_RESET_SHIFTS
+    shift1 = min(max((mu_shift & 0xF) + (difference >> 3), 0), 15)
+    shift3 = min(max(((mu_shift >> 4) & 0xF) + ((3 * difference + 2) >> 3), 0), 15)
+    return (shift3 << 4) | shift1
+
+
 # third-order basis
 def basis(xi, xq):
     power = min((xi * xi + xq * xq) >> 15, 32767)
@@ -107,6 +132,9 @@ def pair_error(acc, xi, xq, zi, zq, yi, yq):
 
 def lms_fit(ref, obs, delay, mu_shift, loop_delay=3, epochs=2):
     """Delayed LMS per the LMS fit section; returns the accumulators.
+
+    mu_shift holds the step shifts as the fit uses them, S1 in bits 3:0
+    and S3 in bits 7:4.
 
     Sample m is estimated with the updates of samples 0 to m - loop_delay.
     """
@@ -192,16 +220,19 @@ def chan_record(ref, obs, mu_shift=RESET_MU_SHIFT, element=0):
     """Run the partition pipeline on one capture pair.
 
     ref, obs: 512 tuples (I, Q), signed 16-bit.
-    mu_shift: MU_SHIFT value, [3:0] w1 step shift, [7:4] w3 step shift.
+    mu_shift: MU_SHIFT value, [3:0] w1 step shift, [7:4] w3 step shift, at
+    the reference level of -8 dBFS; step_shifts() moves them by the level.
     element: value of the element field of word 0 (16p + index).
     Returns (words, info): four 64-bit record words and a dict of the
     intermediate values (delay, peak, mag, w1, w3, res_pwr, hp_pwr, gain,
-    fit_len, residual, errors).
+    fit_len, residual, errors, ref_power, ref_level, shifts).
     """
     if len(ref) != SAMPLES or len(obs) != SAMPLES:
         raise ValueError("a capture holds exactly 512 samples")
     delay, peak, mags = correlate(ref, obs)
-    acc, pairs, history = lms_fit(ref, obs, delay, mu_shift)
+    power = reference_power(ref)
+    shifts = step_shifts(ref, mu_shift)
+    acc, pairs, history = lms_fit(ref, obs, delay, shifts)
     w1 = (acc[0] >> 10, acc[1] >> 10)
     w3 = (acc[2] >> 10, acc[3] >> 10)
     res_pwr, hp_pwr, values = residual(acc, pairs)
@@ -219,6 +250,9 @@ def chan_record(ref, obs, mu_shift=RESET_MU_SHIFT, element=0):
         "fit_len": len(pairs),
         "residual": values,
         "errors": history,
+        "ref_power": power,
+        "ref_level": reference_level(power),
+        "shifts": shifts,
     }
     return words, info
 
@@ -431,6 +465,7 @@ def main(argv=None):
         print(f"delay {info['delay']} peak {info['peak']}")
         print(f"w1 {info['w1']} w3 {info['w3']} gain {info['gain']}")
         print(f"res_pwr {info['res_pwr']} hp_pwr {info['hp_pwr']} fit_len {info['fit_len']}")
+        print(f"ref_power {info['ref_power']} ref_level {info['ref_level']} shifts {info['shifts']:#04x}")
     return 0
 
 

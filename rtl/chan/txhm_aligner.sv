@@ -299,11 +299,25 @@ module txhm_aligner
     pair_before <= {pair_valid, pair_first, pair_last, pair_update, pair_x, pair_y};
   end
 
+  // Judge the checks only after the reset has acted once, because a
+  // register can start at any value before it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk_core) begin
-    if (reset_n && arrive_obs) begin
+    if (reset_seen && reset_n && arrive_obs) begin
       pair_phase_check: assert (phase[0]);
     end
-    if (reset_n && phase[0]) begin
+    if (reset_seen && reset_n && phase[0]) begin
       pair_hold_check: assert ({pair_valid, pair_first, pair_last, pair_update, pair_x, pair_y} === pair_before);
     end
   end

@@ -61,6 +61,7 @@ module txhm_chan
   logic                 start_fit;
   logic                 start_residual;
   logic [7:0]           mu_shift;
+  logic [7:0]           fit_shift;
 
   logic                 corr_valid;
   logic                 corr_first;
@@ -179,7 +180,6 @@ module txhm_chan
     .lms_done          (lms_done),
     .regrowth_done     (regrowth_done),
     .mu_shift          (mu_shift),
-    .pair_valid        (pair_valid),
     .delay             (delay),
     .peak              (peak),
     .w1_i              (w1_i),
@@ -248,6 +248,20 @@ module txhm_chan
     .done         (correlator_done)
   );
 
+  // step shifts from the reference level
+  txhm_step_shift u_step_shift (
+    .clk_core     (clk_core),
+    .reset_n      (reset_n),
+    .stream_valid (corr_valid),
+    .stream_first (corr_first),
+    .stream_last  (corr_last),
+    .stream_pass  (corr_pass),
+    .stream_ref   (corr_ref),
+    .mu_shift     (mu_shift),
+    .pair_valid   (pair_valid),
+    .fit_shift    (fit_shift)
+  );
+
   // fit on clk_div2
   txhm_lms u_lms (
     .clk_div2       (clk_div2),
@@ -258,7 +272,7 @@ module txhm_chan
     .pair_update    (pair_update),
     .pair_x         (pair_x),
     .pair_y         (pair_y),
-    .mu_shift       (mu_shift),
+    .mu_shift       (fit_shift),
     .residual_valid (residual_valid),
     .residual_first (residual_first),
     .residual_last  (residual_last),

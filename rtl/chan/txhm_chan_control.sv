@@ -39,7 +39,6 @@ module txhm_chan_control (
   input  logic               lms_done,
   input  logic               regrowth_done,
   output logic [7:0]         mu_shift,
-  input  logic               pair_valid,
 
   // record fields
   input  logic [5:0]         delay,
@@ -63,7 +62,6 @@ module txhm_chan_control (
   logic [1:0]  word_count;
   logic        offer;
   logic [63:0] record_word;
-  logic [7:0]  mu_shift_before;
 
   // Accept a start only if elem_busy was low when the top raised it, which
   // is one cycle before the pin register shows the start.
@@ -166,16 +164,5 @@ module txhm_chan_control (
   assign wb_valid_next = offer;
   assign wb_last_next = offer && (word_count == 2'd3);
   assign wb_data_next = offer ? record_word : 64'd0;
-
-  // check that the step shifts stand still while the fit reads them
-  always_ff @(posedge clk_core) begin
-    mu_shift_before <= mu_shift;
-  end
-
-  always @(posedge clk_core) begin
-    if (reset_n && pair_valid) begin
-      mu_hold_check: assert (mu_shift === mu_shift_before);
-    end
-  end
 
 endmodule

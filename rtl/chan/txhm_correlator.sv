@@ -325,8 +325,22 @@ module txhm_correlator
   end
 
   // check that a pass streams without gaps
+  // Judge the checks only after the reset has acted once, because a
+  // register can start at any value before it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk_core) begin
-    if (reset_n && tap_valid && !tap_last) begin
+    if (reset_seen && reset_n && tap_valid && !tap_last) begin
       corr_stream_check: assert (stream_valid);
     end
   end

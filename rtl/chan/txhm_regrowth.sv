@@ -90,11 +90,25 @@ module txhm_regrowth (
     xfer_before <= {xfer_residual, xfer_gain, xfer_first, xfer_i, xfer_q};
   end
 
+  // Judge the checks only after the reset has acted once, because a
+  // register can start at any value before it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk_core) begin
-    if (reset_n && (phase == 2'd1)) begin
+    if (reset_seen && reset_n && (phase == 2'd1)) begin
       residual_phase_check: assert (!residual_valid);
     end
-    if (reset_n && (phase != 2'd0)) begin
+    if (reset_seen && reset_n && (phase != 2'd0)) begin
       xfer_hold_check: assert ({xfer_residual, xfer_gain, xfer_first, xfer_i, xfer_q} === xfer_before);
     end
   end
