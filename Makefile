@@ -15,8 +15,10 @@ LAGS ?=
 # Sources and constraints
 CHAN_RTL ?= $(sort $(wildcard rtl/chan/*.sv))
 CHAN_SDC ?= constraints/txhm_chan_func.sdc
+CHAN_SHIFT_SDC ?= constraints/txhm_chan_shift.sdc
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= constraints/txhm_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/txhm_top_shift.sdc
 COMMON_RTL := rtl/common/txhm_icg.sv rtl/common/txhm_clk_mux.sv \
               rtl/common/txhm_sync.sv rtl/common/txhm_rst_sync.sv
 
@@ -117,11 +119,14 @@ chan-place: chan-global
 	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(CHAN_DIR)/5_2_place.v --top txhm_chan \
 	  | tee $(CHAN_DIR)/reports/5_2_place_cells.rpt
 
-# Tree and setup repair at SS, then hold at FF and SS in sessions of one corner
+# Tree and setup repair at SS, then hold in sessions of one corner and mode: func
+# at FF, shift at FF and SS, and func at SS, which also recovers setup
 chan-cts: chan-place
 	$(call openroad_stage,chan,6_1_cts,cts.tcl,$(CHAN_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
-	$(call openroad_stage,chan,6_2_hold_ff,hold.tcl,$(CHAN_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff)
-	$(call openroad_stage,chan,6_cts,hold.tcl,$(CHAN_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts)
+	$(call openroad_stage,chan,6_2_hold_ff,hold.tcl,$(CHAN_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff)
+	$(call openroad_stage,chan,6_3_shift_ff,hold.tcl,$(CHAN_DIR)/6_2_hold_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_3_shift_ff)
+	$(call openroad_stage,chan,6_4_shift_ss,hold.tcl,$(CHAN_DIR)/6_3_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=6_3_shift_ff TXHM_STAGE_OUT=6_4_shift_ss)
+	$(call openroad_stage,chan,6_cts,hold.tcl,$(CHAN_DIR)/6_4_shift_ss.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=6_4_shift_ss TXHM_STAGE_OUT=6_cts)
 
 chan-groute: chan-cts
 	$(call openroad_stage,chan,7_groute,groute.tcl,$(CHAN_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
@@ -129,10 +134,13 @@ chan-groute: chan-cts
 chan-route: chan-groute
 	$(call openroad_stage,chan,8_route,route.tcl,$(CHAN_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
 
-# Hold at FF, then setup and hold at SS, on extracted parasitics
+# Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
+# extracted parasitics; a session with nothing to repair copies its database
 chan-eco: chan-route
-	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
-	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_CORNER=ss TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_eco)
+	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
+	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
+	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
+	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
 
 .PHONY: chan-cts chan-groute chan-route chan-eco
 
@@ -145,11 +153,11 @@ chan-gds: chan-final
 	  env FLOW_HOME=$(FLOW_HOME) bash flow/gds.sh txhm_chan $(CHAN_DIR)/final
 
 # Partition views, one corner a session so that no corner's delays leak into
-# another. The top is synthesized and placed on the views of the partition with
-# its tree (6_cts), and clocked, routed, repaired and signed off on the routed
-# views (final), since its tree is balanced to the views' clock insertion. CI
-# places the top on views of the globally placed partition (5_1_global).
-CHAN_START_SOURCE ?= 6_cts
+# another. The top is built on the routed partition's views (final), so that its
+# database holds the LEF it is signed off with and its tree is balanced to the
+# views' clock insertion. CI places the top on views of the globally placed
+# partition (5_1_global).
+CHAN_START_SOURCE ?= final
 CHAN_START_VIEWS = $(CHAN_DIR)/views_$(CHAN_START_SOURCE)
 CHAN_FINAL_VIEWS = $(CHAN_DIR)/views_final
 chan_view_stage_final = chan-final
@@ -227,11 +235,14 @@ top-place: top-global
 	@set -o pipefail; $(PYTHON) scripts/cell_report.py $(TOP_DIR)/5_2_place.v --top txhm_top --lef $(CHAN_START_VIEWS)/txhm_chan.lef \
 	  | tee $(TOP_DIR)/reports/5_2_place_cells.rpt
 
-# Tree and setup repair at SS, then hold at FF and SS in sessions of one corner
+# Tree and setup repair at SS, then hold in sessions of one corner and mode: func
+# at FF, shift at FF and SS, and func at SS, which also recovers setup
 top-cts: top-place chan-views-final
-	$(call openroad_stage,top,6_1_cts,cts.tcl,$(TOP_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,6_2_hold_ff,hold.tcl,$(TOP_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,6_cts,hold.tcl,$(TOP_DIR)/6_2_hold_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_cts TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_1_cts,cts.tcl,$(TOP_DIR)/5_2_place.odb flow/closure_common.tcl flow/txhm_top/closure.tcl flow/txhm_top/cts_balance.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_2_hold_ff,hold.tcl,$(TOP_DIR)/6_1_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=6_1_cts TXHM_STAGE_OUT=6_2_hold_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_3_shift_ff,hold.tcl,$(TOP_DIR)/6_2_hold_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=6_2_hold_ff TXHM_STAGE_OUT=6_3_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_4_shift_ss,hold.tcl,$(TOP_DIR)/6_3_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=6_3_shift_ff TXHM_STAGE_OUT=6_4_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,6_cts,hold.tcl,$(TOP_DIR)/6_4_shift_ss.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=6_4_shift_ss TXHM_STAGE_OUT=6_cts TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-groute: top-cts
 	$(call openroad_stage,top,7_groute,groute.tcl,$(TOP_DIR)/6_cts.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
@@ -239,10 +250,13 @@ top-groute: top-cts
 top-route: top-groute
 	$(call openroad_stage,top,8_route,route.tcl,$(TOP_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
-# Hold at FF, then setup and hold at SS, on extracted parasitics
+# Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
+# extracted parasitics; a session with nothing to repair copies its database
 top-eco: top-route
-	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CORNER=ss TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_3_eco_shift_ss,eco.tcl,$(TOP_DIR)/9_2_eco_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-final: top-eco
 	$(call openroad_stage,top,10_final,final.tcl,$(TOP_DIR)/9_eco.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))

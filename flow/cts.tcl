@@ -74,7 +74,7 @@ proc macro_insertion {master} {
 }
 
 # Level options that only the top sets
-foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gates {} cts_macro_tolerance 10.0} {
+foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gates {} cts_balanced_muxes {} cts_macro_tolerance 10.0 cts_chain_hook {}} {
   if {![info exists $name]} {
     set $name $default
   }
@@ -176,9 +176,14 @@ detailed_placement
 # is clocked with the registers around it. Pins of the chained masters get a
 # buffer chain of their own below instead, because a leaf that also drove an
 # SRAM 30 to 75 um away came late by up to 300 ps.
+set mux_pins {}
 foreach pin $held_pins {
   if {[[[$pin getInst] getMaster] getName] in $cts_chained_masters} {
     lappend macro_pins $pin
+    continue
+  }
+  if {[lsearch -index 0 $cts_balanced_muxes [[$pin getInst] getName]] >= 0} {
+    lappend mux_pins $pin
     continue
   }
   set pin_box [$pin getBBox]
@@ -348,6 +353,24 @@ foreach gate_name $cts_balanced_gates {
   dict set chained $gate_pin $insertion
 }
 
+# Feed each clock mux's test input as a block whose insertion is that of the
+# tree behind the mux, measured on its functional clock, so that in shift mode
+# the registers behind it meet the clk_core registers. Hung on a clk_core leaf,
+# they came that whole tree late, and shift hold missed by 190 ps.
+foreach item $cts_balanced_muxes {
+  lassign $item mux_name test_pin func_pin
+  set pin [[[block] findInst $mux_name] findITerm $test_pin]
+  if {$pin ni $mux_pins} {
+    error "cts: $mux_name/$test_pin was not held off the tree"
+  }
+  set func_sta [get_pins $mux_name/$func_pin]
+  set mux_clock [get_name [lindex [get_property $func_sta clocks] 0]]
+  set insertion [expr {[register_mean $mux_clock] - [get_property $func_sta arrival_max_rise]}]
+  puts [format "cts: %s behind %s, insertion %.1f ps" $mux_clock $mux_name $insertion]
+  lappend macro_pins $pin
+  dict set chained $pin $insertion
+}
+
 if {[llength $macro_pins] > 0} {
   set tree_nets {}
   foreach inst [[block] getInsts] {
@@ -399,6 +422,11 @@ if {[llength $macro_pins] > 0} {
     puts $report [format "%-20s target %.1f pin arrival %.1f" [[$pin getInst] getName] $target [pin_arrival $pin]]
   }
   close $report
+}
+
+# Balance further where a level asks for it
+if {$cts_chain_hook ne ""} {
+  source $cts_chain_hook
 }
 
 report_clock_skew -digits 1 > [report_file 6_cts_skew_before_repair.rpt]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] closure_common.tcl]
 
 set corner $::env(TXHM_CORNER)
+set mode $::env(TXHM_MODE)
 set stage_in $::env(TXHM_STAGE_IN)
 set stage_out $::env(TXHM_STAGE_OUT)
 set ::clock_tree_built 1
@@ -13,11 +14,13 @@ if {![design_is_routed -verbose]} {
   error "eco: $stage_in has unrouted nets"
 }
 extract_routed $build_dir/${stage_out}_before.spef
-report_stage_timing ${stage_out}_before "Routed, before the ECO at $corner: extracted parasitics, propagated clocks"
+report_stage_timing ${stage_out}_before "Routed, before the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
 
 # Skip the round when setup and hold are met at this corner, the shift paths
 # from the scan enable included
-free_scan_enable
+if {$mode eq "func"} {
+  free_scan_enable
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -40,11 +43,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 if {$drv_count > 0} {
   repair_design
 }
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-hold_scan_enable
+if {$mode eq "func"} {
+  hold_scan_enable
+}
 
 # Legalize only the new and resized cells
 set changed {}
@@ -90,4 +95,4 @@ detailed_route \
 # then time the result
 write_stage $stage_out
 extract_routed $build_dir/$stage_out.spef
-report_stage_timing $stage_out "Routed, after the ECO at $corner: extracted parasitics, propagated clocks"
+report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"

@@ -32,10 +32,14 @@ set pin_pitch [to_um [[$tech findLayer $pin_layer] getPitch]]
 set x_step [expr {8 * $site_width}]
 set y_step [expr {2 * $row_height}]
 
-# Size the core: cell area grown for scan, taps, tree and repair, at the target utilization
+# Keep the outline of the RTL freeze, which the top's floorplan is built around.
+# The cell area grown for scan, taps, tree and repair at the target utilization
+# gives the outline that the floorplan check holds it to.
 set core_area [expr {$cell_area * $area_growth / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $x_step]
-set core_height [snap_up [expr {$core_width * $aspect_ratio}] $y_step]
+lassign $frozen_core core_width core_height
+puts [format "floorplan: frozen core %.3f x %.3f um, %.3f x %.3f um from the cell area" $core_width $core_height \
+  [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $x_step] \
+  [snap_up [expr {sqrt($core_area / $aspect_ratio) * $aspect_ratio}] $y_step]]
 set margin_x [snap_up $core_margin $x_step]
 set margin_y [snap_up $core_margin $y_step]
 set die_width [expr {$core_width + 2 * $margin_x}]

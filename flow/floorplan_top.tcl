@@ -157,8 +157,26 @@ for {set part 0} {$part < 4} {incr part} {
     set sram [find_macro "^u_cap_$role$part/"]
     place_block $sram $x 0 $orient 1
     set offset [expr {[iterm_y $chan "cap_${role}_rdata\[0\]"] - [iterm_y $sram "rd_out\[0\]"]}]
-    place_block $sram $x [expr {round($offset * 1000) / 1000.0}] $orient
+    place_block $sram $x [expr {round($offset * 1000) / 1000.0}] $orient 1
   }
+
+  # Move the two SRAMs of the pair apart by whole M4 pitches. Abutting, the upper
+  # SRAM's rd_out[0] stood 48 nm from the lower one's obstruction, a spacing
+  # violation that the router could not clear.
+  set ref [find_macro "^u_cap_ref$part/"]
+  set obs [find_macro "^u_cap_obs$part/"]
+  set shift [expr {$capture_pair_pitches / 2 * $pin_pitch}]
+  if {[[$ref getBBox] yMin] > [[$obs getBBox] yMin]} {
+    set upper $ref
+    set lower $obs
+  } else {
+    set upper $obs
+    set lower $ref
+  }
+  lassign [$upper getLocation] x y
+  place_block $upper [to_um $x] [expr {[to_um $y] + $shift}] $orient
+  lassign [$lower getLocation] x y
+  place_block $lower [to_um $x] [expr {[to_um $y] - $shift}] $orient
 }
 
 # Place the trend banks back to back, the north pair under the north channel and the

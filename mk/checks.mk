@@ -108,6 +108,19 @@ check-channels-bad:
 	  TXHM_CHECK_FAULT=tests/cases/check_channels_bad_top.tcl,$(openroad_check) scripts/check_channels.tcl,\
 	  "middle_east channel" "capture_2 channel")
 
+# Hold buffers of a level by path class, at FF on the routed layout, with the
+# slack of each class before repair timed on the tree stage
+.PHONY: check-hold-buffers check-hold-buffers-bad
+check-hold-buffers:
+	@mkdir -p $(CHECK_REPORTS)
+	@set -o pipefail; env $(timing_env) TXHM_CHECK_CORNER=ff TXHM_HOLD_BEFORE=$($(LEVEL)_DIR)/6_1_cts.odb \
+	  $(openroad_check) scripts/hold_buffers.tcl 2>&1 | tee $(CHECK_REPORTS)/hold_buffers.log | grep "^hold_buffers:"
+
+# A hold buffer cut loose from its nets
+check-hold-buffers-bad:
+	$(call run_bad,hold_buffers,$(CHECK_REPORTS)/bad/hold_buffers_fault.log,$(timing_env) \
+	  TXHM_CHECK_FAULT=tests/cases/hold_buffers_bad.tcl,$(openroad_check) scripts/hold_buffers.tcl,"fit no class")
+
 # SLVT share of each level's final netlist, and of the chip with the partition
 # netlist linked under its four instances
 check-cells-final:

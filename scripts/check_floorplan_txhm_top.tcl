@@ -57,17 +57,18 @@ for {set part 0} {$part < 4} {incr part} {
   lassign [box_um [$obs getBBox]] ox0 oy0 ox1 oy1
   set west_side [expr {$orient in {R0 MX}}]
   set channel [expr {$west_side ? $rx0 - $cx1 : $cx0 - $rx1}]
-  set stacked [expr {abs($rx0 - $ox0) < 1e-3 && (abs($ry0 - $oy1) < 1e-3 || abs($oy0 - $ry1) < 1e-3)}]
+  set pair_gap [expr {max($ry0 - $oy1, $oy0 - $ry1)}]
+  set stacked [expr {abs($rx0 - $ox0) < 1e-3 && $pair_gap >= 0.1 && $pair_gap <= 1.0}]
   set pin_x [to_um [[[$ref findITerm {rd_out[0]}] getBBox] xMin]]
   set facing [expr {$west_side ? abs($pin_x - $rx0) < 0.1 : abs($pin_x + 0.024 - $rx1) < 0.1}]
   if {[$ref getOrient] ne $orient || [$obs getOrient] ne $orient} {
     fail "capture pair $part in [$ref getOrient] and [$obs getOrient], partition in $orient"
   } elseif {!$stacked} {
-    fail "capture pair $part not stacked"
+    fail [format "capture pair %d not stacked with a gap of 0.1 to 1 um (%.3f um)" $part $pair_gap]
   } elseif {$channel <= 0 || $channel > 12.0 || !$facing} {
     fail [format "capture pair %d pins %s the partition across %.2f um" $part [expr {$facing ? "face" : "turn from"}] $channel]
   } else {
-    pass [format "capture pair %d stacked in %s, pins facing u_chan%d across %.2f um" $part $orient $part $channel]
+    pass [format "capture pair %d stacked in %s %.3f um apart, pins facing u_chan%d across %.2f um" $part $orient $pair_gap $part $channel]
   }
 }
 

@@ -124,9 +124,17 @@ if {[catch {
     if {[llength $data] == 0} {
       continue
     }
+    # A pin tied to a constant is its own startpoint, as is the D pin of each
+    # reset synchronizer's first stage, which samples a tied 1: skip them, or
+    # the register counts as wired to itself though no path is timed.
+    set data_names [lmap pin $data {get_full_name $pin}]
     set launch_clocks {}
     foreach start [get_fanin -to $data -startpoints_only -flat] {
-      set start_name [instance_of [get_full_name $start]]
+      set start_name [get_full_name $start]
+      if {$start_name in $data_names} {
+        continue
+      }
+      set start_name [instance_of $start_name]
       if {[dict exists $register_clock $start_name]} {
         dict set launch_clocks [dict get $register_clock $start_name] 1
       }

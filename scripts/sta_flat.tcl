@@ -20,6 +20,8 @@ set chan_spef [string map [list %corner% $corner] $::env(TXHM_FLAT_CHAN_SPEF)]
 set report_dir [setting TXHM_CHECK_REPORTS $build_dir/reports]
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set level_limit 100.0
+set core_insertion_limit 595.0
+set divided_insertion_limit 715.0
 set failures 0
 set lines {}
 
@@ -272,6 +274,36 @@ if {[catch {
     say [format "%-8s %-14s %9d %9.1f %9.1f %9.1f" {*}$key [llength $times] \
       [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }
+
+  # Check insertion from the clk_core pin at SS, and the clk_core skew over
+  # every register of the hierarchy
+  if {$corner eq "ss"} {
+    set core_times {}
+    foreach key [lsort [dict keys $members]] {
+      set clock [lindex $key 1]
+      set latest [tcl::mathfunc::max {*}[dict get $members $key]]
+      if {$clock eq "clk_core"} {
+        set limit $core_insertion_limit
+        lappend core_times {*}[dict get $members $key]
+      } elseif {[string match clk_div* $clock]} {
+        set limit $divided_insertion_limit
+      } else {
+        continue
+      }
+      if {$latest > $limit} {
+        fail [format "%s %s insertion %.1f ps over %.0f ps" {*}$key $latest $limit]
+      } else {
+        pass [format "%s %s insertion %.1f ps within %.0f ps" {*}$key $latest $limit]
+      }
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
+    if {$skew > $level_limit} {
+      fail [format "clk_core skew over the hierarchy %.1f ps, over %.0f ps" $skew $level_limit]
+    } else {
+      pass [format "clk_core skew over the hierarchy %.1f ps, within %.0f ps" $skew $level_limit]
+    }
+  }
+
   foreach part $partitions {
     if {![dict exists $members "$part clk_core"]} {
       fail "$part has no register on clk_core"

@@ -40,3 +40,9 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "bench_element_cycles"
 max = 16000
+
+# Outline at RTL freeze: the frozen cell area at 58% utilization and 3:2,
+# 102.4 x 153.9 um of core inside the die margins
+[[goal]]
+figure = "die_area_um2"
+max = 16400

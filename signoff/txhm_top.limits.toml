@@ -82,3 +82,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_element_cycles"
 max = 16000
+
+# Die at RTL freeze: four partition outlines, the capture pairs and the
+# center column, with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 113200

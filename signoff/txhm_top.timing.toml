@@ -26,7 +26,8 @@ output_ns = [0.0, 4.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_*", "u_fifo.read_*", "u_receiver.ack_toggle", "u_scheduler.request_toggle", "u_apb.request_toggle", "u_registers.ack_toggle"]
-reason = "capture FIFO Gray pointers (synthesis merges each top bit with the binary pointer's), switch request and acknowledge toggles, APB request and acknowledge toggles"
+gated_by = ["u_resets.release_stage"]
+reason = "capture FIFO Gray pointers (synthesis merges each top bit with the binary pointer's), switch request and acknowledge toggles, APB request and acknowledge toggles; the synchronizer stages are cleared by the core reset release (u_resets.release_stage), a register of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"

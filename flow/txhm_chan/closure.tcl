@@ -9,6 +9,7 @@ set cts_detached_pins {}
 set cts_macro_clock_pins {}
 set cts_chained_masters {}
 set hold_margin 15
+set scan_hold_margin 10
 
 # Routing
 set route_adjustment 0.25

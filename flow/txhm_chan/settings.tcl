@@ -11,6 +11,8 @@ set utilization 0.58
 # routed run (r08: 8,672.6 um2 synthesized, 9,056 um2 final)
 set area_growth 1.044
 set aspect_ratio 1.5
+# Core outline at RTL freeze (r12): the frozen cell area at 58% and 3:2
+set frozen_core {102.384 153.900}
 set core_margin 1.08
 set pin_layer M4
 set pin_length 0.192

@@ -18,7 +18,10 @@ set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_tries 6
 set cts_macro_step 80
 set cts_macro_tolerance 10.0
+set cts_leaf_tolerance 30.0
+set cts_chain_hook [file join [file dirname [info script]] cts_balance.tcl]
 set cts_balanced_gates {u_divider/u_div4_gate/u_gate}
+set cts_balanced_muxes {{u_smp_clock_mux/u_mux B1 A1} {u_apb_clock_mux/u_mux B1 A1}}
 set clock_port clk_core
 # Only the gate goes to the clock pin. On the register tree, the phase counter
 # there got a leaf of its own at the end of a 300 ps branch.
@@ -26,6 +29,7 @@ set divider_pattern {u_divider/u_div4_gate/*}
 set clock_gate_count 1
 set divider_inset 3.0
 set hold_margin 15
+set scan_hold_margin 10
 
 # Routing
 set route_adjustment 0.25

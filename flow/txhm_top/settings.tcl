@@ -24,6 +24,7 @@ set partition_orient {u_chan0 R0 u_chan1 MY u_chan2 MX u_chan3 R180}
 set north_channel 11.9
 set middle_channel 11.9
 set capture_channel 11.9
+set capture_pair_pitches 12
 set own_utilization 0.55
 set own_growth 1.18
 set macro_halo 1.08
