@@ -94,7 +94,46 @@ def build_pool():
 
     # a negative full-scale residual saturates res_pwr
     pool.append(("silent reference, negative observation", [(0, 0)] * 512, [(-32768, -32768)] * 512))
+
+    # reference powers just above a level boundary
+    for index, (level, delay, kind) in enumerate(BOUNDARY_LEVELS):
+        w1 = cmath.rect(rng.uniform(0.85, 1.05), rng.uniform(-0.3, 0.3))
+        w3 = cmath.rect(rng.uniform(0.03, 0.15), math.pi + rng.uniform(-0.3, 0.3))
+        dbfs, ref, obs = boundary_pair(600 + index, level, delay, w1, w3, kind)
+        pool.append((f"boundary{index} L={level} D={delay} {dbfs:.4f} dBFS {kind}", ref, obs))
     return pool
+
+
+# level boundary, delay and signal of each boundary capture
+BOUNDARY_LEVELS = ((153, 12, "ofdm"), (161, 27, "tone"), (163, 40, "ofdm"), (166, 3, "tone"))
+
+
+def level_floor(level):
+    """Smallest reference power of a level."""
+    octave, eighths = divmod(level, 8)
+    return (8 + eighths) << (octave - 3)
+
+
+def boundary_pair(seed, level, delay, w1, w3, kind):
+    """Capture pair with the lowest reference power of a level.
+
+    The power never falls as the RMS level rises, so the RMS level is found
+    by bisection.
+    """
+    floor = level_floor(level)
+    low = -20.0
+    high = 0.0
+    for _ in range(48):
+        middle = (low + high) / 2.0
+        ref, obs = stim.capture_pair(seed, middle, delay, w1, w3, kind=kind)
+        if tm.reference_power(ref) >= floor:
+            high = middle
+        else:
+            low = middle
+    ref, obs = stim.capture_pair(seed, high, delay, w1, w3, kind=kind)
+    if tm.reference_level(tm.reference_power(ref)) != level:
+        raise SystemExit(f"boundary capture: no power found at level {level}")
+    return high, ref, obs
 
 
 STEADY = 12
@@ -102,6 +141,7 @@ FULL_RANDOM = 12
 FULL_INVERTED = 13
 SILENT = 14
 SILENT_NEGATIVE = 15
+BOUNDARY = 16
 
 
 class Variants:
@@ -580,6 +620,50 @@ def chan_jobs(variants):
     return jobs
 
 
+def record_with_shifts(ref, obs, shifts):
+    """Record words of a capture pair fitted with the given step shifts."""
+    delay, peak, _ = tm.correlate(ref, obs)
+    acc, pairs, _ = tm.lms_fit(ref, obs, delay, shifts)
+    w1 = (acc[0] >> 10, acc[1] >> 10)
+    w3 = (acc[2] >> 10, acc[3] >> 10)
+    res_pwr, hp_pwr, _ = tm.residual(acc, pairs)
+    gain = tm.usat((w1[0] ** 2 + w1[1] ** 2) >> 13, 16)
+    return tm.pack_record(0, delay, peak, w1, w3, res_pwr, hp_pwr, gain)
+
+
+def boundary_jobs(variants):
+    """Permits jobs on the boundary captures, with the strongest reference sample last.
+
+    Without the last sample the power falls one level, and the generator
+    stops unless the step shifts and the record then change.
+    """
+    jobs = []
+    for number, mu in enumerate(BOUNDARY_MU_SHIFTS):
+        capture = BOUNDARY + number
+        name, ref, _ = variants.pool[capture]
+        strongest = max(range(512), key=lambda n: (ref[n][0] >> 8) ** 2 + (ref[n][1] >> 8) ** 2)
+        variant = variants.get(capture, strongest + 1, UNITY, mu)
+        moved, moved_obs = variant_samples(variants.pool[capture], (strongest + 1) % 512, UNITY, 0)
+        info = variants.info[variant]
+        early = tm.step_shifts(moved[:511], mu)
+        level = tm.reference_level(tm.reference_power(moved[:511]))
+        if record_with_shifts(moved, moved_obs, info["shifts"]) != variants.records[variant]:
+            raise SystemExit(f"{name}: the record does not follow the model's shifts")
+        if level != info["ref_level"] - 1 or early == info["shifts"]:
+            raise SystemExit(f"{name}: samples 0 to 510 give level {level} and shifts {early:#04x}, "
+                             f"expected level {info['ref_level'] - 1} and other shifts than {info['shifts']:#04x}")
+        if record_with_shifts(moved, moved_obs, early) == variants.records[variant]:
+            raise SystemExit(f"{name}: the shifts {early:#04x} of samples 0 to 510 give the same record")
+        print(f"  {name}: MU_SHIFT {mu:#04x}, shifts {info['shifts']:#04x}, "
+              f"{early:#04x} without the last sample", flush=True)
+        jobs.append((1, 8 + number, number, variant))
+    return jobs
+
+
+# MU_SHIFT of each boundary capture
+BOUNDARY_MU_SHIFTS = (0x78, tm.RESET_MU_SHIFT, 0x57, tm.RESET_MU_SHIFT)
+
+
 def write_chan(path, jobs):
     with open(path, "w") as handle:
         header(handle, "Meiningen-TXHM partition bench jobs: [7:0] run, [11:8] index, [13:12] part, [47:32] variant")
@@ -604,6 +688,7 @@ def main():
     overlap_runs = make_overlap_runs(variants)
     check_overlap_runs(overlap_runs, variants)
     runs += overlap_runs
+    jobs += boundary_jobs(variants)
     caught = set()
     for run in runs:
         results, summary = expect(run, variants)
