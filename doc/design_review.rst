@@ -236,3 +236,61 @@ testbench (``test=NAME``).
        which the chip's results logic must be clocked with.
      - Sign-off's port checks on the mean arrival; the arrival from the
        top's tree (run r07).
+   * - R20
+     - The top is synthesized and floorplanned on the partition's views
+       after its clock tree and finished on the routed views. Its database
+       then holds the earlier LEF, whose obstructions differ from the
+       routed partition's in 12 places, and sign-off's macro check fails
+       against the routed LEF.
+     - serious
+     - The top is built on the routed partition's views from synthesis
+       on, so that the LEF in its database is the one it is signed off
+       with.
+     - Sign-off's macros check on the top (run r16).
+   * - R21
+     - In shift mode the clk_smp and pclk registers are clocked from
+       ``clk_core`` through the clock muxes. With the muxes' test inputs on
+       a ``clk_core`` leaf, those registers come the whole clk_smp or pclk
+       tree after the ``clk_core`` registers, and scan hops into them miss
+       hold by 190 ps at SS. The flow repaired hold in ``func`` only, so
+       the miss was first seen at sign-off.
+     - serious
+     - Each mux's test input is fed by a buffer chain at the arrival that
+       puts the registers behind it at the ``clk_core`` mean. Hold is also
+       repaired in ``shift`` at FF and SS, after the ``func`` repair and
+       before ``func`` is timed again at SS, at the tree and in the ECO.
+     - Shift-mode slack at sign-off (run r16); the tree's balance report
+       gives each mux input's target and arrival.
+   * - R22
+     - The partition's assertions judge from the first clock edge. Gate
+       simulation starts every register at a random value, and the
+       partition's synchronized reset can start high, so
+       ``mu_hold_check`` fires before the reset has acted.
+     - moderate
+     - Every assertion in the partition judges only after its reset has
+       been seen once. What each checks is unchanged.
+     - Sign-off's gatesim on the top (run r16); a scratch copy that moves
+       the step shifts during the fit still fires ``mu_hold_check``.
+   * - R23
+     - With fixed step shifts the fit converges only near the drive level
+       that ``MU_SHIFT`` was chosen for. At the reset value 5 of 12 captures
+       over -10 to -6 dBFS do not converge, so the gain, the trend and
+       ``res_alarm`` depend on software knowing each element's level.
+     - serious
+     - The partition measures the reference power in the first correlation
+       pass and moves the shifts by it (one step of S1 and three of S3 an
+       octave), so ``MU_SHIFT`` sets them for -8 dBFS and its reset value
+       serves from -10 to -6 dBFS.
+     - ``test_convergence_reset_mu_shift`` (12 of 12); the partition bench
+       against the model's records.
+   * - R24
+     - Each capture pair stood with its two SRAMs abutting. The upper
+       SRAM's ``rd_out[0]`` then lies 48 nm from the lower one's
+       obstruction on M4, a spacing violation that the router cannot clear
+       (4 at the top in run r13).
+     - moderate
+     - The two SRAMs of a pair stand 0.576 um (12 M4 pitches) apart, each
+       pin group 0.288 um from its partition pins. The top floorplan check
+       wants a gap of 0.1 to 1 um.
+     - The top routed with no violation (runs r14 and r16); sign-off's
+       routing check.

@@ -423,9 +423,10 @@ flip-flops each.
 Floorplan
 ---------
 
-The partition is sized from its synthesized cell area plus 18% for the scan
-flip-flops, taps, the clock tree and repair buffers, at 58% utilization of
-the finished layout and a height of 1.5 times its width. It has no macros.
+The partition's outline was sized at RTL freeze from its synthesized cell
+area, grown for the scan flip-flops, taps, the clock tree and repair
+buffers, at 58% utilization of the finished layout and a height of 1.5 times
+its width, and is kept since (see Derived sizes). It has no macros.
 Its pins are on its east edge: ``cap_`` ports across from the capture pair,
 ``clk_core`` at mid-height, ``wb_`` and ``elem_`` ports above and below. The
 four instances stand in the corners of the top die: ``u_chan0`` north-west
@@ -433,7 +434,7 @@ four instances stand in the corners of the top die: ``u_chan0`` north-west
 ``u_chan3`` south-east (R180), so the inner edge of each faces the die's
 center column.
 
-Each capture pair is stacked (2 x 42 um) in the channel beside its
+Each capture pair is stacked (2 x 42 um, 0.576 um apart) in the channel beside its
 partition's inner edge, with its pins facing the partition across a
 channel of at most 12 um. The center column holds the state SRAM, the four
 trend banks and the top's logic. ``u_chan0`` and ``u_chan1`` stand back from
@@ -450,30 +451,48 @@ M7. The partitions route on M1 to M6.
 Derived sizes
 ~~~~~~~~~~~~~
 
-The floorplan scripts derive every size from the synthesized netlist and
-the macros' LEF. The figures below are from the placement runs r03 and r04
-(see ``runs/``).
+The partition keeps the outline of the RTL freeze: the frozen cell area
+(8,725.8 um2 synthesized) grown by 1.044 for scan, taps, tree and repair, at
+58% utilization and a height of 1.5 times the width. The top die follows from
+it. The floorplan scripts derive every other size from the partition's LEF,
+the SRAMs' LEF and the top's synthesized netlist. The figures below are from
+the placement runs r15 (partition) and r16 (top), see ``runs/``.
 
 ============================== ===================================================
 size                           derivation and figure
 ============================== ===================================================
-partition core area            8,694.2 um2 of cells x 1.18 / 0.58 = 17,688 um2
-partition core                 width sqrt(17,688 / 1.5) on the 0.432 um placement
-                               grid, height 1.5 x width in whole rows:
-                               108.864 x 163.620 um
-partition outline              core plus 1.296 um on each side and 1.08 um at the
-                               top and bottom: 111.456 x 165.816 um
-capture channel                11.88 um between a partition and its capture stack
+partition core                 8,725.8 um2 x 1.044 / 0.58 = 15,706 um2 at 1.5:1 on
+                               the 0.432 um grid in whole rows:
+                               102.384 x 153.900 um
+partition outline              core plus 1.296 um on each side and about 1.08 um at
+                               the top and bottom: 104.976 x 156.072 um
+                               (16,383.8 um2, within the 16,400 um2 of the limits)
+capture channel                11.88 um between a partition and its capture pair
+capture pair                   2 x 42 um SRAMs with 0.576 um (12 M4 pitches)
+                               between them
 middle and north channels      11.88 um and 11.77 um
 center column                  the trend pair (2 x 16.72 um) with 15 um of logic
                                and a 1.08 um halo on each side: 68.256 um
-top die                        2 x (111.456 + 11.88 + 16.72) + 68.256 wide and
-                               2 x 165.816 + 11.88 + 11.77 plus margins high:
-                               349.232 x 355.860 um
+top die                        2 x (104.976 + 11.88 + 16.72) + 68.256 wide and
+                               2 x 156.072 + 11.88 + 11.77 plus margins high:
+                               336.272 x 336.420 um (113,128.6 um2, within the
+                               113,200 um2 of the limits)
 ============================== ===================================================
 
-These sizes follow from a partition of 71,764 cells, against 26,000 in the
-plan, so the die is larger than the plan's 272 x 208 um.
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimated 26,000 cells a partition and 14,000 at the top.
+Trial synthesis with ``LAGS_PER_CYCLE`` at 4 (2 misses the element time of
+16,000 cycles) gives the planned size instead: about 73,000 cells a
+partition and 35,000 at the top. In the partition (73,436 cells, r15) the
+LMS fit takes 41,366, most of them in its 20 products of 16 by 16 bits, the
+correlator 17,060, the regrowth filter and power accumulator 11,542 and the
+step-shift pipeline 1,401. At the top (35,438 cells, r16) the neighbor test
+takes 8,447 and the write-back collector 7,411, both on the 128-bit trend
+snapshots and the wide state words, the capture FIFO 5,433, the register file
+4,947 and the results port 3,140. No function was cut and none was padded to
+move these counts.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

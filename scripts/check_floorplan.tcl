@@ -330,7 +330,22 @@ foreach port [lsort -dictionary [dict keys $heads]] {
   if {$length > $scan_chain_limit} {
     lappend chain_faults "chain from $port has $length flops"
   }
+  # Follow the clock net up through the tree's buffers, which the tree stage
+  # puts between the port and the flops, but not through a clock gate
   set clock_net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 64 && $clock_net ne "NULL" && [[block] findBTerm $scan_end_clock] ni [$clock_net getBTerms]} {incr level} {
+    set driver NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUFx* [[$driver getMaster] getName]]} {
+      set clock_net NULL
+      break
+    }
+    set clock_net [[$driver findITerm A] getNet]
+  }
   if {$clock_net eq "NULL" || [[block] findBTerm $scan_end_clock] ni [$clock_net getBTerms]} {
     lappend chain_faults "chain from $port ends on a flop off the $scan_end_clock port"
   }

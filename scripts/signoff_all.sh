@@ -48,6 +48,11 @@ step crossings_bad make check-crossings-bad LEVEL=chan
 step flat make check-flat
 step flat_bad make check-flat-bad
 
+# Hold buffers by path class
+step hold_chan make check-hold-buffers LEVEL=chan TIMING_STAGE=final
+step hold_top make check-hold-buffers LEVEL=top TIMING_STAGE=final
+step hold_bad make check-hold-buffers-bad LEVEL=chan TIMING_STAGE=final
+
 # Floorplan, channels and SLVT share
 step floorplan_chan make check-floorplan LEVEL=chan CHECK_STAGE=9_eco
 step channels make check-channels CHECK_STAGE=9_eco
