@@ -64,6 +64,15 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# Keep the routed database when the repairs changed nothing. A slew
+# violation that repair_design cannot mend otherwise costs a full route in
+# every session.
+if {[llength $changed] == 0 && [llength [[block] getInsts]] == [dict size $before]} {
+  puts "eco: nothing changed"
+  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
+  exit
+}
 detailed_placement
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -48,7 +48,7 @@ hold SS / TT / FF (ps, sign-off)           +8.8/+9.0/+8.3   +19.0/+15.4/+7.1
 shift hold at FF (ps)                      +10.7            +7.1
 hold buffers at the tree stage             2,124            1,134
 hold buffers, first r15 pass (15 ps)       \-               2,182
-clk_core skew (ps, own check)              35.8             28.5
+clk_core skew at SS (ps, own check)        35.8             36.0
 power at TT (mW)                           14.67            15.12
 static IR drop                             0.43%            0.58%
 mutants, all / control                     96.7% / 85%      93.3% / 80%

@@ -15,4 +15,4 @@ r11,2026-12-23,c8036b9,txhm_chan,final,4,71902,9102.1,58.2,7.2,0.0,5.6,0,0,signo
 r12,2026-12-23,e03c86a,txhm_chan,final,4,71902,9101.9,58.2,11.9,0.0,8.3,0,0,signoff run: every check passes but the stale electrical row; scan inputs buffered at stitching; skew 35.8 ps; IR 0.43%; 14.67 mW
 r13,2026-12-23,12eb120,txhm_top,final,4,35421,5416.3,,31.0,0.0,-190.1,0,4,signoff run SIGNOFF FAIL: shift hold -190.1 ps (205 endpoints); 4 M4 spacing violations at the capture pairs; insertion 515.3 ps; hierarchy skew 123.3 ps; flat setup -7.1 ps
 r14,2026-12-23,before e8bec85,txhm_top,8_route,4,35421,,,,,,0,0,fixes on the r12 partition views: capture pair gap (0 route violations); mux test inputs chained; shift hold sessions; skew 84.0 ps after routing (own check, flow extraction)
-r15,2026-12-23,e8bec85,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,signoff run SIGNOFF PASS (recorded): level-derived step shifts; scan hops repaired to 10 ps (1134 hold buffers against 2182); skew 28.5 ps; 15.12 mW; IR 0.58%
+r15,2026-12-23,e8bec85,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,signoff run SIGNOFF PASS (recorded): level-derived step shifts; scan hops repaired to 10 ps (1134 hold buffers against 2182); skew 36.0 ps at SS; 15.12 mW; IR 0.58%

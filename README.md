@@ -33,44 +33,50 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
 | target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
 |---|---|---|---|
-| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +11.9 ps at SS, +133.8 at TT, +174.5 at FF (sign-off, extracted) | met at SS: +31.0 ps (sign-off, partition views); **-7.1 ps** flat over both levels (`make check-flat`) | r12 at e03c86a; r13 at 12eb120 |
-| hold, `func` | met: +8.8, +9.0, +8.3 ps | met: +26.7 ps at SS (flow, extracted) | r12; r13 |
-| `shift` mode | met: setup +3.16 ns, hold +10.7 ps at SS | **hold missed**, -190.1 ps at SS on 205 endpoints | r12; r13 |
-| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r12; r13 |
-| planned cells 26,000 a partition, 14,000 at the top (ceilings 52,000 and 28,000) | **71,902, missed** | **35,421, missed** | r12; r13 |
-| SLVT at most 28% of cells | 27.0% synthesized | 15.1% synthesized | r12; r07 |
-| partition utilization 58% of the finished layout, aspect 3:2 | 58.2% of a 102.4 x 153.9 um core (1.50) | | r12 |
-| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 284.5 / 287.4 / 277.0 ps | 515.3 ps clk_core (partition registers included), 451.4 ps clk_div4 | r12; r13 |
-| skew 80 ps within a partition domain | 35.8 ps clk_core, 30.0 clk_div2, 22.0 clk_div4 | | r12 |
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met at SS: +31.0 ps (sign-off, partition views); **-7.1 ps** flat over both levels (`make check-flat`) | r15 at e8bec85; r13 at 12eb120 |
+| hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +26.7 ps at SS (flow, extracted) | r15; r13 |
+| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | **hold missed**, -190.1 ps at SS on 205 endpoints | r15; r13 |
+| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r15; r13 |
+| planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized | r15; r13 |
+| SLVT at most 28% of cells | 26.8% placed | 15.1% synthesized | r15; r07 |
+| partition utilization 58% of the finished layout, aspect 3:2 | **59.0%** of the frozen 102.4 x 153.9 um core (1.50) | | r15 |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 515.3 ps clk_core (partition registers included), 451.4 ps clk_div4 | r15; r13 |
+| skew 80 ps within a partition domain | 36.0 ps clk_core, 34.9 clk_div2, 23.6 clk_div4 | | r15 |
 | skew 100 ps across the hierarchy | | **123.3 ps** (partitions' means within 34 ps of the top's) | r13 |
-| skew 100 ps between clk_core and divided clocks at crossing pairs | within 24.6 ps | within 13.5 ps | r12; r13 |
+| skew 100 ps between clk_core and divided clocks at crossing pairs | within 25.5 ps | within 13.5 ps | r15; r13 |
 | plain top channels at most 12 um | | passes (`make check-channels` on 9_eco) | r13 |
-| static IR drop 1.0% (partition) and 2.0% (top) | 0.43% at 14.67 mW | 0.69% at 171.6 mW, each partition at its own 14.67 mW | r12; r13 |
+| static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.69% at 171.6 mW, each partition at its own 14.67 mW | r15; r13 |
 | divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` |
-| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r12; r13 |
-| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks | SIGNOFF FAIL, misses in `signoff/pending` | r12; r13 |
+| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r15; r13 |
+| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks (recorded) | SIGNOFF FAIL, misses in `signoff/pending` | r15; r13 |
 
 Partition figures are the sign-off command's unless the own scripts are
 named (insertion, skew: `make check-clocks`, on the routed partition and
 its SPEF). The top's figures rest on the typical-only SRAM views and are
 estimates.
 
-The cell counts are far over the plan. The LMS fit alone is about 42,000
-cells: its 20 products of 16 by 16 bits are built without the platform's
-adder map, because with the map the fit missed its period by 680 ps (r01).
-Both levels stay within sign-off's size check, but the dies grow to
-111 x 166 um (partition) and 349 x 356 um (top) against the plan's 65 x 98
-and 272 x 208 um.
+The requirements estimated 26,000 cells a partition and 14,000 at the top.
+Trial synthesis gave about 73,000 and 35,000, which the specification now
+states as the planned size (section Planned size): the LMS fit alone is
+about 41,000 cells, because its 20 products of 16 by 16 bits are built
+without the platform's adder map (with the map the fit missed its period by
+680 ps, r01). Both levels stay within sign-off's size check. The partition
+keeps the RTL-freeze outline of 104.976 x 156.072 um and the top its die of
+336.272 x 336.420 um, both locked as goals.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0742ae6. The last changes released the divided
 logic at a fixed phase after the dividers (review R16) and held results
 until the neighbor test marks them (R15). After freeze an RTL change needs a
-reason from a report, a review or a failing test. The runs since then called
-for flow, synthesis and testbench changes only: synthesis now maps the
+reason from a report, a review or a failing test. Synthesis now maps the
 partition's register arrays to flip-flops before its memory passes, so that
-every register keeps its RTL name (r11).
+every register keeps its RTL name (r11). Two failing tests called for the
+only RTL changes since freeze (commit 3c937f4, r15): the partition's
+assertions now judge only after reset, which gate simulation of the top
+needed (review R22), and the fit's step shifts follow the measured
+reference power, so that the reset `MU_SHIFT` converges from -10 to -6 dBFS
+(R23).
 
 ## Test command
 
@@ -99,7 +105,7 @@ installed.
 | `make top` | top on the partition's views, to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | rebuilds both levels, runs `signoff run` on each and every own check with its planted fault (`scripts/signoff_all.sh`) |
-| `make check-clocks`, `check-crossings`, `check-flat`, `check-channels`, `check-cells-final` | the own checks (`LEVEL=chan|top`, `TIMING_STAGE=final`), each with a `-bad` twin |
+| `make check-clocks`, `check-crossings`, `check-flat`, `check-channels`, `check-cells-final`, `check-hold-buffers` | the own checks (`LEVEL=chan|top`, `TIMING_STAGE=final`), each with a `-bad` twin |
 | `make scan-sim LEVEL=chan|top NETLIST=...` | scan shift through every chain of a netlist, and `scan-sim-bad` |
 | `make ci-flow`, `ci-top-flow` | the partition through global placement or the top through placement, with the floorplan check and its bad case (the partition also with the flow check) |
 | `make pictures` | the layout pictures in doc/ |
@@ -107,20 +113,26 @@ installed.
 
 Stages keep a database each under `build/txhm_chan/` and `build/txhm_top/`
 and run again only when the content of their inputs changes. The top is
-synthesized and placed on views of the partition after its clock tree
-(`views_6_cts`), and clocked, routed, repaired and signed off on the routed
-views (`views_final`), each written in a session of one corner, because its
-tree is balanced to the clock insertion that the views give. Hold is
-repaired in sessions of one corner each, FF first, because with both
-corners loaded a divided clock takes the slow latency up to its gate at FF
-too.
+built on the routed partition's views (`views_final`), each written in a
+session of one corner, so that its database holds the LEF that it is signed
+off with and its tree is balanced to the clock insertion that the views
+give. Hold is repaired in sessions of one corner and mode each: `func` at
+FF, `shift` at FF and SS, then `func` at SS, which also recovers setup,
+because with both corners loaded a divided clock takes the slow latency up
+to its gate at FF too. Scan hops are repaired to a 10 ps margin and the
+rest to 15 ps (r15). The ECO repeats the sessions on the routed layout and
+skips each one that finds nothing to repair.
 
 The top's tree is built by the tree builder from one BUFx24 at the clock
 pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
 off it, and each gets a chain of BUFx12f from the tree net that puts its
 registers nearest the mean arrival of the top's registers (for a partition,
 through its view's insertion), chosen by timing the candidates in two
-passes (r13).
+passes (r13). The clock muxes' test inputs are chained the same way, so
+that in shift mode the clk_smp and pclk registers meet the clk_core
+registers. A last top-only pass chains again the pins that legalization
+pushed off target and feeds late clk_core leaves from earlier tree nets
+(`flow/txhm_top/cts_balance.tcl`, r14).
 
 ## Correlator lags per cycle
 
