@@ -16,3 +16,4 @@ r12,2026-12-23,e03c86a,txhm_chan,final,4,71902,9101.9,58.2,11.9,0.0,8.3,0,0,sign
 r13,2026-12-23,12eb120,txhm_top,final,4,35421,5416.3,,31.0,0.0,-190.1,0,4,signoff run SIGNOFF FAIL: shift hold -190.1 ps (205 endpoints); 4 M4 spacing violations at the capture pairs; insertion 515.3 ps; hierarchy skew 123.3 ps; flat setup -7.1 ps
 r14,2026-12-23,before e8bec85,txhm_top,8_route,4,35421,,,,,,0,0,fixes on the r12 partition views: capture pair gap (0 route violations); mux test inputs chained; shift hold sessions; skew 84.0 ps after routing (own check, flow extraction)
 r15,2026-12-23,e8bec85,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,signoff run SIGNOFF PASS (recorded): level-derived step shifts; scan hops repaired to 10 ps (1134 hold buffers against 2182); skew 36.0 ps at SS; 15.12 mW; IR 0.58%
+r16,2026-12-23,e8bec85,txhm_top,9_2_eco_shift_ff,4,35438,,,,,,0,0,stopped in the ECO after shift at FF: 0 route violations; 1931 hold buffers at the tree (4512 in r13); skew 101.5 ps at SS (own check); a slew at the scan_out[24] port buffer makes each ECO session reroute

@@ -17,15 +17,16 @@ register interface.
 ![Top after routing](doc/layout_top.png)
 
 The design is **not signed off**. The partition is: its whole sign-off run
-on the r12 layout ends SIGNOFF PASS. The top has been taken through the
-whole flow on the routed partition's views to a routed, filled layout and
-GDS, and through a whole sign-off run (r13), which ends SIGNOFF FAIL. Most
-of its failing checks fail only on pending rows written before the top had
-a layout; the real misses are listed in `signoff/pending`, each with its
-figure: shift-mode hold (-190 ps), four M4 spacing violations at the
-capture pairs, the partition LEF in the top's database, clock slew at TT,
-a crossing entry without its reset gate, three unread inputs now allowed,
-and gate-level simulation stopped by a partition assertion before reset.
+on the r15 layout, with the RTL changes since freeze, ends SIGNOFF PASS and
+is recorded. The top's last whole sign-off run is r13's, which ends SIGNOFF
+FAIL. Its misses are fixed in the flow at their causes (capture pair gap,
+final partition views, clock mux test inputs and shift-mode hold repair,
+the crossing entry, the assertions before reset), and the rebuild on the
+r15 partition (r16) routed with no violation, but it was stopped in the
+ECO before its final database and has no sign-off run yet. `signoff/pending`
+lists every open item with its figure, among them a slew at one scan port
+buffer that made every ECO session route the top again, and the skew
+across the hierarchy of 101.5 ps against 100 (r16, own check).
 
 ## Targets and results
 
@@ -35,14 +36,14 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 |---|---|---|---|
 | clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met at SS: +31.0 ps (sign-off, partition views); **-7.1 ps** flat over both levels (`make check-flat`) | r15 at e8bec85; r13 at 12eb120 |
 | hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +26.7 ps at SS (flow, extracted) | r15; r13 |
-| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | **hold missed**, -190.1 ps at SS on 205 endpoints | r15; r13 |
+| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | **hold missed** in r13, -190.1 ps at SS on 205 endpoints; r16 +17.7 ps at SS after its shift sessions (flow extraction, not signed off) | r15; r13, r16 |
 | element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r15; r13 |
 | planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized | r15; r13 |
 | SLVT at most 28% of cells | 26.8% placed | 15.1% synthesized | r15; r07 |
 | partition utilization 58% of the finished layout, aspect 3:2 | **59.0%** of the frozen 102.4 x 153.9 um core (1.50) | | r15 |
 | insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 515.3 ps clk_core (partition registers included), 451.4 ps clk_div4 | r15; r13 |
 | skew 80 ps within a partition domain | 36.0 ps clk_core, 34.9 clk_div2, 23.6 clk_div4 | | r15 |
-| skew 100 ps across the hierarchy | | **123.3 ps** (partitions' means within 34 ps of the top's) | r13 |
+| skew 100 ps across the hierarchy | | **101.5 ps** (r16 after the shift ECO at FF; 123.3 in r13) | r16 |
 | skew 100 ps between clk_core and divided clocks at crossing pairs | within 25.5 ps | within 13.5 ps | r15; r13 |
 | plain top channels at most 12 um | | passes (`make check-channels` on 9_eco) | r13 |
 | static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.69% at 171.6 mW, each partition at its own 14.67 mW | r15; r13 |
