@@ -46,6 +46,8 @@ shift hold at FF after routing (ps)    -115.9        -29.1 before the ECO
 The skew misses by 1.5 ps on one pin. ``u_chan2``'s registers come 42 ps
 after the top's mean because its chain cannot reach its target from the
 clock port, and the ``u_trend1`` clock pin, chained 15 ps early at the
-tree, came 37 ps before the mean after routing. Not run on r16: the
-sign-off command, flat timing, the crossing report, channels, the SLVT
-share of the final layout and the scan shift of the top.
+tree, came 37 ps before the mean after routing. The own crossing report
+passes on the same database at SS (every wired pair timed; worst hold
++20.9 ps clk_core, +77.0 clk_core to clk_div4). Not run on r16: the
+sign-off command, flat timing, the crossing report at FF, channels, the
+SLVT share of the final layout and the scan shift of the top.
