@@ -275,18 +275,39 @@ top: top-gds
 
 # ---------------------------------------------------------------- hand-off and sign-off
 
+# Top views from the routed top, one corner a session like the partition's
+TOP_FINAL_VIEWS = $(TOP_DIR)/views_final
+.PHONY: top-views
+top-views: top-gds
+	@for corner in ss tt ff; do \
+	  $(RUN_STAGE) --name top-views-final-$$corner --stamp $(TOP_FINAL_VIEWS)/abstract_$$corner.stamp \
+	    --log $(TOP_DIR)/logs/12_views_final_$$corner.log --output $(TOP_FINAL_VIEWS)/txhm_top_$$corner.lib \
+	    --output $(TOP_FINAL_VIEWS)/txhm_top.lef \
+	    --input flow/common.tcl --input flow/txhm_top/settings.tcl --input $(TOP_SDC) \
+	    $(foreach file,flow/abstract.tcl flow/closure_common.tcl flow/txhm_top/closure.tcl \
+	      $(TOP_DIR)/final/txhm_top.odb $(TOP_DIR)/final/txhm_top.spef $(CHAN_SIGNOFF_VIEWS),--input $(file)) -- \
+	    env $(STAGE_ENV) $(TOP_ENV) TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS) TXHM_CORNER=$$corner TXHM_VIEW_SOURCE=final \
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/abstract.tcl || exit 1; \
+	done
+
+# Hand-off views of both levels. The partition's LEF and Liberty are the ones
+# that the top was built and signed off with.
 HANDOFF_DIR ?= build/handoff
 .PHONY: handoff
-handoff: chan top
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in txhm_chan txhm_top; do \
-	  for kind in gds v spef sdc def; do \
-	    file=build/$$level/final/$$level.$$kind; \
-	    if [ -f $$file ]; then cp $$file $(HANDOFF_DIR)/; fi; \
+handoff: chan top top-views
+	@rm -rf $(HANDOFF_DIR)
+	@for level in chan top; do \
+	  design=txhm_$$level; dir=build/$$design; out=$(HANDOFF_DIR)/$$design; \
+	  mkdir -p $$out || exit 1; \
+	  for file in $$dir/final/$$design.gds $$dir/final/$$design.v $$dir/final/$${design}_pg.v \
+	      $$dir/final/$$design.spef $$dir/final/$$design.def $$dir/views_final/$$design.lef \
+	      $$dir/views_final/$${design}_ss.lib $$dir/views_final/$${design}_tt.lib $$dir/views_final/$${design}_ff.lib \
+	      constraints/$${design}_func.sdc constraints/$${design}_shift.sdc; do \
+	    cp $$file $$out/ || exit 1; \
 	  done; \
 	done
-	@cp $(CHAN_SIGNOFF_VIEWS) $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: wrote $(HANDOFF_DIR)" && cat $(HANDOFF_DIR)/SHA256SUMS
 
 # ---------------------------------------------------------------- checks
 

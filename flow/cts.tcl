@@ -7,19 +7,25 @@ source [file join [file dirname [info script]] closure_common.tcl]
 # horizontal and then the vertical leg, one buffer for each step or part of one.
 # The first buffer stands at the driver, because a step of wire hung on a tree
 # net slowed every register below it, by 60 ps on the top's upper levels.
+# Where the level asks for it, a last buffer stands at the pin: the last step
+# of wire into a partition's 13 fF clock pin gave it 125 ps of slew at SS.
 proc macro_chain {net from_x from_y pin name} {
-  global cts_macro_buffer cts_macro_step
+  global cts_macro_buffer cts_macro_step cts_chain_end_buffer cts_chain_end_buffer_distance
   set master [[ord::get_db] findMaster $cts_macro_buffer]
   set pin_box [$pin getBBox]
   set to_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set to_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set count [expr {max(1, int(ceil([to_um $length] / $cts_macro_step)))}]
+  set last $count
+  if {$cts_chain_end_buffer && [to_um $length] / $count > $cts_chain_end_buffer_distance} {
+    incr last
+  }
   set insts {}
   set nets {}
   set previous $net
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * ($index - 1) / $count}]
+  for {set index 1} {$index <= $last} {incr index} {
+    set along [expr {min($length, $length * ($index - 1) / $count)}]
     set leg [expr {abs($to_x - $from_x)}]
     if {$along <= $leg} {
       set x [expr {$from_x + ($to_x > $from_x ? $along : -$along)}]
@@ -74,7 +80,8 @@ proc macro_insertion {master} {
 }
 
 # Level options that only the top sets
-foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gates {} cts_balanced_muxes {} cts_macro_tolerance 10.0 cts_chain_hook {}} {
+foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gates {} cts_balanced_muxes {} cts_macro_tolerance 10.0 cts_chain_hook {}
+    cts_chain_end_buffer 0 cts_chain_end_buffer_distance 20.0} {
   if {![info exists $name]} {
     set $name $default
   }

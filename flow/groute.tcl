@@ -18,10 +18,15 @@ report_stage_timing 7_groute_before_repair "Global route, before repair: global-
 # Repair slew and setup on global-route parasitics, rerouting only the nets
 # that moved. Hold waits for the extracted parasitics of the routed database.
 # The margins cover the rise from global-route to extracted parasitics, which
-# left four pins 1 to 9 ps over the 320 ps slew limit at SS.
+# left four pins 1 to 9 ps over the 320 ps slew limit at SS. A level may also
+# cap the wire length, for long nets whose detailed route can detour.
+if {![info exists drv_max_wire_length]} {
+  set drv_max_wire_length {}
+}
+set wire_option [expr {$drv_max_wire_length eq "" ? {} : [list -max_wire_length $drv_max_wire_length]}]
 set test_ports [get_ports $test_enables]
 unset_case_analysis $test_ports
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin {*}$wire_option
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement

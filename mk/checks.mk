@@ -129,3 +129,21 @@ check-cells-final:
 	$(PYTHON) scripts/cell_report.py $(FLAT_CHAN_NETLIST) --top txhm_chan
 	$(PYTHON) scripts/cell_report.py $(FLAT_TOP_NETLIST) --top txhm_top
 	$(PYTHON) scripts/cell_report.py <(cat $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST)) --top txhm_top
+
+# Crossing report document from the final layouts of both levels, and a report
+# timed on estimated parasitics that the generator must refuse
+.PHONY: doc-crossings doc-crossings-bad
+CROSSING_RUN ?=
+doc-crossings:
+	@test -n "$(CROSSING_RUN)" || { echo "doc-crossings: set CROSSING_RUN to the run's name"; exit 1; }
+	$(MAKE) check-crossings LEVEL=chan TIMING_STAGE=final
+	$(MAKE) check-crossings LEVEL=top TIMING_STAGE=final
+	$(PYTHON) scripts/crossing_doc.py --chan-reports $(CHAN_DIR)/reports --top-reports $(TOP_DIR)/reports \
+	  --timing signoff/txhm_top.timing.toml --run $(CROSSING_RUN) --out doc/crossings.rst
+
+doc-crossings-bad:
+	@if $(PYTHON) scripts/crossing_doc.py --chan-reports tests/cases/crossing_doc_bad \
+	    --top-reports tests/cases/crossing_doc_bad --timing signoff/txhm_top.timing.toml --run bad \
+	    --out $(TMPDIR)/crossings_bad.rst; then \
+	  echo "doc-crossings-bad: the generator accepted estimated parasitics"; exit 1; \
+	else echo "doc-crossings-bad: refused as it must"; fi

@@ -193,6 +193,38 @@ if {[catch {
       }
     }
   }
+  # Bound the asynchronous crossings, each by its set_max_delay
+  if {$design eq "txhm_top"} {
+    say [format "%-10s %-10s %9s %12s" async_from async_to ends worst_bound]
+    set async_count 0
+    foreach launch {clk_smp pclk clk_core clk_div4} {
+      foreach capture {clk_smp pclk clk_core clk_div4} {
+        if {$launch eq $capture || ($launch ni {clk_smp pclk} && $capture ni {clk_smp pclk})} {
+          continue
+        }
+        set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+          -group_path_count 1000000 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+          continue
+        }
+        set worst ""
+        foreach end $ends {
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        say [format "%-10s %-10s %9d %12.1f" $launch $capture [llength $ends] $worst]
+        incr async_count
+        if {$worst < 0} {
+          fail [format "%s to %s bound missed by %.1f ps" $launch $capture [expr {-$worst}]]
+        }
+      }
+    }
+    if {$async_count == 0} {
+      fail "no asynchronous crossing timed"
+    }
+  }
   if {[dict size $wired] == 0} {
     fail "no register path found between [join $level_clocks {, }]"
   }

@@ -20,6 +20,14 @@ set cts_macro_step 80
 set cts_macro_tolerance 10.0
 set cts_leaf_tolerance 30.0
 set cts_chain_hook [file join [file dirname [info script]] cts_balance.tcl]
+# Balance passes of the hook, and the most root buffers that it may add to
+# bring the registers to the partition farthest from the clock pin
+set cts_balance_passes 3
+set cts_raise_limit 4
+# A buffer at each chained clock pin that the last step of wire would reach
+# with a slow edge
+set cts_chain_end_buffer 1
+set cts_chain_end_buffer_distance 20.0
 set cts_balanced_gates {u_divider/u_div4_gate/u_gate}
 set cts_balanced_muxes {{u_smp_clock_mux/u_mux B1 A1} {u_apb_clock_mux/u_mux B1 A1}}
 set clock_port clk_core
@@ -33,7 +41,11 @@ set scan_hold_margin 10
 
 # Routing
 set route_adjustment 0.25
-set drv_margin 10
+# The partition's scan_out[0] of u_chan3 reached its port buffer over a 139 um
+# wire from a BUFx2: 234 ps at global route, 411 ps routed (limit 320), after
+# a detour on M3. Long nets get a buffer, and the margin is wider at the top.
+set drv_margin 20
+set drv_max_wire_length 120
 
 # Fill and views
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

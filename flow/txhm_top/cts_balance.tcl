@@ -2,28 +2,149 @@
 
 set report [open [report_file 6_cts_balance.rpt] w]
 
-# Chain again each pin that legalization pushed off its target. The chains'
-# first buffers load the tree nets, so the register mean moved by up to 50 ps
-# between the passes, and the last pass left pins up to 56 ps off.
-set mean [register_mean]
-puts $report [format "register mean arrival at SS %.1f ps" $mean]
-foreach pin $macro_pins {
-  set name [[$pin getInst] getName]
-  set target [expr {$mean - [dict get $chained $pin]}]
-  set arrival [pin_arrival $pin]
-  if {abs($arrival - $target) <= $cts_macro_tolerance} {
-    continue
-  }
-  remove_chain [dict get $chains $pin] $pin
-  regsub -all {[^A-Za-z0-9_]} $name _ tag
-  lassign [chain_to_target $pin $target $tag $tree_nets] chain driver_name length
-  dict set chains $pin $chain
-  estimate_parasitics -placement
-  puts $report [format "%-28s target %.1f was %.1f, now %.1f from %s through %d buffers" \
-    $name $target $arrival [pin_arrival $pin] $driver_name $length]
+# The clock net that a chain hangs on
+proc chain_source {chain} {
+  set first [lindex [lindex $chain 0] 0]
+  return [[[$first findITerm A] getNet] getName]
 }
-detailed_placement
-estimate_parasitics -placement
+
+# List the tree nets that a chain may hang on, with their arrival now
+proc list_tree_nets {} {
+  global clock_port
+  set nets {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || ![string match *clk_core* $name] || [string match clkbuf_macro_* $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+    lappend nets [list $name [[$inst findITerm Y] getNet] $x $y $arrival]
+  }
+  set port [[block] findBTerm $clock_port]
+  set port_box [$port getBBox]
+  set arrival [pin_arrival [lindex [[$port getNet] getITerms] 0]]
+  lappend nets [list $clock_port [$port getNet] [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $arrival]
+  return $nets
+}
+
+# Chain again each pin that is off its target, until no pin moves. The chains'
+# first buffers load the tree nets, so one pass moved the register mean by
+# 20 ps after its targets were set, and in r16 left the SRAM and partition
+# pins up to 37 ps early and 42 ps late after routing.
+proc rebalance {label} {
+  global macro_pins chained chains tree_nets cts_macro_tolerance report cts_balance_passes clock_port
+  for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
+    set mean [register_mean]
+    puts $report [format "%s pass %d: register mean arrival at SS %.1f ps" $label $pass $mean]
+    set moved 0
+    foreach pin $macro_pins {
+      set name [[$pin getInst] getName]
+      set target [expr {$mean - [dict get $chained $pin]}]
+      set arrival [pin_arrival $pin]
+      if {abs($arrival - $target) <= $cts_macro_tolerance} {
+        continue
+      }
+      # A late pin that hangs on the port already has the earliest source
+      if {$arrival > $target && [chain_source [dict get $chains $pin]] eq $clock_port} {
+        puts $report [format "  %-28s target %.1f, %.1f from the port, no earlier source" $name $target $arrival]
+        continue
+      }
+      remove_chain [dict get $chains $pin] $pin
+      regsub -all {[^A-Za-z0-9_]} $name _ tag
+      lassign [chain_to_target $pin $target $tag $tree_nets] chain driver_name length
+      dict set chains $pin $chain
+      estimate_parasitics -placement
+      puts $report [format "  %-28s target %.1f was %.1f, now %.1f from %s through %d buffers" \
+        $name $target $arrival [pin_arrival $pin] $driver_name $length]
+      incr moved
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {$moved == 0} {
+      break
+    }
+  }
+}
+
+# The latest pin that hangs on the clock port itself and still comes late
+# cannot be chained earlier. Give the lateness of the worst one.
+proc port_deficit {} {
+  global macro_pins chained chains clock_port cts_macro_tolerance
+  set mean [register_mean]
+  set deficit 0.0
+  foreach pin $macro_pins {
+    if {[chain_source [dict get $chains $pin]] ne $clock_port} {
+      continue
+    }
+    set late [expr {[pin_arrival $pin] - ($mean - [dict get $chained $pin])}]
+    if {$late > $cts_macro_tolerance && $late > $deficit} {
+      set deficit $late
+    }
+  }
+  return $deficit
+}
+
+# Delay the whole register tree by buffers at its root, next to the port
+# buffer, so that the registers meet the partition farthest from the clock pin.
+# The chains that hang on the port buffer's net stay where they are.
+proc raise_tree {} {
+  global cts_macro_buffer clock_port raise_count
+  set port_buffer [[block] findInst clkbuf_port_$clock_port]
+  set net [[$port_buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  incr raise_count
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] \
+    clkbuf_delay_${clock_port}_$raise_count]
+  lassign [$port_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create [block] clknet_delay_${clock_port}_$raise_count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+if {![info exists cts_balance_passes]} {
+  set cts_balance_passes 3
+}
+if {![info exists cts_raise_limit]} {
+  set cts_raise_limit 4
+}
+set raise_count 0
+rebalance "chains"
+
+# Raise the tree while a port-fed partition pin comes late, one buffer at a
+# time, by what the first buffer gave
+set deficit [port_deficit]
+puts $report [format "port-fed pins: worst lateness %.1f ps" $deficit]
+while {$deficit > 0 && $raise_count < $cts_raise_limit} {
+  set before [register_mean]
+  raise_tree
+  set after [register_mean]
+  puts $report [format "raised the register tree by buffer %d: mean %.1f to %.1f ps" $raise_count $before $after]
+  set tree_nets [list_tree_nets]
+  set deficit [expr {$deficit - ($after - $before)}]
+  if {$deficit <= [expr {($after - $before) / 2.0}]} {
+    break
+  }
+}
+if {$raise_count > 0} {
+  rebalance "raised"
+  puts $report [format "port-fed pins after the raise: worst lateness %.1f ps" [port_deficit]]
+}
 
 # Find the clk_core leaves whose registers come late. The tree builder hung
 # the write-back registers of two partition ports on leaves at the far end of
@@ -76,5 +197,16 @@ dict for {leaf_name times} $leaf_times {
 }
 detailed_placement
 estimate_parasitics -placement
-puts $report [format "balanced: register mean arrival at SS %.1f ps" [register_mean]]
+
+# The fed leaves moved the mean: chain the pins to it again, and report
+# where every pin ends
+rebalance "leaves"
+set mean [register_mean]
+puts $report [format "balanced: register mean arrival at SS %.1f ps" $mean]
+foreach pin $macro_pins {
+  set target [expr {$mean - [dict get $chained $pin]}]
+  set arrival [pin_arrival $pin]
+  puts $report [format "  %-28s target %.1f pin arrival %.1f (%+.1f) from %s" [[$pin getInst] getName] \
+    $target $arrival [expr {$arrival - $target}] [chain_source [dict get $chains $pin]]]
+}
 close $report

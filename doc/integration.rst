@@ -1,0 +1,642 @@
+Meiningen-TXHM integration
+==========================
+
+Meiningen-TXHM comes to you as one hardened block, ``txhm_top``, with a die
+of 336.272 x 336.420 um in ASAP7. It contains the four channel partitions
+(``u_chan0`` to ``u_chan3``, hardened on their own and placed as macros), 13
+SRAMs and the top's own logic, and it uses the layers M1 to M7. Its function, ports
+and registers are given in *Meiningen-TXHM specification* and
+*Meiningen-TXHM interface*. This page tells you how to clock, reset, place,
+supply and test the block in your chip.
+
+The hand-off set holds, for each level, the GDS, the LEF, Liberty views at
+SS, TT and FF, the netlist with and without supply pins, SPEF, DEF and the
+functional and shift constraints, with a list of checksums. The Liberty
+views are written from the routed layout in functional mode, one corner a
+session and without the 5% timing derate, which you apply to the block as to
+any cell. The constraints call the sign-off command's ``at_mean_arrival``
+procedure, so you need that command's SDC procedures to read them as
+delivered.
+
+Every figure on this page names the run that made it. The release run will
+replace these figures. Note that the block is not signed off yet. The top's
+last whole sign-off run (r13) ended SIGNOFF FAIL, and its rebuild on the
+current partition (r16) routed with no violation but was stopped in the ECO,
+so it has no final database, no sign-off run and no hand-off set. The open
+items are listed at the end of this page.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - mode
+     - notes
+   * - ``clk_core``
+     - ``clk_core``, north edge next to the north-east corner, M5
+     - 888.889 ps (1.125 GHz)
+     - ``func``
+     - drives one BUFx24 at the root of the block's tree
+   * - ``clk_div2``
+     - none
+     - 1777.8 ps
+     - ``func``
+     - clock gate on ``clk_core`` in each partition
+   * - ``clk_div4``
+     - none
+     - 3555.6 ps
+     - ``func``
+     - clock gate on ``clk_core`` in each partition and at the top
+   * - ``clk_smp``
+     - ``clk_smp``, south edge, M5
+     - 2034.505 ps (491.52 MHz)
+     - ``func``
+     - asynchronous to ``clk_core``
+   * - ``pclk``
+     - ``pclk``, west edge, M4
+     - 10 ns (100 MHz)
+     - ``func``
+     - asynchronous to ``clk_core``
+   * - ``clk_scan``
+     - the ``clk_core`` pin
+     - 10 ns (100 MHz)
+     - ``shift``
+     - feeds every register through the open divider gates and the clock
+       muxes
+
+Every crossing between ``clk_core``, ``clk_smp`` and ``pclk`` is
+synchronized inside the block, so you need no phase relation between these
+clocks. They must not run faster than the periods above, because the capture
+FIFO is sized for the specified clocks (see *Meiningen-TXHM specification*,
+section Capture). The block was timed with 25 ps of setup and 10 ps of hold
+uncertainty, a 5% derate on cells and 10% on the SRAMs, a BUFx2_ASAP7_75t_R
+driving every input and 5 fF on every output.
+
+Port budget references
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the part of the cycle that lies outside the block, and it is
+counted from the reference given here. "Mean arrival" is the sign-off
+command's ``at_mean_arrival``: the budget counts from the register whose
+clock arrival, midway between early and late, lies nearest the mean of the
+clock's registers at every corner. Clock gates, dividers, the SRAMs and the
+partitions are left out of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - clock pin
+     - counted from
+   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_alarm``
+     - ``func``
+     - ``clk_core``
+     - ``clk_core``
+     - mean arrival of ``clk_core`` at the top's registers
+   * - ``smp_tvalid``, ``smp_tdata``, ``smp_tuser``, ``sw_sel``, ``sw_strobe``
+     - ``func``
+     - ``clk_smp``
+     - ``clk_smp``
+     - mean arrival of ``clk_smp``
+   * - ``apb_*``
+     - ``func``
+     - ``pclk``
+     - ``pclk``
+     - mean arrival of ``pclk``
+   * - ``scan_in``
+     - ``func``
+     - ``clk_core``
+     - ``clk_core``
+     - the clock edge at the pin, and a maximum delay of 888.889 ps to any
+       register with clock latency ignored
+   * - ``scan_out``
+     - ``func``
+     - none
+     - none
+     - a maximum delay of 888.889 ps from any register, clock latency ignored
+   * - ``rst_core_n``, ``rst_smp_n``, ``rst_apb_n``
+     - both
+     - none
+     - none
+     - a maximum delay of 888.889 ps to their synchronizers, clock latency
+       ignored, removal not checked
+   * - ``scan_en``, ``scan_in``, ``scan_out`` and every functional port
+     - ``shift``
+     - ``clk_scan``
+     - ``clk_core``
+     - mean arrival of ``clk_scan``
+   * - ``scan_mode``
+     - both
+     - none
+     - none
+     - static: 0 in ``func`` and 1 in ``shift``, not timed
+
+In ``func`` mode ``scan_en`` is also static at 0.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The own clock report of r16 (``make check-clocks`` on the routed layout after
+the ECO's shift session at FF, with the flow's extraction) gives these
+arrivals after the clock pin. The mean of ``clk_core`` is that of the top's
+own registers, without the partitions, and its latest arrival is at
+``u_chan2``'s registers.
+
+============ ============== ================ ==============
+clock        mean at SS     latest at SS     mean at FF
+============ ============== ================ ==============
+``clk_core`` 436.9 ps       501.5 ps         284.9 ps
+``clk_div4`` 432.5 ps       459.9 ps         279.6 ps
+``clk_smp``  218.5 ps       235.1 ps         125.7 ps
+``pclk``     160.5 ps       165.1 ps         88.4 ps
+============ ============== ================ ==============
+
+These replace the 497 ps of r07 that *Meiningen-TXHM interface* (section Port
+timing) still gives for ``clk_core``. Note that the report takes each
+register's late arrival, with the 5% late derate, and counts the SRAM clock
+pins with the top's registers. The constraints' reference is taken midway
+between early and late, so it lies earlier than these means. Its own value is
+not yet measured. Sign-off's slack check times the ports against it on the
+release run, but no report of the project prints it.
+
+Clocking the results logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the results budgets count from the mean arrival, your registers that
+drive ``res_ready`` and take ``res_valid``, ``res_data`` and ``res_alarm``
+must be clocked at that arrival, measured from the clock edge at the block's
+``clk_core`` pin. Let ``L`` be the arrival at those registers after the edge
+at the pin, and take the mean arrival of r16 at SS:
+
+::
+
+    period                              888.9 ps
+    results budget outside the block    355.0 ps, inputs and outputs
+    mean arrival (SS, r16)              436.9 ps
+
+    outputs: data leave the pin by 436.9 + (888.9 - 355.0) = 970.8 ps,
+             and your edge comes at L + 888.9 ps
+             time left to you = L + 888.9 - 970.8 = 355.0 + (L - 436.9) ps
+
+    res_ready: it must reach the pin by 436.9 + 355.0 = 791.9 ps
+             time left to you = 791.9 - L = 355.0 - (L - 436.9) ps
+
+    L = 436.9 ps      355.0 ps each way
+    L = 0 (the pin)   355.0 - 436.9 = -81.9 ps for the outputs
+
+Your tree must therefore reach these registers 436.9 ps after it reaches the
+block's ``clk_core`` pin at SS, and 284.9 ps after it at FF (r16). Every
+picosecond by which ``L`` departs from the mean arrival is taken from the
+output budget (``L`` early) or from the ``res_ready`` budget (``L`` late).
+Both minimums are 0, so hold across these ports also rests on this balance.
+The same rule holds for your sample-side logic against ``clk_smp`` and for
+your APB logic against ``pclk``. The results port registers ``res_ready`` and
+its outputs in a skid buffer at the west edge.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released
+synchronously by a two-stage synchronizer in each domain that it clears
+(see *Meiningen-TXHM specification*, section Resets). The synchronizers are
+the only flip-flops with an asynchronous clear, and they are not on the scan
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - synchronizers (domain)
+     - minimum length
+     - what it alone does
+   * - ``rst_core_n``
+     - south edge, M5
+     - ``u_resets.u_core_sync`` (``clk_core``), ``u_core_smp_sync``
+       (``clk_smp``), ``u_core_apb_sync`` (``pclk``)
+     - 72 ``clk_core`` cycles (64 ns)
+     - Resets all ``clk_core`` and divided-clock logic of the top and the
+       partitions, the register file, the counts and the flags. It holds the
+       capture path and the APB bridge in reset. An element in progress is
+       lost. The SRAM contents stay but are not used until written again.
+   * - ``rst_smp_n``
+     - south edge, M5
+     - ``u_resets.u_smp_sync`` (``clk_smp``), ``u_smp_core_sync``
+       (``clk_core``)
+     - 8 ``clk_smp`` cycles (16.3 ns)
+     - Resets the sample receiver and the switch control, and holds the
+       capture FIFO, the capture writer and the switch toggles in reset.
+       When it ends, the scheduler captures the aborted element again from
+       sample 0, and nothing is counted as failed.
+   * - ``rst_apb_n``
+     - west edge, M4
+     - ``u_resets.u_apb_sync`` (``pclk``), ``u_apb_core_sync``
+       (``clk_core``)
+     - 6 ``pclk`` cycles (60 ns)
+     - Resets the APB slave and holds the APB bridge in reset. The register
+       file keeps its contents.
+
+After ``rst_core_n`` rises, the phase counters of all dividers leave reset
+in one ``clk_core`` cycle. The top and the four partitions release the rest
+of their logic in the same cycle, 13 ``clk_core`` cycles after
+``rst_core_n`` rises. The partitions take their reset from the top's
+pipeline, so you drive none of their resets. Because ``CTRL`` is reset by
+``rst_core_n``, your software must set ``CTRL.RUN`` again after every core
+reset. While only the core side is in reset, an APB access ends after one
+wait state with ``apb_pslverr`` high and has no effect. ``res_valid`` is low
+while ``rst_core_n`` holds the results port, and a result that was being sent
+is cut off.
+
+The resets stay asynchronous in shift mode and reach only their
+synchronizers, which then run on ``clk_scan``.
+
+Ports and pins
+--------------
+
+The floorplan fixes the edge, the layer and the span of each group of pins.
+Within a span the pin placer orders the pins by wire length, so the buses
+are not in bit order and groups are interleaved (in r16, for instance,
+``res_data`` and the APB pins alternate on the west edge). Take the position
+of each pin from the LEF. The spans below are from the r16 database,
+measured along the edge from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um, r16)
+     - input budget
+     - output budget
+   * - ``res_ready``
+     - west
+     - M4
+     - 164.172
+     - 355 ps
+     -
+   * - ``res_valid``, ``res_data[63:0]``, ``res_alarm``
+     - west
+     - M4
+     - 160.812 to 167.436
+     -
+     - 355 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``
+     - west
+     - M6, except ``apb_pwrite``, ``apb_paddr[1:0]`` and
+       ``apb_pwdata[9:8]`` on M4
+     - 157.840 to 167.440
+     - 5 ns
+     -
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - west
+     - M6
+     - 161.680 to 166.032
+     -
+     - 5 ns
+   * - ``pclk``, ``rst_apb_n``
+     - west
+     - M4
+     - 164.844, 160.716
+     -
+     -
+   * - ``smp_tvalid``, ``smp_tdata[63:0]``, ``smp_tuser[6:0]``
+     - south
+     - M5
+     - 164.172 to 172.620
+     - 915 ps
+     -
+   * - ``smp_tuser[7]`` (unread)
+     - south
+     - M5
+     - 110.604
+     - 915 ps
+     -
+   * - ``sw_sel[5:0]``, ``sw_strobe``
+     - south
+     - M5
+     - 164.268 to 172.332
+     -
+     - 815 ps
+   * - ``clk_smp``, ``rst_smp_n``, ``rst_core_n``
+     - south
+     - M5
+     - 172.716, 170.320, 168.780
+     -
+     -
+   * - ``scan_in`` and ``scan_out`` ``[7:0]`` and ``[23:16]``
+       (``u_chan0``, ``u_chan2``)
+     - south
+     - M5
+     - 106.572 to 109.548
+     - 4 ns in ``shift``
+     - 4 ns in ``shift``
+   * - ``scan_in`` and ``scan_out`` ``[15:8]`` and ``[31:24]``
+       (``u_chan1``, ``u_chan3``)
+     - south
+     - M5
+     - 226.764 to 229.740
+     - 4 ns in ``shift``
+     - 4 ns in ``shift``
+   * - ``scan_in[39:32]``, ``scan_en``, ``scan_mode``
+     - south
+     - M5
+     - 109.644 to 110.508
+     - 4 ns in ``shift``
+     -
+   * - ``scan_out[39:32]``
+     - south
+     - M5
+     - 167.724 to 172.524
+     -
+     - 4 ns in ``shift``
+   * - ``clk_core``
+     - north
+     - M5, 0.024 x 0.192 um
+     - 334.284
+     -
+     -
+
+The west span is the mouth of the horizontal channel between the north and
+south partitions, and the south span is the width between the two south
+partitions. Every minimum budget is 0. The block routes on M2 to M7 (clock
+nets on M4 to M7), and its LEF obstructs every layer that it occupies, so
+your routes over the block must stay on M8 and above.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
+Its supply pins are 31 ``VDD`` and 31 ``VSS`` straps on M7, each 0.544 um
+wide, running north to south over the whole die height at a pitch of
+10.8 um. The first ``VSS`` strap starts at x = 1.160 um and each ``VDD``
+strap lies 0.672 um east of its ``VSS`` strap (r16 database). Inside the
+block the partitions' M6 supply pins and the SRAMs' M4 supply pins are joined
+to these straps. You feed the block from above M7.
+
+Power is measured by the sign-off command on the final netlist at TT, with
+the activity of the bench's sustained workload run (``test=workload``) and
+``clk_core`` at its period. The static drop is computed at that power with
+ideal supplies at the level's own pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - power
+     - static drop
+     - share of the 3% limit
+     - run
+   * - partition ``txhm_chan``
+     - M6, 29 shapes each of ``VDD`` and ``VSS``
+     - 15.12 mW
+     - 0.58%
+     - 1.0%
+     - r15 (sign-off, recorded)
+   * - top ``txhm_top``, partitions and SRAMs included
+     - M7, 31 shapes each of ``VDD`` and ``VSS``
+     - 171.6 mW
+     - 0.69%
+     - 2.0%
+     - r13 (sign-off, recorded)
+
+The top's figure counts each partition at the 14.67 mW of the partition run
+that r13 was built on. An SRAM counts only with what its Liberty view and
+the locked macro power state. The limits lock 4.0 mW for each of the eight
+capture SRAMs and the state SRAM and 6.0 mW for each of the four trend
+banks, 60.0 mW in all. The top's power and drop with the r15 partitions are
+not yet measured. The top's sign-off power and drop checks of the release
+run will give them.
+
+The specification holds the static drop on each rail to 3% of the supply and
+shares it as 1.0% for the partition and 2.0% for the top (see
+*Meiningen-TXHM specification*, section Power). The partition's drop is
+measured from its M6 pins and the top's from its M7 pins, and the limits of
+both levels lock these shares. The top's drop run loads each
+partition's M6 pins with that partition's own power (see *Design review*,
+finding R18), so a cell inside a partition sees at most the two drops
+together, 2.0 + 1.0 = 3%. With the latest records that sum is at most
+0.69 + 0.58 = 1.27%, from two runs built on different partitions (r13 and
+r15). The specification gives your chip's grid no share of the 3%, so the
+block expects its full supply at its M7 pins, and the drop of your grid up to
+them counts against your own budget.
+
+Scan
+----
+
+The block has 40 scan chains. Each partition has 8 and the top has 8 of its
+own. Chain ``c`` of partition ``p`` runs from ``scan_in[8p + c]`` to
+``scan_out[8p + c]``, and chain ``k`` of the top from ``scan_in[32 + k]`` to
+``scan_out[32 + k]``. The chains are stitched by location at global
+placement, so they exist only in the netlist (the RTL drives ``scan_out``
+low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops, chain 0 to 7
+     - lockup latches, chain 0 to 7
+     - run
+   * - each partition, ``scan_in[8p + 7:8p]``
+     - 472, 473, 471, 472, 472, 471, 471, 471 (3,773 in all)
+     - 1, 2, 1, 0, 0, 0, 0, 0
+     - r15
+   * - top, ``scan_in[39:32]``
+     - 767, 767, 767, 765, 766, 766, 766, 766 (6,130 in all)
+     - 2, 2, 1, 1, 0, 0, 0, 0
+     - r16
+
+The block has 21,222 flip-flops on chains (r15 partitions, r16 top), and the
+longest chain, 767 flip-flops, sets the shift length. The specification
+allows at most 800 a chain. The 14 flip-flops of the seven reset
+synchronizers are not on the chains.
+
+Each flip-flop takes its scan input from the inverted output of the one
+before it, so a chain with an odd number of flip-flops delivers its data
+inverted at ``scan_out``. The scan shift simulation found this on every
+chain that it ran. In r15 partition chains 1, 2, 5, 6 and 7 are inverted
+and 0, 3 and 4 are not. In r13 the top's chains 32 to 35 were inverted and
+36 to 39 were not, at the same lengths as in r16. The top's chains of r16
+are not yet simulated. The scan shift simulation (``make scan-sim``) on the
+release run's final netlists will check them. The stitch stage writes the order of the flip-flops of every chain
+to its chain report, and the scan shift simulation checks the netlist
+against that report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - shift
+     - capture
+     - functional
+   * - ``scan_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``clk_core`` pin
+     - ``clk_scan``, 10 ns
+     - ``clk_scan``, 10 ns
+     - ``clk_core``, 888.889 ps
+
+With ``scan_mode`` at 1 every divider gate is open and the clock muxes in
+front of the ``clk_smp`` and ``pclk`` logic select the ``clk_core`` pin, so
+every register runs on ``clk_scan`` and the ``clk_smp`` and ``pclk`` pins
+are not used. ``scan_mode`` must be static within each mode. The scan shift
+simulation gives four ``clk_scan`` cycles with ``scan_mode`` high before the
+first shift, so that the clock gates' latches open, and holds every other
+input low, the resets included.
+
+Where a chain passes from one clock tree of the block to another, a lockup
+latch (``scan_lockup_<chain>_<n>``, a DLLx1 that is open while the launching
+clock is low) holds the bit for half a cycle. Every chain ends on a
+``clk_core`` flip-flop, so every ``scan_out`` is launched from the
+``clk_core`` tree.
+
+To stitch the block into your chains:
+
+* Connect all 40 chains, either to chains of your own or to your scan pins.
+  If you join several block chains in series, their lengths and inversions
+  add.
+* Time each ``scan_in`` and ``scan_out`` at 4 ns of the 10 ns test cycle
+  outside the block, counted from the mean arrival of ``clk_scan`` at the
+  block's registers. The minimum is 0 at both ends.
+* Put a lockup latch wherever your chain passes between your tree and the
+  block's, as the block does between its own trees, unless your registers
+  next to the block are clocked at the block's mean arrival. That arrival in
+  shift mode is not yet measured by any check of the project. Sign-off's
+  slack check in ``shift`` mode times the scan ports against it on the
+  release run.
+* Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. In
+  ``func`` mode ``scan_in`` is bounded only by one ``clk_core`` period.
+
+Shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and 7.1 ps at FF
+in the partition's sign-off (r15). The top missed hold in shift mode by
+190.1 ps at SS on 205 endpoints at sign-off (r13). In r16 it met hold by
+17.7 ps at SS after its shift sessions, with the flow's extraction and
+without sign-off. The scan shift simulation passed the 8 chains of the final
+partition netlist (r15) and the 40 chains of the final netlists (r13). The
+``scan_out[24]`` port buffer has a slew of 411 ps against 320 ps at SS (r16),
+which is still open.
+
+Estimates from the SRAM views
+-----------------------------
+
+The SRAM views of the kit are typical only, and every corner reads them. The
+following figures therefore rest on typical SRAM timing or power and are
+estimates:
+
+* Every timing path at SS and FF that starts or ends at an SRAM, among them
+  the capture read data into the partitions, the collector's writes, the
+  neighbor test's and the results port's reads of the state SRAM and trend
+  banks, and the APB memory reads. The constraints derate the SRAM cells by
+  10% early and late, against 5% for the other cells. The top's slack
+  figures (for instance setup +31.0 ps at SS, r13) are estimates wherever
+  their worst paths touch an SRAM.
+* The partition's budget of 580 ps for the capture read data, which was
+  derived from the SRAM's typical clock-to-output time of 218 ps plus 10%.
+* The top's power (171.6 mW, r13) and static drop (0.69%, r13), in which each
+  SRAM counts at its locked power.
+* The flat timing of both levels (-7.1 ps at SS, r13), which reads the same
+  SRAM views.
+
+Note also that sign-off's LVS and DRC treat the SRAMs as black boxes with
+their LEF pins only, and that the SRAM clock pins enter the skew figures with
+the top's wire to the pin alone.
+
+Open items
+----------
+
+The partition is signed off: its whole sign-off run on the r15 layout ends
+SIGNOFF PASS and is recorded. The top is not signed off as of r16. Its last
+whole sign-off run (r13) ended SIGNOFF FAIL. Its misses are fixed in the
+flow, and r16 routed the top on the r15 partition with no violation, but r16
+was stopped in the ECO after the shift session at FF. It has no final
+database, GDS or sign-off run. On r16 the sign-off command, flat timing, the
+crossing report at FF, the channel check, the share of SLVT cells in the
+final layout and the scan shift of the top were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - state
+   * - sign-off of the top
+     - SIGNOFF FAIL (r13)
+     - not run on r16
+   * - hold in ``shift`` mode
+     - -190.1 ps at SS on 205 endpoints (r13, sign-off), +17.7 ps at SS
+       (r16, flow extraction)
+     - the clock muxes' test inputs are now chained to the ``clk_core``
+       mean and hold is repaired in ``shift``, not yet signed off
+   * - slew at the ``scan_out[24]`` port buffer (``output376/A``)
+     - 411 ps against 320 ps at SS (r16, flow extraction)
+     - not fixed. A BUFx2 drives the long wire from the partition's
+       ``scan_out`` to the south edge, and the buffer that repair inserts
+       does not clear it, so every ECO session of r16 routed the top again.
+   * - ``clk_core`` skew across the hierarchy
+     - 101.5 ps at SS against 100 ps, 79.4 ps at FF (r16, own check), 123.3
+       ps (r13)
+     - misses. ``u_chan2``'s chain from the clock port cannot reach its
+       target (its registers 42 ps after the top's mean), and the
+       ``u_trend1`` clock pin came 37 ps early.
+   * - flat setup of both levels
+     - -7.1 ps on ``clk_core`` at SS (r13)
+     - not run again, because r16 has no final netlist
+   * - gate simulation of the top
+     - failed on both netlists (r13)
+     - the partition's assertions judge only after reset since r15, where
+       the partition's gate simulation passes. The top is not yet run again.
+   * - macros check
+     - r13's database held the clock tree stage's partition LEF
+     - the top is built on the final partition views since r16, not yet
+       signed off
+   * - routing
+     - 4 M4 spacing violations at the capture pairs (r13), 0 (r14, r16)
+     - not yet signed off
+   * - clock slew
+     - 86.0 ps at TT against 60 ps on 14 of 6,150 pins (r13), none over
+       50 ps at TT (r14, flow extraction)
+     - not yet signed off
+   * - crossing check
+     - the synchronizer stages take ``u_resets.release_stage[1]`` (r13)
+     - the entry lists it among its gates since r15, not yet run again.
+       The own crossing report passes on r15 and at SS on r16 (not the
+       final layout, FF not run).
+   * - unread inputs
+     - ``apb_paddr[1:0]`` and ``smp_tuser[7]``
+     - unread as the interface specifies and listed as allowed after r13,
+       not yet run again
+   * - partition utilization
+     - 59.0% of the frozen core against 58% (r15)
+     - the step-shift pipeline (1,401 cells) came after RTL freeze, inside
+       the locked outline
+   * - drop of the top with partition loads
+     - 0.69% (r13), with partitions at 14.67 mW
+     - not yet measured with the r15 partitions. The comparison of the
+       drop run's current with that of the SRAMs, the top's cells and the
+       four partitions together (*Design review*, finding R18) is not
+       recorded.
+   * - ``MU_SHIFT`` values other than the reset value
+     - 0x57 at -10 dBFS leaves 4 of 8 captures unconverged, and 0x78 at
+       -6 dBFS leaves 7 of 8
+     - these model tests fail and stay in, because ``MU_SHIFT`` now sets
+       the shifts at -8 dBFS. The reset value converges all 12 captures
+       from -10 to -6 dBFS.
+
+The figures of the top that set your integration (the mean arrivals, the
+insertion, the pin positions, the chain lengths and the power) will change
+with the release run, and this page will take them from it.
