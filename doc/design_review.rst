@@ -28,8 +28,9 @@ testbench (``test=NAME``).
        receiver, the switch control, the writer and both toggles are held
        in reset. After ``rst_smp_n`` alone the scheduler captures the
        element again from sample 0.
-     - Bench runs ``test=rst_smp``, ``test=rst_core`` and ``test=rst_min``:
-       each reset alone in mid-capture and in each cycle of the handshake;
+     - Bench runs ``test=resets`` and ``test=reset_min``: ``rst_smp_n``
+       and ``rst_apb_n`` alone in mid-capture, and each reset at its
+       minimum length from a random state;
        the captured element's record equals the model's.
    * - R2
      - The top's divider leaves reset 1 + M cycles before the partitions'
@@ -53,7 +54,7 @@ testbench (``test=NAME``).
        only neighbors with a nonzero count, and a flag stays 0 until the
        fourth snapshot.
      - Four-state simulation with no unknown control output after reset;
-       bench runs ``test=workload`` and ``test=rst_core`` check ``res_alarm``
+       bench runs ``test=workload`` and ``test=resets`` check ``res_alarm``
        and the results of the first sweep after reset against the model.
    * - R4
      - A capture has no timeout or abort. An element that never settles,
@@ -64,7 +65,7 @@ testbench (``test=NAME``).
        ``smp_tuser`` changes element or drops the settled flag, the FIFO
        flushed, the failure recorded in the state word and the result, and
        the scheduler moves on.
-     - Bench run ``test=cap_fail``: an element that never settles, a stream
+     - Bench run ``test=capture_fail``: an element that never settles, a stream
        that stops, a settled flag that drops and an element change; each
        failure is reported and the next element is served.
    * - R5
@@ -76,7 +77,7 @@ testbench (``test=NAME``).
      - The collector never waits for the results port. The port sends the
        latest result of each element marked in an updated map, and
        ``DROPS`` counts superseded results.
-     - Bench run ``test=res_hold``: ``res_ready`` held low for a long
+     - Bench run ``test=stall``: ``res_ready`` held low for a long
        stretch; ``ELEM_CYCLES`` stays within 16,000 and ``DROPS`` matches
        the model.
    * - R6
@@ -137,7 +138,7 @@ testbench (``test=NAME``).
      - minor
      - A fixed-priority arbiter at each (collector, neighbor test, results
        port, APB), with APB waiting through ``apb_pready``.
-     - Bench run ``test=apb_mem``: APB reads of state and trend words
+     - Bench run ``test=memory``: APB reads of state and trend words
        during write-back, with the outcome of the interface.
    * - R13
      - The ``clk_core`` pin at the north-east corner lies on ``u_chan1``'s
@@ -246,7 +247,8 @@ testbench (``test=NAME``).
      - The top is built on the routed partition's views from synthesis
        on, so that the LEF in its database is the one it is signed off
        with.
-     - Sign-off's macros check on the top (run r16).
+     - Sign-off's macros check on the top (r16 was built so; its first
+       sign-off run is r17).
    * - R21
      - In shift mode the clk_smp and pclk registers are clocked from
        ``clk_core`` through the clock muxes. With the muxes' test inputs on
@@ -259,7 +261,7 @@ testbench (``test=NAME``).
        puts the registers behind it at the ``clk_core`` mean. Hold is also
        repaired in ``shift`` at FF and SS, after the ``func`` repair and
        before ``func`` is timed again at SS, at the tree and in the ECO.
-     - Shift-mode slack at sign-off (run r16); the tree's balance report
+     - Shift-mode slack at sign-off (r17); the tree's balance report
        gives each mux input's target and arrival.
    * - R22
      - The partition's assertions judge from the first clock edge. Gate
@@ -269,7 +271,7 @@ testbench (``test=NAME``).
      - moderate
      - Every assertion in the partition judges only after its reset has
        been seen once. What each checks is unchanged.
-     - Sign-off's gatesim on the top (run r16); a scratch copy that moves
+     - Sign-off's gatesim on the top (r17); a scratch copy that moves
        the step shifts during the fit still fires ``mu_hold_check``.
    * - R23
      - With fixed step shifts the fit converges only near the drive level

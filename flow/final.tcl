@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] closure_common.tcl]
 
 set ::clock_tree_built 1
 read_physical
-load_stage $build_dir/9_eco.odb
+set stage_in [expr {[info exists ::env(TXHM_STAGE_IN)] ? $::env(TXHM_STAGE_IN) : "9_eco"}]
+load_stage $build_dir/$stage_in.odb
 
 # Fill the empty sites and connect the fill
 filler_placement $fill_cells

@@ -17,3 +17,5 @@ r13,2026-12-23,12eb120,txhm_top,final,4,35421,5416.3,,31.0,0.0,-190.1,0,4,signof
 r14,2026-12-23,before e8bec85,txhm_top,8_route,4,35421,,,,,,0,0,fixes on the r12 partition views: capture pair gap (0 route violations); mux test inputs chained; shift hold sessions; skew 84.0 ps after routing (own check, flow extraction)
 r15,2026-12-23,e8bec85,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,signoff run SIGNOFF PASS (recorded): level-derived step shifts; scan hops repaired to 10 ps (1134 hold buffers against 2182); skew 36.0 ps at SS; 15.12 mW; IR 0.58%
 r16,2026-12-23,e8bec85,txhm_top,9_2_eco_shift_ff,4,35438,,,,,,0,0,stopped in the ECO after shift at FF: 0 route violations; 1931 hold buffers at the tree (4512 in r13); skew 101.5 ps at SS (own check); a slew at the scan_out[24] port buffer makes each ECO session reroute
+r17,2026-12-23,c9ffb55,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,clean checkout rebuild (a0210ca then c9ffb55): databases and views identical to r15; signoff run SIGNOFF PASS with r15's figures
+r18,2026-12-23,c9ffb55,txhm_top,final,4,35421,5312.4,74.5,31.2,0.0,-9.5,0,0,signoff run SIGNOFF FAIL: shift hold -9.45 ps at FF (31 endpoints) and clock-pin slew 74.0 ps at TT on 8 pins; six stale pending rows; hierarchy skew 96.6 ps; flat timing passes
