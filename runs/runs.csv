@@ -19,3 +19,4 @@ r15,2026-12-23,e8bec85,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,sign
 r16,2026-12-23,e8bec85,txhm_top,9_2_eco_shift_ff,4,35438,,,,,,0,0,stopped in the ECO after shift at FF: 0 route violations; 1931 hold buffers at the tree (4512 in r13); skew 101.5 ps at SS (own check); a slew at the scan_out[24] port buffer makes each ECO session reroute
 r17,2026-12-23,c9ffb55,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,clean checkout rebuild (a0210ca then c9ffb55): databases and views identical to r15; signoff run SIGNOFF PASS with r15's figures
 r18,2026-12-23,c9ffb55,txhm_top,final,4,35421,5312.4,74.5,31.2,0.0,-9.5,0,0,signoff run SIGNOFF FAIL: shift hold -9.45 ps at FF (31 endpoints) and clock-pin slew 74.0 ps at TT on 8 pins; six stale pending rows; hierarchy skew 96.6 ps; flat timing passes
+r19,2026-12-24,0e2a431,txhm_top,final,4,35421,5341.2,74.5,29.1,0.0,6.2,0,0,signoff run SIGNOFF FAIL on clocks only: clock-pin slew 61.4 ps at TT on 4 pins of one leaf; setup and hold met in both modes at every corner; hierarchy skew 93.2 ps; flat timing passes

@@ -16,17 +16,18 @@ register interface.
 
 ![Top after routing](doc/layout_top.png)
 
-The design is **not signed off**. The partition is: its whole sign-off run
-on the r15 layout, with the RTL changes since freeze, ends SIGNOFF PASS and
-is recorded. The top's last whole sign-off run is r13's, which ends SIGNOFF
-FAIL. Its misses are fixed in the flow at their causes (capture pair gap,
-final partition views, clock mux test inputs and shift-mode hold repair,
-the crossing entry, the assertions before reset), and the rebuild on the
-r15 partition (r16) routed with no violation, but it was stopped in the
-ECO before its final database and has no sign-off run yet. `signoff/pending`
-lists every open item with its figure, among them a slew at one scan port
-buffer that made every ECO session route the top again, and the skew
-across the hierarchy of 101.5 ps against 100 (r16, own check).
+The design is **not signed off**. The partition is: its sign-off run on
+the r15 layout ends SIGNOFF PASS, and a clean-checkout rebuild (r17)
+reproduced every database and view of it file for file and passed again.
+The top's last sign-off run (r19) passes every check but one: clock-pin
+slew at TT is 61.4 ps against 60 on 4 of 6,150 register clock pins, the
+registers of one BUFx16f leaf (`clkbuf_leaf_14`) whose wire, not its drive,
+sets the edge. Setup, hold in both modes at every corner, crossings, macros,
+routing, DRC, IR drop, gate simulation and mutants pass at the top. No
+`make signoff` from an empty build folder has been run yet: the top's
+stages from the tree on were built in the working build folder on the r17
+views. `signoff/pending` lists the clock slew, the partition's utilization
+and two model tests that fail and stay in.
 
 ## Targets and results
 
@@ -34,22 +35,22 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
 | target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
 |---|---|---|---|
-| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met at SS: +31.0 ps (sign-off, partition views); **-7.1 ps** flat over both levels (`make check-flat`) | r15 at e8bec85; r13 at 12eb120 |
-| hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +26.7 ps at SS (flow, extracted) | r15; r13 |
-| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | **hold missed** in r13, -190.1 ps at SS on 205 endpoints; r16 +17.7 ps at SS after its shift sessions (flow extraction, not signed off) | r15; r13, r16 |
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +29.1 ps at SS, +185.8 at TT, +242.7 at FF (sign-off, partition views); +23.0 ps flat over both levels (`make check-flat`) | r15 at e8bec85; r19 at 0e2a431 |
+| hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +28.6 ps at SS, +6.2 at FF (sign-off); +7.0 ps flat at FF | r15; r19 |
+| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +536.3 ps, hold +28.6 ps at SS, +14.6 at TT, +6.2 at FF (sign-off) | r15; r19 |
 | element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r15; r13 |
 | planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized | r15; r13 |
 | SLVT at most 28% of cells | 26.8% placed | 15.1% synthesized | r15; r07 |
 | partition utilization 58% of the finished layout, aspect 3:2 | **59.0%** of the frozen 102.4 x 153.9 um core (1.50) | | r15 |
-| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 515.3 ps clk_core (partition registers included), 451.4 ps clk_div4 | r15; r13 |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 544.8 ps clk_core (partition registers included), 502.8 ps clk_div4 | r15; r19 |
 | skew 80 ps within a partition domain | 36.0 ps clk_core, 34.9 clk_div2, 23.6 clk_div4 | | r15 |
-| skew 100 ps across the hierarchy | | **101.5 ps** (r16 after the shift ECO at FF; 123.3 in r13) | r16 |
+| skew 100 ps across the hierarchy | | 93.2 ps (own check), 91.4 ps flat | r19 |
 | skew 100 ps between clk_core and divided clocks at crossing pairs | within 25.5 ps | within 13.5 ps | r15; r13 |
 | plain top channels at most 12 um | | passes (`make check-channels` on 9_eco) | r13 |
-| static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.69% at 171.6 mW, each partition at its own 14.67 mW | r15; r13 |
+| static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.74% at 173.8 mW, each partition at its own 15.12 mW | r15; r19 |
 | divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` |
 | scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r15; r13 |
-| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks (recorded) | SIGNOFF FAIL, misses in `signoff/pending` | r15; r13 |
+| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks (recorded) | SIGNOFF FAIL, 28 checks pass, clock-pin slew 61.4 ps at TT against 60 on 4 pins (`signoff/pending`) | r15, r17; r19 |
 
 Partition figures are the sign-off command's unless the own scripts are
 named (insertion, skew: `make check-clocks`, on the routed partition and
