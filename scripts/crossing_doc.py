@@ -26,7 +26,7 @@ def read_report(path):
     section = None
     for line in lines:
         if line.startswith("database "):
-            report["database"] = line.split()[1]
+            report["database"] = line.split()[1].rstrip(",")
         elif line.startswith("parasitics "):
             report["parasitics"] = line.split(None, 1)[1]
         elif line.startswith("launch "):
