@@ -50,3 +50,9 @@ the hierarchy 91.4 ps on both netlists) and ``check-hold-buffers`` (2,295
 buffers, 6.0% of the top's cells). ``doc/crossings.rst`` was generated from
 r19's crossing reports. Not run on r19: the scan shift simulation of the
 top, ``check-channels`` and ``check-cells-final``, and ``make handoff``.
+
+r20 reran the round with that change (the leaf split: 13 of the leaf's 22
+registers moved to ``clkbuf_split_1``, a copy of the leaf placed at their
+centroid). It routed with 0 violations, with +6.1 ps of shift hold at FF
+and +32.1 ps of setup at SS (flow extraction). Its sign-off run was
+started but had not finished when the work stopped, so r20 has no verdict.

@@ -1,16 +1,13 @@
 # Register clock pins with a slow edge
 
 # Mend each register clock pin whose slew at this corner is over the limit.
-# A pin far from its driver gets a buffer of its own beside it, and a leaf
-# buffer that drives slow pins nearby is made stronger. In r17 the port
-# register g_part[2].u_port/chan_wb_ready sat 79 um from its level-4 driver
-# (74 ps at TT against 60), and clkbuf_leaf_14, a BUFx8 with 22 loads, gave
-# six registers 61 to 66 ps.
+# A pin far from its driver gets a buffer of its own beside it. In r18 the
+# port register g_part[2].u_port/chan_wb_ready sat 79 um from its level-4
+# driver (74 ps at TT against 60).
 set reach_limit [to_dbu $eco_clock_reach_um]
 set reach_master [[ord::get_db] findMaster $eco_clock_reach_buffer]
-set leaf_master [[ord::get_db] findMaster $eco_clock_leaf_buffer]
 set buffered 0
-set resized {}
+set split_pins {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set clock_pin [$inst findITerm CLK]
@@ -52,18 +49,38 @@ foreach inst [[block] getInsts] {
     continue
   }
 
-  # Strengthen a near leaf
-  if {[dict exists $resized [$driver getName]]} {
-    continue
-  }
-  if {[[$driver getMaster] getName] ne [$leaf_master getName]} {
-    puts [format "eco: %s from %s to %s for %s/CLK at %.1f ps" [$driver getName] \
-      [[$driver getMaster] getName] [$leaf_master getName] [$inst getName] $slew]
-    $driver swapMaster $leaf_master
-  }
-  dict set resized [$driver getName] 1
+  # Note a slow pin near a leaf, to split the leaf below
+  dict lappend split_pins [$driver getName] $clock_pin
 }
-if {$buffered + [dict size $resized] > 50} {
-  error "eco: [expr {$buffered + [dict size $resized]}] clock buffers to mend, more than a stray few"
+
+# Split each leaf with slow pins: a copy of it beside them, on the same input
+# net, takes them over. Made a BUFx16f in r19, clkbuf_leaf_14 still gave four
+# registers 61.4 ps at TT, because its long net and not its drive set the edge.
+set split 0
+dict for {leaf_name pins} $split_pins {
+  set leaf [[block] findInst $leaf_name]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr split
+  set copy [odb::dbInst_create [block] [$leaf getMaster] clkbuf_split_$split]
+  $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $copy setPlacementStatus PLACED
+  set output [odb::dbNet_create [block] clknet_split_$split]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  puts [format "eco: split %s, %d registers moved to %s" $leaf_name [llength $pins] [$copy getName]]
 }
-set eco_netlist_changed [expr {$buffered + [dict size $resized] > 0}]
+if {$buffered + $split > 50} {
+  error "eco: [expr {$buffered + $split}] clock buffers to add, more than a stray few"
+}
+set eco_netlist_changed [expr {$buffered + $split > 0}]

@@ -28,7 +28,6 @@ foreach inst [[block] getInsts] {
 set eco_clock_slew_limit 50.0
 set eco_clock_reach_um 60.0
 set eco_clock_reach_buffer BUFx4_ASAP7_75t_L
-set eco_clock_leaf_buffer BUFx16f_ASAP7_75t_L
 source [file join [file dirname [info script]] eco_clock_reach.tcl]
 set eco_hold_margin 15
 set eco_scan_hold_margin 10
