@@ -222,9 +222,10 @@ testbench (``test=NAME``).
        with that partition's own power on the sustained workload (14.54 mW
        a partition at TT). The sign-off command does this for a hardened
        block by default.
-     - Not run yet: the top has no routed database. The check is that the
-       top run's current equals the SRAMs', the top cells' and four
-       partitions' together.
+     - The top's sign-off drop check (0.74% at 173.8 mW in run r19, with
+       each partition at its own 15.12 mW). The comparison of the drop
+       run's current with the SRAMs', the top cells' and four partitions'
+       together is not recorded.
    * - R19
      - The 355 ps results budgets do not say which clock they count from.
        Counted from the ``clk_core`` pin, the outputs have 38 ps left after
@@ -247,8 +248,8 @@ testbench (``test=NAME``).
      - The top is built on the routed partition's views from synthesis
        on, so that the LEF in its database is the one it is signed off
        with.
-     - Sign-off's macros check on the top (r16 was built so; its first
-       sign-off run is r17).
+     - Sign-off's macros check on the top (r16 was built so; it passes in
+       the sign-off runs r18 and r19).
    * - R21
      - In shift mode the clk_smp and pclk registers are clocked from
        ``clk_core`` through the clock muxes. With the muxes' test inputs on
@@ -261,8 +262,8 @@ testbench (``test=NAME``).
        puts the registers behind it at the ``clk_core`` mean. Hold is also
        repaired in ``shift`` at FF and SS, after the ``func`` repair and
        before ``func`` is timed again at SS, at the tree and in the ECO.
-     - Shift-mode slack at sign-off (r17); the tree's balance report
-       gives each mux input's target and arrival.
+     - Shift-mode slack at sign-off (-190.1 ps in r13, met in r19); the
+       tree's balance report gives each mux input's target and arrival.
    * - R22
      - The partition's assertions judge from the first clock edge. Gate
        simulation starts every register at a random value, and the
@@ -271,8 +272,9 @@ testbench (``test=NAME``).
      - moderate
      - Every assertion in the partition judges only after its reset has
        been seen once. What each checks is unchanged.
-     - Sign-off's gatesim on the top (r17); a scratch copy that moves
-       the step shifts during the fit still fires ``mu_hold_check``.
+     - Sign-off's gatesim on the top (failed in r13, passes in r18 and
+       r19); a scratch copy that moves the step shifts during the fit
+       still fires ``mu_hold_check``.
    * - R23
      - With fixed step shifts the fit converges only near the drive level
        that ``MU_SHIFT`` was chosen for. At the reset value 5 of 12 captures
@@ -294,5 +296,5 @@ testbench (``test=NAME``).
      - The two SRAMs of a pair stand 0.576 um (12 M4 pitches) apart, each
        pin group 0.288 um from its partition pins. The top floorplan check
        wants a gap of 0.1 to 1 um.
-     - The top routed with no violation (runs r14 and r16); sign-off's
-       routing check.
+     - The top routed with no violation (runs r14, r16, r18 and r19);
+       sign-off's routing check.
