@@ -18,11 +18,13 @@ any cell. The constraints call the sign-off command's ``at_mean_arrival``
 procedure, so you need that command's SDC procedures to read them as
 delivered.
 
-Every figure on this page names the run that made it. The release run will
-replace these figures. Note that the block is not signed off yet. The top's
-last whole sign-off run (r13) ended SIGNOFF FAIL, and its rebuild on the
-current partition (r16) routed with no violation but was stopped in the ECO,
-so it has no final database, no sign-off run and no hand-off set. The open
+Every figure on this page names the run that made it. Note that the block
+is not signed off yet. The partition is: the release run r21, a ``make
+signoff`` from an empty build folder at commit 395fe68, rebuilt it with the
+figures of r15 to the last digit, and its sign-off run and the release bars
+(``signoff run --release``) both end SIGNOFF PASS. The top's last whole
+sign-off run (r19) failed on clock-pin slew alone, and the top's part of r21
+had not finished. Its figures below are from r16 and r19, and the open
 items are listed at the end of this page.
 
 Clocks
@@ -400,21 +402,18 @@ ideal supplies at the level's own pins.
      - 15.12 mW
      - 0.58%
      - 1.0%
-     - r15 (sign-off, recorded)
+     - r15 and r21 (sign-off)
    * - top ``txhm_top``, partitions and SRAMs included
      - M7, 31 shapes each of ``VDD`` and ``VSS``
-     - 171.6 mW
-     - 0.69%
+     - 173.8 mW
+     - 0.74%
      - 2.0%
-     - r13 (sign-off, recorded)
+     - r19 (sign-off, recorded)
 
-The top's figure counts each partition at the 14.67 mW of the partition run
-that r13 was built on. An SRAM counts only with what its Liberty view and
-the locked macro power state. The limits lock 4.0 mW for each of the eight
-capture SRAMs and the state SRAM and 6.0 mW for each of the four trend
-banks, 60.0 mW in all. The top's power and drop with the r15 partitions are
-not yet measured. The top's sign-off power and drop checks of the release
-run will give them.
+The top's figure counts each partition at its own 15.12 mW. An SRAM counts
+only with what its Liberty view and the locked macro power state. The
+limits lock 4.0 mW for each of the eight capture SRAMs and the state SRAM
+and 6.0 mW for each of the four trend banks, 60.0 mW in all.
 
 The specification holds the static drop on each rail to 3% of the supply and
 shares it as 1.0% for the partition and 2.0% for the top (see
@@ -424,8 +423,7 @@ both levels lock these shares. The top's drop run loads each
 partition's M6 pins with that partition's own power (see *Design review*,
 finding R18), so a cell inside a partition sees at most the two drops
 together, 2.0 + 1.0 = 3%. With the latest records that sum is at most
-0.69 + 0.58 = 1.27%, from two runs built on different partitions (r13 and
-r15). The specification gives your chip's grid no share of the 3%, so the
+0.74 + 0.58 = 1.32% (r19 on the r15 partition). The specification gives your chip's grid no share of the 3%, so the
 block expects its full supply at its M7 pins, and the drop of your grid up to
 them counts against your own budget.
 
@@ -463,13 +461,12 @@ synchronizers are not on the chains.
 Each flip-flop takes its scan input from the inverted output of the one
 before it, so a chain with an odd number of flip-flops delivers its data
 inverted at ``scan_out``. The scan shift simulation found this on every
-chain that it ran. In r15 partition chains 1, 2, 5, 6 and 7 are inverted
-and 0, 3 and 4 are not. In r13 the top's chains 32 to 35 were inverted and
-36 to 39 were not, at the same lengths as in r16. The top's chains of r16
-are not yet simulated. The scan shift simulation (``make scan-sim``) on the
-release run's final netlists will check them. The stitch stage writes the order of the flip-flops of every chain
-to its chain report, and the scan shift simulation checks the netlist
-against that report.
+chain that it ran. In r15 and r21 partition chains 1, 2, 5, 6 and 7 are
+inverted and 0, 3 and 4 are not. In r13 the top's chains 32 to 35 were
+inverted and 36 to 39 were not, at the same lengths as in r16 and r21. The
+top's chains of the later runs are not yet simulated. The stitch stage
+writes the order of the flip-flops of every chain to its chain report, and
+the scan shift simulation checks the netlist against that report.
 
 .. list-table::
    :header-rows: 1
@@ -523,13 +520,11 @@ To stitch the block into your chains:
   ``func`` mode ``scan_in`` is bounded only by one ``clk_core`` period.
 
 Shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and 7.1 ps at FF
-in the partition's sign-off (r15). The top missed hold in shift mode by
-190.1 ps at SS on 205 endpoints at sign-off (r13). In r16 it met hold by
-17.7 ps at SS after its shift sessions, with the flow's extraction and
-without sign-off. The scan shift simulation passed the 8 chains of the final
-partition netlist (r15) and the 40 chains of the final netlists (r13). The
-``scan_out[24]`` port buffer has a slew of 411 ps against 320 ps at SS (r16),
-which is still open.
+in the partition's sign-off (r15, r21). The top met setup by 536.3 ps and
+hold by 28.6 ps at SS, 14.6 ps at TT and 6.2 ps at FF in its sign-off run
+r19 (it missed hold by 190.1 ps at SS in r13). The scan shift simulation
+passed the 8 chains of the final partition netlist (r15, r21) and the 40
+chains of the final netlists (r13).
 
 Estimates from the SRAM views
 -----------------------------
@@ -543,13 +538,13 @@ estimates:
   neighbor test's and the results port's reads of the state SRAM and trend
   banks, and the APB memory reads. The constraints derate the SRAM cells by
   10% early and late, against 5% for the other cells. The top's slack
-  figures (for instance setup +31.0 ps at SS, r13) are estimates wherever
+  figures (for instance setup +29.1 ps at SS, r19) are estimates wherever
   their worst paths touch an SRAM.
 * The partition's budget of 580 ps for the capture read data, which was
   derived from the SRAM's typical clock-to-output time of 218 ps plus 10%.
-* The top's power (171.6 mW, r13) and static drop (0.69%, r13), in which each
+* The top's power (173.8 mW, r19) and static drop (0.74%, r19), in which each
   SRAM counts at its locked power.
-* The flat timing of both levels (-7.1 ps at SS, r13), which reads the same
+* The flat timing of both levels (+23.0 ps at SS, r19), which reads the same
   SRAM views.
 
 Note also that sign-off's LVS and DRC treat the SRAMs as black boxes with
@@ -559,14 +554,11 @@ the top's wire to the pin alone.
 Open items
 ----------
 
-The partition is signed off: its whole sign-off run on the r15 layout ends
-SIGNOFF PASS and is recorded. The top is not signed off as of r16. Its last
-whole sign-off run (r13) ended SIGNOFF FAIL. Its misses are fixed in the
-flow, and r16 routed the top on the r15 partition with no violation, but r16
-was stopped in the ECO after the shift session at FF. It has no final
-database, GDS or sign-off run. On r16 the sign-off command, flat timing, the
-crossing report at FF, the channel check, the share of SLVT cells in the
-final layout and the scan shift of the top were not run.
+The partition is signed off and released (r21). The top's last whole
+sign-off run (r19, commit 0e2a431) passes every check but one, the
+clock-pin slew at TT. The last ECO round now splits the slow leaf, and r20
+routed that change with no violation, but no sign-off run has judged it. The
+top's part of the release run r21 was still building when it stopped.
 
 .. list-table::
    :header-rows: 1
@@ -575,61 +567,41 @@ final layout and the scan shift of the top were not run.
      - figure
      - state
    * - sign-off of the top
-     - SIGNOFF FAIL (r13)
-     - not run on r16
+     - SIGNOFF FAIL (r19), 28 checks pass
+     - open until a sign-off run of the released top
+   * - clock-pin slew at TT
+     - 61.4 ps against 60 ps on 4 of 6,150 pins, the registers of one
+       BUFx16f leaf (r19)
+     - the leaf's long net, not its drive, sets the edge. The last ECO
+       round moves those registers to a copy of the leaf beside them (13
+       registers in r20), not yet signed off.
    * - hold in ``shift`` mode
-     - -190.1 ps at SS on 205 endpoints (r13, sign-off), +17.7 ps at SS
-       (r16, flow extraction)
-     - the clock muxes' test inputs are now chained to the ``clk_core``
-       mean and hold is repaired in ``shift``, not yet signed off
-   * - slew at the ``scan_out[24]`` port buffer (``output376/A``)
-     - 411 ps against 320 ps at SS (r16, flow extraction)
-     - not fixed. A BUFx2 drives the long wire from the partition's
-       ``scan_out`` to the south edge, and the buffer that repair inserts
-       does not clear it, so every ECO session of r16 routed the top again.
+     - +28.6 ps at SS, +14.6 ps at TT and +6.2 ps at FF (r19, sign-off);
+       -190.1 ps in r13
+     - met
    * - ``clk_core`` skew across the hierarchy
-     - 101.5 ps at SS against 100 ps, 79.4 ps at FF (r16, own check), 123.3
-       ps (r13)
-     - misses. ``u_chan2``'s chain from the clock port cannot reach its
-       target (its registers 42 ps after the top's mean), and the
-       ``u_trend1`` clock pin came 37 ps early.
-   * - flat setup of both levels
-     - -7.1 ps on ``clk_core`` at SS (r13)
-     - not run again, because r16 has no final netlist
-   * - gate simulation of the top
-     - failed on both netlists (r13)
-     - the partition's assertions judge only after reset since r15, where
-       the partition's gate simulation passes. The top is not yet run again.
-   * - macros check
-     - r13's database held the clock tree stage's partition LEF
-     - the top is built on the final partition views since r16, not yet
-       signed off
-   * - routing
-     - 4 M4 spacing violations at the capture pairs (r13), 0 (r14, r16)
-     - not yet signed off
-   * - clock slew
-     - 86.0 ps at TT against 60 ps on 14 of 6,150 pins (r13), none over
-       50 ps at TT (r14, flow extraction)
-     - not yet signed off
-   * - crossing check
-     - the synchronizer stages take ``u_resets.release_stage[1]`` (r13)
-     - the entry lists it among its gates since r15, not yet run again.
-       The own crossing report passes on r15 and at SS on r16 (not the
-       final layout, FF not run).
-   * - unread inputs
-     - ``apb_paddr[1:0]`` and ``smp_tuser[7]``
-     - unread as the interface specifies and listed as allowed after r13,
-       not yet run again
+     - 93.2 ps at SS against 100 ps (r19, own check), 91.4 ps flat
+     - met
+   * - flat timing of both levels
+     - setup +23.0 ps at SS, hold +7.0 ps at FF (r19, ``make check-flat``)
+     - met
+   * - slew at the ``scan_out[24]`` port buffer
+     - 411 ps against 320 ps at SS (r16)
+     - met since r18, where top wires are capped at 120 um and slew is
+       repaired at global route with a 20% margin
+   * - gate simulation, macros, routing, crossings and unread inputs of
+       the top
+     - failed in r13
+     - pass in r18 and r19
    * - partition utilization
-     - 59.0% of the frozen core against 58% (r15)
+     - 59.0% of the frozen core against 58% (r15, r21)
      - the step-shift pipeline (1,401 cells) came after RTL freeze, inside
        the locked outline
    * - drop of the top with partition loads
-     - 0.69% (r13), with partitions at 14.67 mW
-     - not yet measured with the r15 partitions. The comparison of the
-       drop run's current with that of the SRAMs, the top's cells and the
-       four partitions together (*Design review*, finding R18) is not
-       recorded.
+     - 0.74% at 173.8 mW, each partition at its own 15.12 mW (r19)
+     - met. The comparison of the drop run's current with that of the
+       SRAMs, the top's cells and the four partitions together
+       (*Design review*, finding R18) is not recorded.
    * - ``MU_SHIFT`` values other than the reset value
      - 0x57 at -10 dBFS leaves 4 of 8 captures unconverged, and 0x78 at
        -6 dBFS leaves 7 of 8
@@ -638,5 +610,5 @@ final layout and the scan shift of the top were not run.
        from -10 to -6 dBFS.
 
 The figures of the top that set your integration (the mean arrivals, the
-insertion, the pin positions, the chain lengths and the power) will change
-with the release run, and this page will take them from it.
+insertion, the pin positions, the chain lengths and the power) will be
+taken from the release run's top once it has been signed off.

@@ -16,18 +16,21 @@ register interface.
 
 ![Top after routing](doc/layout_top.png)
 
-The design is **not signed off**. The partition is: its sign-off run on
-the r15 layout ends SIGNOFF PASS, and a clean-checkout rebuild (r17)
-reproduced every database and view of it file for file and passed again.
+The design is **not signed off**, and release 1.0 is not made. The
+partition is signed off and passes the release bars. The release run r21,
+one `make signoff` from a clean checkout of commit 395fe68 with an empty
+build folder, rebuilt it with r15's figures to the last digit; its
+`signoff run` ends SIGNOFF PASS (27 checks), `signoff run --release` ends
+SIGNOFF PASS, and every own check of the partition and its planted fault
+passes (`runs/r21_release.rst`). The top's part of r21 was still in its
+clock tree stage when the session ended, so the top has no verdict from it.
 The top's last sign-off run (r19) passes every check but one: clock-pin
 slew at TT is 61.4 ps against 60 on 4 of 6,150 register clock pins, the
 registers of one BUFx16f leaf (`clkbuf_leaf_14`) whose wire, not its drive,
-sets the edge. Setup, hold in both modes at every corner, crossings, macros,
-routing, DRC, IR drop, gate simulation and mutants pass at the top. No
-`make signoff` from an empty build folder has been run yet: the top's
-stages from the tree on were built in the working build folder on the r17
-views. `signoff/pending` lists the clock slew, the partition's utilization
-and two model tests that fail and stay in.
+sets the edge. The last ECO round now splits such a leaf (r20, routed with
+no violation), which no sign-off run has judged yet. `signoff/pending` lists
+the clock slew, the partition's utilization and two model tests that fail
+and stay in.
 
 ## Targets and results
 
@@ -35,7 +38,7 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
 | target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
 |---|---|---|---|
-| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +29.1 ps at SS, +185.8 at TT, +242.7 at FF (sign-off, partition views); +23.0 ps flat over both levels (`make check-flat`) | r15 at e8bec85; r19 at 0e2a431 |
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +29.1 ps at SS, +185.8 at TT, +242.7 at FF (sign-off, partition views); +23.0 ps flat over both levels (`make check-flat`) | r15 at e8bec85, r21 at 395fe68; r19 at 0e2a431 |
 | hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +28.6 ps at SS, +6.2 at FF (sign-off); +7.0 ps flat at FF | r15; r19 |
 | `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +536.3 ps, hold +28.6 ps at SS, +14.6 at TT, +6.2 at FF (sign-off) | r15; r19 |
 | element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r15; r13 |
@@ -50,7 +53,15 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 | static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.74% at 173.8 mW, each partition at its own 15.12 mW | r15; r19 |
 | divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` |
 | scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r15; r13 |
-| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks (recorded) | SIGNOFF FAIL, 28 checks pass, clock-pin slew 61.4 ps at TT against 60 on 4 pins (`signoff/pending`) | r15, r17; r19 |
+| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks (recorded); `--release` SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, clock-pin slew 61.4 ps at TT against 60 on 4 pins (`signoff/pending`) | r15, r17, r21; r19 |
+
+The sustained workload (`test=workload`, the default run of each bench)
+gives the element time and the activity for power. At the partition in r21
+it checked 4 elements against the model's records and printed `FIGURE
+element_cycles 12404`; the longest element took 12,404 clk_core cycles
+(11.03 us at 1.125 GHz), against 16,000, and the partition drew 15.12 mW at
+TT. The top's workload gave `FIGURE element_cycles 12407` and 173.8 mW with
+its partitions and SRAMs (r19).
 
 Partition figures are the sign-off command's unless the own scripts are
 named (insertion, skew: `make check-clocks`, on the routed partition and
