@@ -456,7 +456,12 @@ The partition keeps the outline of the RTL freeze: the frozen cell area
 58% utilization and a height of 1.5 times the width. The top die follows from
 it. The floorplan scripts derive every other size from the partition's LEF,
 the SRAMs' LEF and the top's synthesized netlist. The figures below are from
-the placement runs r15 (partition) and r16 (top), see ``runs/``.
+the placement runs r15 (partition) and r16 (top), see ``runs/``. The release
+run r21 rebuilt both outlines unchanged. *Meiningen-TXHM as built*, which
+``make doc-as-built`` generates from the layouts, gives the floorplan, cells,
+macros, pins, power grid and clock trees of both levels. Its present
+edition reads the partition's released layout of r21 and the top's routed
+database of r21 before the top's ECO.
 
 ============================== ===================================================
 size                           derivation and figure
