@@ -50,10 +50,24 @@ Top
 ---
 
 The top's synthesis to placement took 8 minutes. Its tree stage
-(``6_1_cts``, with the balancing passes and root buffers of r18) was still
-running after @CTS_MINUTES@ minutes when the session ended, and the run
-stopped with it. The top therefore has no routed database, sign-off run or
-hand-off set from r21, and ``make handoff`` did not finish.
+(``6_1_cts``, with the balancing passes and root buffers of r18) took 100
+minutes, and the four hold sessions after it 4 minutes (1,723 hold
+buffers in all, 815 and 590 of them in ``func`` at FF). Global routing had
+no overflow, and detailed routing ended with 0 violations after 62 minutes:
+
+::
+
+    route: 0 violations after detailed routing
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO's first session (``9_1_eco_ff``) started at 07:29 UTC. It repaired hold in ``func`` at FF (-1.2 ps, 33 cells) and routed the top
+again with 0 violations by 08:22. The shift session at FF then found
+-25.5 ps and 148 cells to repair, as in r18, and was rerouting when the
+session had to end, which stopped the run.
+So the top has no final database, sign-off run or hand-off set from r21,
+and ``make handoff`` did not finish. Every stage that had ended keeps its
+database and stamp in the release build folder, so ``make signoff`` in the
+same clone resumes from the stage that was stopped.
 
 Not checked
 -----------

@@ -22,8 +22,9 @@ one `make signoff` from a clean checkout of commit 395fe68 with an empty
 build folder, rebuilt it with r15's figures to the last digit; its
 `signoff run` ends SIGNOFF PASS (27 checks), `signoff run --release` ends
 SIGNOFF PASS, and every own check of the partition and its planted fault
-passes (`runs/r21_release.rst`). The top's part of r21 was still in its
-clock tree stage when the session ended, so the top has no verdict from it.
+passes (`runs/r21_release.rst`). The top's part of r21 routed with no
+violation but was stopped in its ECO when the session ended, so the top has
+no verdict from it.
 The top's last sign-off run (r19) passes every check but one: clock-pin
 slew at TT is 61.4 ps against 60 on 4 of 6,150 register clock pins, the
 registers of one BUFx16f leaf (`clkbuf_leaf_14`) whose wire, not its drive,
