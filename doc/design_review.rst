@@ -222,8 +222,8 @@ testbench (``test=NAME``).
        with that partition's own power on the sustained workload (14.54 mW
        a partition at TT). The sign-off command does this for a hardened
        block by default.
-     - The top's sign-off drop check (0.74% at 173.8 mW in run r19, with
-       each partition at its own 15.12 mW). The comparison of the drop
+     - The top's sign-off drop check (0.74% at 173.8 mW in runs r19 and
+       r21, with each partition at its own 15.12 mW). The comparison of the drop
        run's current with the SRAMs', the top cells' and four partitions'
        together is not recorded.
    * - R19
@@ -234,10 +234,11 @@ testbench (``test=NAME``).
      - serious
      - Every port budget counts from the mean clock arrival at the block's
        registers (``at_mean_arrival`` in the constraints). The interface's
-       Port timing section gives that arrival, 497 ps after the pin at SS,
-       which the chip's results logic must be clocked with.
+       Port timing section gives that arrival, 468.9 ps after the pin
+       at SS on the released layout, which the chip's results logic must be
+       clocked with.
      - Sign-off's port checks on the mean arrival; the arrival from the
-       top's tree (run r07).
+       sign-off run of the released top (run r21).
    * - R20
      - The top is synthesized and floorplanned on the partition's views
        after its clock tree and finished on the routed views. Its database
@@ -249,7 +250,7 @@ testbench (``test=NAME``).
        on, so that the LEF in its database is the one it is signed off
        with.
      - Sign-off's macros check on the top (r16 was built so; it passes in
-       the sign-off runs r18 and r19).
+       the sign-off runs r18, r19 and r21).
    * - R21
      - In shift mode the clk_smp and pclk registers are clocked from
        ``clk_core`` through the clock muxes. With the muxes' test inputs on
@@ -262,8 +263,9 @@ testbench (``test=NAME``).
        puts the registers behind it at the ``clk_core`` mean. Hold is also
        repaired in ``shift`` at FF and SS, after the ``func`` repair and
        before ``func`` is timed again at SS, at the tree and in the ECO.
-     - Shift-mode slack at sign-off (-190.1 ps in r13, met in r19); the
-       tree's balance report gives each mux input's target and arrival.
+     - Shift-mode slack at sign-off (-190.1 ps in r13, met in r19 and
+       r21); the tree's balance report gives each mux input's target and
+       arrival.
    * - R22
      - The partition's assertions judge from the first clock edge. Gate
        simulation starts every register at a random value, and the
@@ -272,8 +274,8 @@ testbench (``test=NAME``).
      - moderate
      - Every assertion in the partition judges only after its reset has
        been seen once. What each checks is unchanged.
-     - Sign-off's gatesim on the top (failed in r13, passes in r18 and
-       r19); a scratch copy that moves the step shifts during the fit
+     - Sign-off's gatesim on the top (failed in r13, passes in r18, r19
+       and r21); a scratch copy that moves the step shifts during the fit
        still fires ``mu_hold_check``.
    * - R23
      - With fixed step shifts the fit converges only near the drive level
@@ -296,5 +298,6 @@ testbench (``test=NAME``).
      - The two SRAMs of a pair stand 0.576 um (12 M4 pitches) apart, each
        pin group 0.288 um from its partition pins. The top floorplan check
        wants a gap of 0.1 to 1 um.
-     - The top routed with no violation (runs r14, r16, r18 and r19);
+     - The top routed with no violation (runs r14, r16, r18, r19 and
+       r21);
        sign-off's routing check.

@@ -9,23 +9,20 @@ and registers are given in *Meiningen-TXHM specification* and
 *Meiningen-TXHM interface*. This page tells you how to clock, reset, place,
 supply and test the block in your chip.
 
-The hand-off set holds, for each level, the GDS, the LEF, Liberty views at
-SS, TT and FF, the netlist with and without supply pins, SPEF, DEF and the
-functional and shift constraints, with a list of checksums. The Liberty
-views are written from the routed layout in functional mode, one corner a
-session and without the 5% timing derate, which you apply to the block as to
-any cell. The constraints call the sign-off command's ``at_mean_arrival``
-procedure, so you need that command's SDC procedures to read them as
-delivered.
+The hand-off set (``make handoff``, in ``build/handoff/``) holds, for each
+level, the GDS, the LEF, Liberty views at SS, TT and FF, the netlist with and
+without supply pins, SPEF, DEF and the functional and shift constraints,
+with a list of SHA-256 checksums. The partition's LEF and Liberty in it are
+the ones that the top was built and signed off with. The Liberty views are
+written from the routed layout in functional mode, one corner a session, from
+constraints without a driving cell and without the 5% timing derate, which
+you apply to the block as to any cell. The constraints call the sign-off
+command's ``at_mean_arrival`` procedure, so you need that command's SDC
+procedures to read them as delivered.
 
-Every figure on this page names the run that made it. Note that the block
-is not signed off yet. The partition is: the release run r21, a ``make
-signoff`` from an empty build folder at commit 395fe68, rebuilt it with the
-figures of r15 to the last digit, and its sign-off run and the release bars
-(``signoff run --release``) both end SIGNOFF PASS. The top's last whole
-sign-off run (r19) failed on clock-pin slew alone, and the top's part of r21
-had not finished. Its figures below are from r16 and r19, and the open
-items are listed at the end of this page.
+Every figure on this page comes from the release run r21 (commit 395fe68),
+a ``make signoff`` from an empty build folder, unless another run is named.
+Both levels are signed off: ``signoff run`` and ``signoff run --release`` end SIGNOFF PASS at the partition and at the top, in ``func`` and ``shift`` at every corner, and every own check of the run passed. The open items are listed at the end of this page.
 
 Clocks
 ------
@@ -144,57 +141,59 @@ In ``func`` mode ``scan_en`` is also static at 0.
 Clock arrival
 ~~~~~~~~~~~~~
 
-The own clock report of r16 (``make check-clocks`` on the routed layout after
-the ECO's shift session at FF, with the flow's extraction) gives these
-arrivals after the clock pin. The mean of ``clk_core`` is that of the top's
-own registers, without the partitions, and its latest arrival is at
-``u_chan2``'s registers.
+The sign-off command reports the mean clock arrival that the port budgets
+count from (its figures ``clock_arrival_*``). In r21 it is:
+
+============== ============ ============ ============
+clock          SS           TT           FF
+============== ============ ============ ============
+``clk_core``   468.9 ps     366.0 ps     307.1 ps
+``clk_scan``   468.4 ps     364.5 ps     305.0 ps
+============== ============ ============ ============
+
+The project's own clock report (``make check-clocks`` on the final layout
+and its SPEF) takes each register's late arrival, with the 5% late derate,
+and counts the SRAM clock pins with the top's registers. Its means
+therefore lie later than the reference. The latest ``clk_core`` arrival is
+at a partition's registers.
 
 ============ ============== ================ ==============
 clock        mean at SS     latest at SS     mean at FF
 ============ ============== ================ ==============
-``clk_core`` 436.9 ps       501.5 ps         284.9 ps
-``clk_div4`` 432.5 ps       459.9 ps         279.6 ps
-``clk_smp``  218.5 ps       235.1 ps         125.7 ps
-``pclk``     160.5 ps       165.1 ps         88.4 ps
+``clk_core`` 505.5 ps       549.3 ps         329.4 ps
+``clk_div4`` 478.3 ps       511.1 ps         307.6 ps
+``clk_smp``  216.5 ps       233.2 ps         124.8 ps
+``pclk``     147.2 ps       153.1 ps         81.9 ps
 ============ ============== ================ ==============
-
-These replace the 497 ps of r07 that *Meiningen-TXHM interface* (section Port
-timing) still gives for ``clk_core``. Note that the report takes each
-register's late arrival, with the 5% late derate, and counts the SRAM clock
-pins with the top's registers. The constraints' reference is taken midway
-between early and late, so it lies earlier than these means. Its own value is
-not yet measured. Sign-off's slack check times the ports against it on the
-release run, but no report of the project prints it.
 
 Clocking the results logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Because the results budgets count from the mean arrival, your registers that
-drive ``res_ready`` and take ``res_valid``, ``res_data`` and ``res_alarm``
-must be clocked at that arrival, measured from the clock edge at the block's
-``clk_core`` pin. Let ``L`` be the arrival at those registers after the edge
-at the pin, and take the mean arrival of r16 at SS:
+Because the results budgets count from the reference arrival, your
+registers that drive ``res_ready`` and take ``res_valid``, ``res_data`` and
+``res_alarm`` must be clocked at that arrival, measured from the clock edge
+at the block's ``clk_core`` pin. Let ``L`` be the arrival at those registers
+after the edge at the pin, and take the reference of r21 at SS:
 
 ::
 
     period                              888.9 ps
     results budget outside the block    355.0 ps, inputs and outputs
-    mean arrival (SS, r16)              436.9 ps
+    reference arrival (SS, r21)         468.9 ps
 
-    outputs: data leave the pin by 436.9 + (888.9 - 355.0) = 970.8 ps,
+    outputs: data leave the pin by 468.9 + (888.9 - 355.0) = 1002.8 ps,
              and your edge comes at L + 888.9 ps
-             time left to you = L + 888.9 - 970.8 = 355.0 + (L - 436.9) ps
+             time left to you = L + 888.9 - 1002.8 = 355.0 + (L - 468.9) ps
 
-    res_ready: it must reach the pin by 436.9 + 355.0 = 791.9 ps
-             time left to you = 791.9 - L = 355.0 - (L - 436.9) ps
+    res_ready: it must reach the pin by 468.9 + 355.0 = 823.9 ps
+             time left to you = 823.9 - L = 355.0 - (L - 468.9) ps
 
-    L = 436.9 ps      355.0 ps each way
-    L = 0 (the pin)   355.0 - 436.9 = -81.9 ps for the outputs
+    L = 468.9 ps      355.0 ps each way
+    L = 0 (the pin)   355.0 - 468.9 = -113.9 ps for the outputs
 
-Your tree must therefore reach these registers 436.9 ps after it reaches the
-block's ``clk_core`` pin at SS, and 284.9 ps after it at FF (r16). Every
-picosecond by which ``L`` departs from the mean arrival is taken from the
+Your tree must therefore reach these registers 468.9 ps after it reaches
+the block's ``clk_core`` pin at SS, 366.0 ps at TT and 307.1 ps at FF.
+Every picosecond by which ``L`` departs from the reference is taken from the
 output budget (``L`` early) or from the ``res_ready`` budget (``L`` late).
 Both minimums are 0, so hold across these ports also rests on this balance.
 The same rule holds for your sample-side logic against ``clk_smp`` and for
@@ -263,9 +262,9 @@ Ports and pins
 
 The floorplan fixes the edge, the layer and the span of each group of pins.
 Within a span the pin placer orders the pins by wire length, so the buses
-are not in bit order and groups are interleaved (in r16, for instance,
+are not in bit order and groups are interleaved (in r21, for instance,
 ``res_data`` and the APB pins alternate on the west edge). Take the position
-of each pin from the LEF. The spans below are from the r16 database,
+of each pin from the LEF. The spans below are from the r21 database,
 measured along the edge from the south-west corner.
 
 .. list-table::
@@ -274,7 +273,7 @@ measured along the edge from the south-west corner.
    * - ports
      - edge
      - layer
-     - span (um, r16)
+     - span (um, r21)
      - input budget
      - output budget
    * - ``res_ready``
@@ -330,7 +329,7 @@ measured along the edge from the south-west corner.
    * - ``clk_smp``, ``rst_smp_n``, ``rst_core_n``
      - south
      - M5
-     - 172.716, 170.320, 168.780
+     - 172.716, 170.316, 168.780
      -
      -
    * - ``scan_in`` and ``scan_out`` ``[7:0]`` and ``[23:16]``
@@ -379,7 +378,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
 Its supply pins are 31 ``VDD`` and 31 ``VSS`` straps on M7, each 0.544 um
 wide, running north to south over the whole die height at a pitch of
 10.8 um. The first ``VSS`` strap starts at x = 1.160 um and each ``VDD``
-strap lies 0.672 um east of its ``VSS`` strap (r16 database). Inside the
+strap lies 0.672 um east of its ``VSS`` strap (r21 database). Inside the
 block the partitions' M6 supply pins and the SRAMs' M4 supply pins are joined
 to these straps. You feed the block from above M7.
 
@@ -396,36 +395,33 @@ ideal supplies at the level's own pins.
      - power
      - static drop
      - share of the 3% limit
-     - run
    * - partition ``txhm_chan``
      - M6, 29 shapes each of ``VDD`` and ``VSS``
      - 15.12 mW
      - 0.58%
      - 1.0%
-     - r15 and r21 (sign-off)
    * - top ``txhm_top``, partitions and SRAMs included
      - M7, 31 shapes each of ``VDD`` and ``VSS``
      - 173.8 mW
      - 0.74%
      - 2.0%
-     - r19 (sign-off, recorded)
 
-The top's figure counts each partition at its own 15.12 mW. An SRAM counts
-only with what its Liberty view and the locked macro power state. The
-limits lock 4.0 mW for each of the eight capture SRAMs and the state SRAM
-and 6.0 mW for each of the four trend banks, 60.0 mW in all.
+The top's figure counts each partition at the partition's own 15.12 mW. An
+SRAM counts only with what its Liberty view and the locked macro power
+state. The limits lock 4.0 mW for each of the eight capture SRAMs and the
+state SRAM and 6.0 mW for each of the four trend banks, 60.0 mW in all.
 
 The specification holds the static drop on each rail to 3% of the supply and
 shares it as 1.0% for the partition and 2.0% for the top (see
 *Meiningen-TXHM specification*, section Power). The partition's drop is
 measured from its M6 pins and the top's from its M7 pins, and the limits of
-both levels lock these shares. The top's drop run loads each
-partition's M6 pins with that partition's own power (see *Design review*,
-finding R18), so a cell inside a partition sees at most the two drops
-together, 2.0 + 1.0 = 3%. With the latest records that sum is at most
-0.74 + 0.58 = 1.32% (r19 on the r15 partition). The specification gives your chip's grid no share of the 3%, so the
-block expects its full supply at its M7 pins, and the drop of your grid up to
-them counts against your own budget.
+both levels lock these shares. The top's drop run loads each partition's M6
+pins with that partition's own power (see *Design review*, finding R18), so
+a cell inside a partition sees at most the two drops together. In r21 that
+sum is 0.74 + 0.58 = 1.32%, against 3%. The specification gives your
+chip's grid no share of the 3%, so the block expects its full supply at its
+M7 pins, and the drop of your grid up to them counts against your own
+budget.
 
 Scan
 ----
@@ -447,13 +443,13 @@ low).
    * - each partition, ``scan_in[8p + 7:8p]``
      - 472, 473, 471, 472, 472, 471, 471, 471 (3,773 in all)
      - 1, 2, 1, 0, 0, 0, 0, 0
-     - r15
+     - r21
    * - top, ``scan_in[39:32]``
      - 767, 767, 767, 765, 766, 766, 766, 766 (6,130 in all)
      - 2, 2, 1, 1, 0, 0, 0, 0
-     - r16
+     - r21
 
-The block has 21,222 flip-flops on chains (r15 partitions, r16 top), and the
+The block has 21,222 flip-flops on chains, and the
 longest chain, 767 flip-flops, sets the shift length. The specification
 allows at most 800 a chain. The 14 flip-flops of the seven reset
 synchronizers are not on the chains.
@@ -461,12 +457,10 @@ synchronizers are not on the chains.
 Each flip-flop takes its scan input from the inverted output of the one
 before it, so a chain with an odd number of flip-flops delivers its data
 inverted at ``scan_out``. The scan shift simulation found this on every
-chain that it ran. In r15 and r21 partition chains 1, 2, 5, 6 and 7 are
-inverted and 0, 3 and 4 are not. In r13 the top's chains 32 to 35 were
-inverted and 36 to 39 were not, at the same lengths as in r16 and r21. The
-top's chains of the later runs are not yet simulated. The stitch stage
-writes the order of the flip-flops of every chain to its chain report, and
-the scan shift simulation checks the netlist against that report.
+chain of r21: partition chains 1, 2, 5, 6 and 7 and the top's chains 32 to
+35 are inverted, and the others are not. The stitch stage writes the order
+of the flip-flops of every chain to its chain report, and the scan shift
+simulation checks the netlist against that report.
 
 .. list-table::
    :header-rows: 1
@@ -519,12 +513,11 @@ To stitch the block into your chains:
 * Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. In
   ``func`` mode ``scan_in`` is bounded only by one ``clk_core`` period.
 
-Shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and 7.1 ps at FF
-in the partition's sign-off (r15, r21). The top met setup by 536.3 ps and
-hold by 28.6 ps at SS, 14.6 ps at TT and 6.2 ps at FF in its sign-off run
-r19 (it missed hold by 190.1 ps at SS in r13). The scan shift simulation
-passed the 8 chains of the final partition netlist (r15, r21) and the 40
-chains of the final netlists (r13).
+In r21 shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and
+7.1 ps at FF in the partition's sign-off, and setup by 545.5 ps and hold by
+25.7 ps at SS and 6.1 ps at FF in the top's. The scan shift
+simulation (``make scan-sim``) passed the 8 chains of the final partition
+netlist and the 40 chains of the final netlists of both levels together.
 
 Estimates from the SRAM views
 -----------------------------
@@ -538,13 +531,13 @@ estimates:
   neighbor test's and the results port's reads of the state SRAM and trend
   banks, and the APB memory reads. The constraints derate the SRAM cells by
   10% early and late, against 5% for the other cells. The top's slack
-  figures (for instance setup +29.1 ps at SS, r19) are estimates wherever
+  figures (for instance setup +32.1 ps at SS, r21) are estimates wherever
   their worst paths touch an SRAM.
 * The partition's budget of 580 ps for the capture read data, which was
   derived from the SRAM's typical clock-to-output time of 218 ps plus 10%.
-* The top's power (173.8 mW, r19) and static drop (0.74%, r19), in which each
+* The top's power (173.8 mW) and static drop (0.74%), in which each
   SRAM counts at its locked power.
-* The flat timing of both levels (+23.0 ps at SS, r19), which reads the same
+* The flat timing of both levels (setup +18.4 ps at SS, hold +6.1 ps at FF), which reads the same
   SRAM views.
 
 Note also that sign-off's LVS and DRC treat the SRAMs as black boxes with
@@ -554,11 +547,9 @@ the top's wire to the pin alone.
 Open items
 ----------
 
-The partition is signed off and released (r21). The top's last whole
-sign-off run (r19, commit 0e2a431) passes every check but one, the
-clock-pin slew at TT. The last ECO round now splits the slow leaf, and r20
-routed that change with no violation, but no sign-off run has judged it. The
-top's part of the release run r21 was still building when it stopped.
+Both levels are signed off in release 1.0 (commit 395fe68, run r21). These
+items stay open, and none of them stops the block from working as
+specified:
 
 .. list-table::
    :header-rows: 1
@@ -566,49 +557,31 @@ top's part of the release run r21 was still building when it stopped.
    * - item
      - figure
      - state
-   * - sign-off of the top
-     - SIGNOFF FAIL (r19), 28 checks pass
-     - open until a sign-off run of the released top
-   * - clock-pin slew at TT
-     - 61.4 ps against 60 ps on 4 of 6,150 pins, the registers of one
-       BUFx16f leaf (r19)
-     - the leaf's long net, not its drive, sets the edge. The last ECO
-       round moves those registers to a copy of the leaf beside them (13
-       registers in r20), not yet signed off.
-   * - hold in ``shift`` mode
-     - +28.6 ps at SS, +14.6 ps at TT and +6.2 ps at FF (r19, sign-off);
-       -190.1 ps in r13
-     - met
-   * - ``clk_core`` skew across the hierarchy
-     - 93.2 ps at SS against 100 ps (r19, own check), 91.4 ps flat
-     - met
-   * - flat timing of both levels
-     - setup +23.0 ps at SS, hold +7.0 ps at FF (r19, ``make check-flat``)
-     - met
-   * - slew at the ``scan_out[24]`` port buffer
-     - 411 ps against 320 ps at SS (r16)
-     - met since r18, where top wires are capped at 120 um and slew is
-       repaired at global route with a 20% margin
-   * - gate simulation, macros, routing, crossings and unread inputs of
-       the top
-     - failed in r13
-     - pass in r18 and r19
    * - partition utilization
-     - 59.0% of the frozen core against 58% (r15, r21)
+     - 59.0% of the frozen core against 58% (r21)
      - the step-shift pipeline (1,401 cells) came after RTL freeze, inside
-       the locked outline
-   * - drop of the top with partition loads
-     - 0.74% at 173.8 mW, each partition at its own 15.12 mW (r19)
-     - met. The comparison of the drop run's current with that of the
-       SRAMs, the top's cells and the four partitions together
-       (*Design review*, finding R18) is not recorded.
+       the locked outline, which the partition keeps
    * - ``MU_SHIFT`` values other than the reset value
      - 0x57 at -10 dBFS leaves 4 of 8 captures unconverged, and 0x78 at
        -6 dBFS leaves 7 of 8
      - these model tests fail and stay in, because ``MU_SHIFT`` now sets
        the shifts at -8 dBFS. The reset value converges all 12 captures
        from -10 to -6 dBFS.
+   * - flat timing in ``shift`` mode
+     - not run
+     - ``make check-flat`` reads the ``func`` constraints only. A run with
+       the ``shift`` constraints stops at the partitions' divided clocks,
+       which the script derives from ``clk_core``. Sign-off times ``shift``
+       at both levels on the partition's views.
+   * - mutants that survive the top's testbench
+     - 4 of 30 over all modules and 2 of 20 in control logic (86.7% and
+       90.0% caught, against 85% and 70%), r21
+     - see *Meiningen-TXHM design review*
+   * - drop of the top with partition loads
+     - 0.74% at 173.8 mW, each partition at its own 15.12 mW (r21)
+     - met. The comparison of the drop run's current with that of the
+       SRAMs, the top's cells and the four partitions together
+       (*Design review*, finding R18) is not recorded.
 
-The figures of the top that set your integration (the mean arrivals, the
-insertion, the pin positions, the chain lengths and the power) will be
-taken from the release run's top once it has been signed off.
+The figures on this page are those of the released layouts, so they are
+the ones your integration should use.

@@ -936,13 +936,14 @@ release is synchronized. In shift mode the scan ports (``scan_en``
 included) and every data port of the top have a budget of 4 ns against the
 mean arrival of ``clk_scan``, and the resets keep their bound.
 
-The mean arrival of ``clk_core`` at the top's registers is 497 ps after the
-``clk_core`` pin at SS in run r07 and 476.6 ps in run r13, both after the
-clock tree with placement parasitics. The routed top of run r16 has no
-recorded figure. The chip's registers that drive ``res_ready`` and receive
-``res_valid``, ``res_data`` and ``res_alarm`` must be clocked within the
-chip's skew allowance of that latency. Clocked at the pin instead, the
-results outputs would lose 477 to 497 ps of their 355 ps budget.
+The mean arrival of ``clk_core`` that the budgets count from is 468.9 ps
+after the ``clk_core`` pin at SS, 366.0 ps at TT and 307.1 ps at FF,
+on the final layout of the release run r21 (earlier trees gave 497 ps in
+run r07 and 476.6 ps in run r13, with placement parasitics). The chip's
+registers that drive ``res_ready`` and receive ``res_valid``, ``res_data``
+and ``res_alarm`` must be clocked within the chip's skew allowance of that
+latency. Clocked at the pin instead, the results outputs would lose
+468.9 ps of their 355 ps budget at SS.
 
 The partition's ports are timed on ``clk_core`` against the mean arrival at
 the partition's registers. Each budget includes 100 ps for clock skew

@@ -460,8 +460,7 @@ the placement runs r15 (partition) and r16 (top), see ``runs/``. The release
 run r21 rebuilt both outlines unchanged. *Meiningen-TXHM as built*, which
 ``make doc-as-built`` generates from the layouts, gives the floorplan, cells,
 macros, pins, power grid and clock trees of both levels. Its present
-edition reads the partition's released layout of r21 and the top's routed
-database of r21 before the top's ECO.
+edition reads the released layouts of r21 (release 1.0).
 
 ============================== ===================================================
 size                           derivation and figure

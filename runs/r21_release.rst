@@ -60,20 +60,83 @@ no overflow, and detailed routing ended with 0 violations after 62 minutes:
     route: 0 violations after detailed routing
     [INFO ANT-0002] Found 0 net violations.
 
-The ECO's first session (``9_1_eco_ff``) started at 07:29 UTC. It repaired hold in ``func`` at FF (-1.2 ps, 33 cells) and routed the top
-again with 0 violations by 08:22. The shift session at FF then found
--25.5 ps and 148 cells to repair, as in r18, and was rerouting when the
-session had to end, which stopped the run.
-So the top has no final database, sign-off run or hand-off set from r21,
-and ``make handoff`` did not finish. Every stage that had ended keeps its
-database and stamp in the release build folder, so ``make signoff`` in the
-same clone resumes from the stage that was stopped.
+The ECO's first session (``9_1_eco_ff``) repaired hold in ``func`` at FF
+(-1.2 ps, 33 cells) and routed the top again with 0 violations. The shift
+session at FF found -25.5 ps and 148 cells to repair, as in r18. The work
+stopped there once, while it rerouted, and ``make signoff`` in the same
+clone resumed from that stage with every earlier database and stamp kept.
+The partition's steps ran again beside it and passed with the same figures.
+The shift session at SS and the last ``func`` session found nothing to
+repair. The final round buffered one port register and split the leaf of
+r19's slow clock pins, as r20 did:
+
+::
+
+    eco: buffered g_part\[2\].u_port/chan_wb_ready$_SDFF_PN0_/CLK at 73.1 ps, 79.3 um from clkbuf_4_0__f_clknet_port_clk_core_regs
+    eco: split clkbuf_leaf_14_clknet_port_clk_core_regs, 13 registers moved to clkbuf_split_1
+    eco: worst setup 743.1 ps, worst hold -20.8 ps, 0 slew and capacitance violations
+
+It then repaired hold and routed the top with 0 violations. The top's build
+(``make handoff``, with GDS, views and the hand-off set) took 9,005 s of
+the resumed run, 68 minutes of it in the final round's reroute. The top's
+``signoff run`` and ``signoff run --release`` both ended:
+
+::
+
+    figures: bench_element_cycles=12407 synth_cells=35421 die_area_um2=1.1313e+05 core_area_um2=1.1247e+05 cell_area_um2=5341.7 wire_length_um=4.7322e+05 power_mw=173.81 period_ns=0.88889 setup_slack_ns=0.032106 hold_slack_ns=0.006143 timed_endpoints=34878 exceptions=17 excepted_endpoints=684 max_delays_ns=0.88889
+    SIGNOFF PASS txhm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release report says ``"release": true`` and leaves nothing unrun. Clock
+pin slew at TT, the only miss of r19, is 51.1 ps against 60. The record
+check passed against r19's figures (16 of 16 within 2%).
+
+======================================== ================ ================
+figure                                   r19              r21
+======================================== ================ ================
+setup SS / TT / FF, ``func`` (ps)        +29.1/+185.8/    +32.1/+194.8/
+                                         +242.7           +255.2
+hold SS / TT / FF, ``func`` (ps)         +28.6/\-/+6.2    +25.7/+15.2/+6.1
+setup SS, ``shift`` (ps)                 +536.3           +545.5
+hold SS / TT / FF, ``shift`` (ps)        +28.6/+14.6/+6.2 +25.7/+15.2/+6.1
+clock-pin slew at TT (ps)                61.4             51.1
+port register skew (ps)                  \-               44.6
+power at TT (mW)                         173.8            173.8
+static IR drop                           0.74%            0.74%
+mutants, all / control                   \-               86.7% / 90.0%
+verdict                                  FAIL (clocks)    PASS, 30 checks
+======================================== ================ ================
+
+Every own check of the top passed:
+
+==================== ======== ===========================================
+step                 seconds  result
+==================== ======== ===========================================
+signoff_top          4,679    SIGNOFF PASS, 30 checks
+clocks_top           \-       clk_core insertion 549.3 ps, skew 96.9 ps
+                              (SS); clk_div4 511.1 ps, 39.4 ps; each
+                              partition within 30.6 ps of the top's mean
+crossings_top        \-       every wired pair timed, no negative slack
+flat                 \-       ``func``: setup +18.4 ps at SS, hold +6.1 ps
+                              at FF; partition means within 21.8 ps
+flat_bad             \-       each planted fault caught
+hold_top             \-       2,302 hold buffers, all classified
+channels, bad        \-       every channel within 12 um; fault caught
+cells, bad           \-       SLVT 14.1% at the top, 24.9% over the chip
+scan_top             1,900    40 chains pass on the final netlists
+==================== ======== ===========================================
+
+``make signoff`` ended ``28 passed, 0 failed``. This is release 1.0.
 
 Not checked
 -----------
 
-The release clone stood outside the project's parent folder, so sign-off's
-``lock`` check had no locked files to compare and was not applicable. The
-same check on the working checkout passed (``signoff lock``: 0 of 2 locked
-files missing or changed). The top's steps, ``make handoff`` and the
-as-built document of the released layouts were not reached.
+The clone stood outside the project's parent folder, so the first
+partition sign-off run (``signoff_chan`` and the first ``--release``) had
+no locked files to compare and reported the ``lock`` check as not
+applicable. Before the top's runs the clone's parent was given the locked
+limits, and the top's ``signoff run``, its ``--release`` run and a second
+partition ``--release`` run (28 checks, SIGNOFF PASS, figures unchanged)
+each passed ``lock``. ``--release`` cannot be combined with ``--record``,
+so ``runs/signoff.csv`` keeps r15's partition and r19's top figures, which
+the record check found within 2% of r21's. The flat timing check
+(``make check-flat``) reads the ``func`` constraints only.

@@ -21,4 +21,5 @@ r17,2026-12-23,c9ffb55,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,clea
 r18,2026-12-23,c9ffb55,txhm_top,final,4,35421,5312.4,74.5,31.2,0.0,-9.5,0,0,signoff run SIGNOFF FAIL: shift hold -9.45 ps at FF (31 endpoints) and clock-pin slew 74.0 ps at TT on 8 pins; six stale pending rows; hierarchy skew 96.6 ps; flat timing passes
 r19,2026-12-24,0e2a431,txhm_top,final,4,35421,5341.2,74.5,29.1,0.0,6.2,0,0,signoff run SIGNOFF FAIL on clocks only: clock-pin slew 61.4 ps at TT on 4 pins of one leaf; setup and hold met in both modes at every corner; hierarchy skew 93.2 ps; flat timing passes
 r20,2026-12-24,3f1a864,txhm_top,final,4,,,,32.1,,6.1,0,0,leaf split in the last ECO round (13 registers onto clkbuf_split_1); routed with 0 violations; flow extraction only (setup SS, shift hold FF); its sign-off run did not finish before the session ended and the build folder was lost
-r21,2026-12-24,395fe68,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,release run (make signoff from a clean checkout): partition identical to r15; signoff run and signoff run --release SIGNOFF PASS; every own check passes; the top was still in its tree stage when the session ended
+r21,2026-12-24,395fe68,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,release run (make signoff from a clean checkout): partition identical to r15; signoff run and signoff run --release SIGNOFF PASS; every own check passes; the top is in the row below
+r21,2026-12-24,395fe68,txhm_top,final,4,35421,5341.7,74.5,32.1,0.0,6.1,0,0,release run (make signoff from a clean checkout; top resumed in the same clone): signoff run SIGNOFF PASS with 30 checks; clock-pin slew 51.1 ps at TT; every own check passes (28 steps); release 1.0

@@ -51,9 +51,9 @@ def read_report(path):
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
     return lines
 
