@@ -576,7 +576,9 @@ specified:
    * - mutants that survive the top's testbench
      - 4 of 30 over all modules and 2 of 20 in control logic (86.7% and
        90.0% caught, against 85% and 70%), r21
-     - see *Meiningen-TXHM design review*
+     - a bench check added after the release catches one. The other five
+       are argued, not proved, to change nothing at the ports (README,
+       section Verification).
    * - drop of the top with partition loads
      - 0.74% at 173.8 mW, each partition at its own 15.12 mW (r21)
      - met. The comparison of the drop run's current with that of the

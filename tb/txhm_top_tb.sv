@@ -210,6 +210,12 @@ module txhm_top_tb;
   int          fast_left;
   int          bursts_sent;
   int          burst_captures;
+  int          reference_scale;
+
+  // captures of one variant under several MU_SHIFT values, judged against each other
+  logic        shift_trial;
+  int          trial_variant;
+  logic [255:0] trial_records [$];
 
   // results consumer and scoreboard
   int          consumer_mode;
@@ -612,6 +618,7 @@ module txhm_top_tb;
         end
         if (valid) begin
           beat = variant_beat(source_variant, source_sample);
+          if (reference_scale != 4096) beat[31:0] = move_sample(beat[31:0], 3'b000, reference_scale);
           if (source_mode == MODE_STOP && source_sample >= 300) valid = 1'b0;
           if (source_mode == MODE_UNSETTLE && source_sample == 200) settled = 1'b0;
           if (source_mode == MODE_SWITCH && source_sample >= 250 && source_sample < 254) begin
@@ -695,6 +702,24 @@ module txhm_top_tb;
         fail($sformatf("new selection %0d while element %0d is at sample %0d", element, source_element,
                        source_sample));
       end
+    end
+    if (shift_trial) begin
+      source_element = element;
+      source_variant = trial_variant;
+      source_mode = MODE_NORMAL;
+      smp_half = SMP_PERIOD / 2.0;
+      source_bursts = 1'b0;
+      source_sample = 0;
+      source_settle = 3 + int'(draw(6));
+      source_state = SOURCE_SETTLE;
+      source_visit[element]++;
+      visits_started++;
+      strobe_time[element] = $realtime;
+      planned_mode[element] = MODE_NORMAL;
+      captured[element] = 1'b1;
+      $display("trial capture of element %0d, variant %0d, reference scaled by %0d/4096", element, trial_variant,
+               reference_scale);
+      return;
     end
     if (visit >= VISITS || visit_variant[phase][element][visit] < 0) begin
       fail($sformatf("capture of element %0d visit %0d is not in the plan", element, source_visit[element]));
@@ -827,7 +852,10 @@ module txhm_top_tb;
     end
     result_latency[element] = (first_beat_time - last_sample_time[element]) / period_ns;
 
-    if (phase_loose[phase] == KIND_SEQUENCE) begin
+    if (shift_trial) begin
+      if (failed) fail($sformatf("trial capture of element %0d failed", element));
+      trial_records.push_back(got);
+    end else if (phase_loose[phase] == KIND_SEQUENCE) begin
       // the count names the visit whose record this must be, and counts only grow
       if (failed || count == 0 || count > VISITS || visit_variant[phase][element][count - 1] < 0) begin
         fail($sformatf("result of element %0d with count %0d, failed %0d, names no planned visit", element, count,
@@ -997,6 +1025,7 @@ module txhm_top_tb;
     logic done;
     apb(1'b1, address, data, unused, error, done);
     if (!done || error) fail($sformatf("write of %h to %h: done %b, error %b", data, address, done, error));
+    if (done && unused !== 32'h0) fail($sformatf("write of %h to %h returned read data %h", data, address, unused));
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -1535,6 +1564,119 @@ module txhm_top_tb;
     reg_expect(REG_MEM_SEL, 32'h7ff);
     $display("memory: %0d words read and matched", memory_checks);
     if (memory_checks < 24) fail($sformatf("only %0d memory reads could be checked", memory_checks));
+
+    check_write_data();
+    check_shift_clamp();
+  endtask
+
+  // A write ends with apb_prdata at 0, also one that follows a read of a
+  // nonzero word and one that loads a memory word into MEM_DATA.
+  task automatic check_write_data();
+    logic [31:0] data;
+    logic error;
+    logic done;
+    for (int code = 0; code < 6; code++) begin
+      reg_expect(REG_ID, 32'h54480001);
+      apb(1'b1, REG_MEM_SEL, 32'(code * 256 + 4), data, error, done);
+      if (!done || error || data !== 32'h0) begin
+        fail($sformatf("write of MEM_SEL code %0d after a read of ID: done %b, error %b, read data %h", code, done,
+                       error, data));
+      end
+    end
+    reg_expect(REG_ID, 32'h54480001);
+    apb(1'b1, REG_THRESHOLD, 32'h200, data, error, done);
+    if (!done || error || data !== 32'h0) begin
+      fail($sformatf("write of THRESHOLD after a read of ID: done %b, error %b, read data %h", done, error, data));
+    end
+    $display("write data: every write after a read of ID returned 0");
+  endtask
+
+  // Reference level L of a capture in eighths of an octave, from the top
+  // byte of each reference component, and the moves of S1 and S3.
+  task automatic reference_moves(input int variant, input int scale, output int level, output int move_w1,
+                                 output int move_w3);
+    longint power;
+    logic [31:0] sample;
+    longint i_byte;
+    longint q_byte;
+    logic [27:0] padded;
+    int difference;
+    power = 0;
+    for (int n = 0; n < 512; n++) begin
+      sample = variant_beat(variant, n)[31:0];
+      if (scale != 4096) sample = move_sample(sample, 3'b000, scale);
+      i_byte = longint'($signed(sample[15:0])) >>> 8;
+      q_byte = longint'($signed(sample[31:16])) >>> 8;
+      power += i_byte * i_byte + q_byte * q_byte;
+    end
+    padded = {power[24:0], 3'b000};
+    level = 0;
+    for (int k = 0; k < 25; k++) begin
+      if (padded[k + 3]) level = 8 * k + int'(padded[k +: 3]);
+    end
+    difference = level - 161;
+    move_w1 = difference >>> 3;
+    move_w3 = (3 * difference + 2) >>> 3;
+  endtask
+
+  // one capture of element 4 with the given MU_SHIFT, under the trial variant
+  task automatic trial_capture(input logic [7:0] shift);
+    int seen;
+    int guard;
+    seen = results_seen;
+    reg_write(REG_MU_SHIFT, {24'h0, shift});
+    reg_write(REG_CTRL, 32'h1);
+    stop_after(visits_started + 1);
+    guard = 0;
+    while (results_seen == seen && guard < 400) begin
+      core_cycles(100);
+      guard++;
+    end
+    if (results_seen == seen) fail($sformatf("no result of the trial capture with MU_SHIFT %h", shift));
+    wait_idle();
+  endtask
+
+  // Two MU_SHIFT values that give the same clamped shifts must give the
+  // same record: one reaches 15 through the clamp, the other exactly. The
+  // reference is doubled so that both shifts move up.
+  task automatic check_shift_clamp();
+    int level;
+    int move_w1;
+    int move_w3;
+    logic [7:0] exact;
+    logic [255:0] record_mask;
+    alarm_quiet = 1'b0;
+    reference_scale = 8192;
+    trial_variant = visit_variant[0][4][0];
+    reference_moves(trial_variant, reference_scale, level, move_w1, move_w3);
+    $display("shift clamp: variant %0d doubled, L %0d, S1 moves %0d, S3 moves %0d", trial_variant, level, move_w1,
+             move_w3);
+    if (move_w1 < 1 || move_w1 > 15 || move_w3 < 1 || move_w3 > 15) begin
+      fail($sformatf("reference level %0d moves the shifts by %0d and %0d, outside 1 to 15", level, move_w1, move_w3));
+      return;
+    end
+    exact = {4'(15 - move_w3), 4'(15 - move_w1)};
+    set_mask(64'h1 << 4);
+    shift_trial = 1'b1;
+    trial_records.delete();
+    trial_capture(8'hff);
+    trial_capture(exact);
+    shift_trial = 1'b0;
+    reference_scale = 4096;
+    reg_write(REG_MU_SHIFT, 32'h69);
+    set_mask(phase_mask[0]);
+
+    // flag and count depend on the visits, not on the fit
+    record_mask = '1;
+    record_mask[12:6] = '0;
+    if (trial_records.size() != 2) begin
+      fail($sformatf("%0d trial records, expected 2", trial_records.size()));
+    end else if ((trial_records[0] & record_mask) !== (trial_records[1] & record_mask)) begin
+      fail($sformatf("MU_SHIFT ff gives %h, MU_SHIFT %h gives %h, both S1 and S3 15", trial_records[0], exact,
+                     trial_records[1]));
+    end else begin
+      $display("shift clamp: MU_SHIFT ff and %h give the same record", exact);
+    end
   endtask
 
   task automatic run_resets();
@@ -2028,6 +2170,9 @@ module txhm_top_tb;
     fast_left = 0;
     bursts_sent = 0;
     burst_captures = 0;
+    reference_scale = 4096;
+    shift_trial = 1'b0;
+    trial_variant = 0;
     consumer_mode = 0;
     hold_ready = 1'b0;
     pause_left = 0;

@@ -26,7 +26,7 @@ project's own checks and their planted faults included. Two items stay in
 `signoff/pending`: the partition's utilization of 59.0% against the
 planned 58%, and two model tests of `MU_SHIFT` values that the interface no
 longer gives, which fail and stay in. Six mutants survive the top's
-testbench (see Verification below).
+testbench of release 1.0, and a check added since catches one of them (see Verification).
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 | planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized, 38,215 placed | r21; r21 |
 | SLVT at most 28% of cells | 26.3% routed | 14.1% routed; 24.9% over the four partitions and the top | r21; r21 |
 | partition utilization 58% of the finished layout, aspect 3:2 | **59.0%** of the frozen 102.4 x 153.9 um core (1.50) | | r15 |
-| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 549.3 ps clk_core (partition registers included), 511.1 ps clk_div4 | r15, r21; r21 |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 549.3 ps clk_core (partition registers included), 511.1 ps clk_div4; flat, the partitions' registers from the top's pin: clk_core 562.4 ps, clk_div2 587.6, clk_div4 583.5 at most | r15, r21; r21 |
 | skew 80 ps within a partition domain | 36.0 ps clk_core, 34.9 clk_div2, 23.6 clk_div4 | | r15 |
 | skew 100 ps across the hierarchy | | 96.9 ps (own check); partition means within 30.6 ps of the top's | r21 |
 | skew 100 ps between clk_core and divided clocks at crossing pairs | within 25.5 ps | within 31.8 ps | r15; r21 |
@@ -73,6 +73,32 @@ without the platform's adder map (with the map the fit missed its period by
 680 ps, r01). Both levels stay within sign-off's size check. The partition
 keeps the RTL-freeze outline of 104.976 x 156.072 um and the top its die of
 336.272 x 336.420 um, both locked as goals.
+
+## Verification
+
+The testbenches of both levels are self-checking, and sign-off runs them on
+the RTL and on the netlists, with coverage and drawn mutants. In r21 the
+top's bench caught 86.7% of 30 mutants over all modules and 90.0% of 20 in
+control logic (limits 85% and 70%). Six survived. The `memory` run now
+checks that two `MU_SHIFT` values which reach the clamped step shift of 15,
+one through the clamp and one exactly, give the same record, and a run of
+the bench on sign-off's mutant netlist shows that this catches survivor 4
+(the clamp value). The other five are argued, not proved, to change
+nothing that the specification defines at the top's ports:
+
+| mutant | where | why the ports cannot see it |
+|---|---|---|
+| 5 | `txhm_register_file.sv:188`, `ack_rdata` | the read word is 0 in `LOOKUP` either way, and the APB slave samples it only after the acknowledge |
+| 16 | `txhm_chan_control.sv:73`, `busy_before` | matters only for a start one cycle after `elem_busy` falls, which the top cannot send; the partition bench has no check for it |
+| 24 | `txhm_top_divider.sv:23`, `period_last` | every user of the phase moves with it, so only the divider's phase at release changes |
+| 95 | `txhm_chan_control.sv:128`, `write_done` | the record still goes out whole, because the write-back handshake does not use `write_done` |
+| 108 | `txhm_neighbor_test.sv:170`, `mark_element` | it is read only with `mark`, and then equals the element decided either way |
+
+With the new check, `signoff run --only lock,design,bench,coverage,mutants`
+on the top (after commit c0abe30) catches 90.0% of the 30 mutants and
+90.0% of the 20 in control logic, and lists only the five survivors above.
+The bench change came after release 1.0, whose sign-off ran the bench
+without it.
 
 ## RTL freeze
 
