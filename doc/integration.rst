@@ -548,8 +548,7 @@ Open items
 ----------
 
 Both levels are signed off in release 1.0 (commit 395fe68, run r21). These
-items stay open, and none of them stops the block from working as
-specified:
+items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -567,12 +566,14 @@ specified:
      - these model tests fail and stay in, because ``MU_SHIFT`` now sets
        the shifts at -8 dBFS. The reset value converges all 12 captures
        from -10 to -6 dBFS.
-   * - flat timing in ``shift`` mode
-     - not run
-     - ``make check-flat`` reads the ``func`` constraints only. A run with
-       the ``shift`` constraints stops at the partitions' divided clocks,
-       which the script derives from ``clk_core``. Sign-off times ``shift``
-       at both levels on the partition's views.
+   * - scan clock skew over the hierarchy in ``shift`` mode
+     - 118.4 ps at SS against 100 ps (flat timing of r21's layouts with the
+       ``shift`` constraints, run after the release)
+     - in ``shift`` the partitions' divided-clock registers join the scan
+       clock, and ``u_chan3``'s ``clk_div2`` registers come 118.4 ps after
+       the top's earliest ``clk_core`` register. Setup and hold in ``shift``
+       are met flat (+545.5 ps and +25.7 ps at SS, +6.1 ps of hold at FF),
+       and sign-off times ``shift`` at both levels.
    * - mutants that survive the top's testbench
      - 4 of 30 over all modules and 2 of 20 in control logic (86.7% and
        90.0% caught, against 85% and 70%), r21

@@ -73,6 +73,7 @@ check-crossings:
 
 check-flat:
 	$(call run_corners,sta_flat,$(FLAT_REPORTS),$(flat_env),$(sta_check) scripts/sta_flat.tcl)
+	$(call run_corners,sta_flat,$(FLAT_REPORTS)/shift,$(flat_env) TXHM_MODE=shift TXHM_SDC=$(TOP_SHIFT_SDC),$(sta_check) scripts/sta_flat.tcl)
 
 check-channels:
 	@mkdir -p $(FLAT_REPORTS)

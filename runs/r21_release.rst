@@ -139,4 +139,17 @@ partition ``--release`` run (28 checks, SIGNOFF PASS, figures unchanged)
 each passed ``lock``. ``--release`` cannot be combined with ``--record``,
 so ``runs/signoff.csv`` keeps r15's partition and r19's top figures, which
 the record check found within 2% of r21's. The flat timing check
-(``make check-flat``) reads the ``func`` constraints only.
+(``make check-flat``) read the ``func`` constraints only in this run.
+
+Its ``shift`` part was added afterwards and run on r21's layouts (commit
+after 361f683). Setup and hold are met, but the scan clock's skew over the
+whole hierarchy misses the 100 ps limit, because the partitions'
+divided-clock registers join that clock in ``shift``:
+
+::
+
+    sta_flat: clk_scan           48464        545.5     48450         25.7
+    sta_flat: FAIL clk_scan skew over the hierarchy 118.4 ps, over 100 ps
+    sta_flat: clk_scan           48464        724.0     48450          6.1   (FF)
+
+The miss is listed in ``signoff/pending`` as ``flat_shift_skew``.

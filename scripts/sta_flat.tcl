@@ -19,6 +19,8 @@ set top_spef [string map [list %corner% $corner] $::env(TXHM_FLAT_TOP_SPEF)]
 set chan_spef [string map [list %corner% $corner] $::env(TXHM_FLAT_CHAN_SPEF)]
 set report_dir [setting TXHM_CHECK_REPORTS $build_dir/reports]
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+set mode [setting TXHM_MODE func]
+set core_clock [expr {$mode eq "shift" ? "clk_scan" : "clk_core"}]
 set level_limit 100.0
 set core_insertion_limit 595.0
 set divided_insertion_limit 715.0
@@ -132,26 +134,29 @@ if {[catch {
   set ::clock_tree_built 1
   set_timing_derate -late [expr {1.0 + $ocv_derate}]
   set_timing_derate -early [expr {1.0 - $ocv_derate}]
-  say "constraints $sdc_file"
+  say "constraints $sdc_file, mode $mode"
   read_sdc $sdc_file
 
   # The top's constraints time each partition by its view, so the partitions' divided
   # clocks are created here, on their gates, with the edges and margins of the
   # partition constraints. The divided clocks of all four partitions leave reset in
-  # one phase, so one clock a kind covers them.
-  set div2_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_chan*clkgen*div2*"]
-  set div4_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_chan*clkgen*div4*"]
-  if {[llength $div2_gates] != 4 || [llength $div4_gates] != 4} {
-    error "found [llength $div2_gates] clk_div2 and [llength $div4_gates] clk_div4 gates in the partitions, not 4 each"
+  # one phase, so one clock a kind covers them. In shift mode the partition
+  # constraints have no divided clock: the test clock passes the gates.
+  if {$mode ne "shift"} {
+    set div2_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_chan*clkgen*div2*"]
+    set div4_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_chan*clkgen*div4*"]
+    if {[llength $div2_gates] != 4 || [llength $div4_gates] != 4} {
+      error "found [llength $div2_gates] clk_div2 and [llength $div4_gates] clk_div4 gates in the partitions, not 4 each"
+    }
+    create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
+      -edges {1 2 5} [get_pins -of_objects $div2_gates -filter "direction == output"]
+    create_generated_clock -name clk_div4_chan -source [get_ports clk_core] -master_clock clk_core \
+      -edges {1 2 9} [get_pins -of_objects $div4_gates -filter "direction == output"]
+    set partition_clocks [get_clocks {clk_div2 clk_div4_chan}]
+    set_propagated_clock $partition_clocks
+    set_clock_uncertainty -setup 25 $partition_clocks
+    set_clock_uncertainty -hold 10 $partition_clocks
   }
-  create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 2 5} [get_pins -of_objects $div2_gates -filter "direction == output"]
-  create_generated_clock -name clk_div4_chan -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 2 9} [get_pins -of_objects $div4_gates -filter "direction == output"]
-  set partition_clocks [get_clocks {clk_div2 clk_div4_chan}]
-  set_propagated_clock $partition_clocks
-  set_clock_uncertainty -setup 25 $partition_clocks
-  set_clock_uncertainty -hold 10 $partition_clocks
 
   # Read the parasitics of the top and of each partition instance
   say "parasitics $top_spef"
@@ -245,11 +250,11 @@ if {[catch {
       continue
     }
     set clocks [late_arrivals $pin $edge]
-    set generated [lsearch -all -inline -not -exact [dict keys $clocks] clk_core]
+    set generated [lsearch -all -inline -not -exact [dict keys $clocks] $core_clock]
     if {[llength $generated] == 1} {
       set clock [lindex $generated 0]
-    } elseif {[llength $generated] == 0 && [dict exists $clocks clk_core]} {
-      set clock clk_core
+    } elseif {[llength $generated] == 0 && [dict exists $clocks $core_clock]} {
+      set clock $core_clock
     } else {
       continue
     }
@@ -262,11 +267,11 @@ if {[catch {
     dict lappend members "$level $clock" [dict get $clocks $clock]
   }
 
-  # Compare each partition's clk_core registers with the top's
-  if {![dict exists $members "top clk_core"]} {
-    error "no top register on clk_core"
+  # Compare each partition's core-clock registers with the top's
+  if {![dict exists $members "top $core_clock"]} {
+    error "no top register on $core_clock"
   }
-  set top_times [dict get $members "top clk_core"]
+  set top_times [dict get $members "top $core_clock"]
   set top_mean [mean $top_times]
   say [format "%-8s %-14s %9s %9s %9s %9s" level clock registers min_ps mean_ps max_ps]
   foreach key [lsort [dict keys $members]] {
@@ -282,7 +287,7 @@ if {[catch {
     foreach key [lsort [dict keys $members]] {
       set clock [lindex $key 1]
       set latest [tcl::mathfunc::max {*}[dict get $members $key]]
-      if {$clock eq "clk_core"} {
+      if {$clock eq $core_clock} {
         set limit $core_insertion_limit
         lappend core_times {*}[dict get $members $key]
       } elseif {[string match clk_div* $clock]} {
@@ -298,22 +303,22 @@ if {[catch {
     }
     set skew [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
     if {$skew > $level_limit} {
-      fail [format "clk_core skew over the hierarchy %.1f ps, over %.0f ps" $skew $level_limit]
+      fail [format "%s skew over the hierarchy %.1f ps, over %.0f ps" $core_clock $skew $level_limit]
     } else {
-      pass [format "clk_core skew over the hierarchy %.1f ps, within %.0f ps" $skew $level_limit]
+      pass [format "%s skew over the hierarchy %.1f ps, within %.0f ps" $core_clock $skew $level_limit]
     }
   }
 
   foreach part $partitions {
-    if {![dict exists $members "$part clk_core"]} {
-      fail "$part has no register on clk_core"
+    if {![dict exists $members "$part $core_clock"]} {
+      fail "$part has no register on $core_clock"
       continue
     }
-    set offset [expr {[mean [dict get $members "$part clk_core"]] - $top_mean}]
+    set offset [expr {[mean [dict get $members "$part $core_clock"]] - $top_mean}]
     if {abs($offset) > $level_limit} {
-      fail [format "%s clk_core mean %.1f ps from the top's, over %.0f ps" $part $offset $level_limit]
+      fail [format "%s %s mean %.1f ps from the top's, over %.0f ps" $part $core_clock $offset $level_limit]
     } else {
-      pass [format "%s clk_core mean %.1f ps from the top's, within %.0f ps" $part $offset $level_limit]
+      pass [format "%s %s mean %.1f ps from the top's, within %.0f ps" $part $core_clock $offset $level_limit]
     }
   }
 
