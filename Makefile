@@ -69,7 +69,7 @@ chan-synth: $(CHAN_PKG)
 	@mkdir -p $(CHAN_DIR)
 	@$(RUN_STAGE) --name chan-synth --stamp $(CHAN_DIR)/1_synth.stamp \
 	  --log $(CHAN_DIR)/logs/1_synth.log --output $(CHAN_DIR)/1_synth.v \
-	  --input flow/txhm_chan/config.mk --input flow/txhm_chan/canonicalize.tcl \
+	  --input flow/txhm_chan/config.mk --input flow/txhm_chan/canonicalize.tcl --input flow/txhm_chan/fa_map.v \
 	  --input $(CHAN_PKG) --input $(CHAN_SDC) \
 	  $(foreach file,rtl/common/txhm_icg.sv $(CHAN_RTL),--input $(file)) \
 	  --value="$(DONT_USE)" --value="$(SYNTH_ARGS)" --value="$(ADDER_MAP)" -- \
@@ -137,10 +137,10 @@ chan-route: chan-groute
 # Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
 # extracted parasitics; a session with nothing to repair copies its database
 chan-eco: chan-route
-	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
-	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
-	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
-	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
+	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
+	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
+	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
+	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
 
 .PHONY: chan-cts chan-groute chan-route chan-eco
 
@@ -253,10 +253,10 @@ top-route: top-groute
 # Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
 # extracted parasitics; a session with nothing to repair copies its database
 top-eco: top-route
-	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_3_eco_shift_ss,eco.tcl,$(TOP_DIR)/9_2_eco_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_3_eco_shift_ss,eco.tcl,$(TOP_DIR)/9_2_eco_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 	$(call openroad_stage,top,9_5_eco_final,txhm_top/eco_final.tcl,$(TOP_DIR)/9_eco.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl flow/txhm_top/eco_clock_reach.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_eco TXHM_STAGE_OUT=9_5_eco_final TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-final: top-eco

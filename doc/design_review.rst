@@ -301,3 +301,47 @@ testbench (``test=NAME``).
      - The top routed with no violation (runs r14, r16, r18, r19 and
        r21);
        sign-off's routing check.
+   * - R25
+     - Both levels were synthesized with an empty adder map and
+       ``-noabc`` (run r01), and the first coarse pass of the flow's
+       hierarchical synthesis turns every product into a ``$macc``, so that
+       ``synth -booth`` finds nothing. Each 16 by 16 product of the fit is
+       then an array of adders: the partition held 73,436 cells and
+       9,231.9 um2 of standard cells (r21), and filled its frozen outline to
+       59.0% against 58%.
+     - moderate
+     - The products are Booth-encoded in the canonicalize step, and the
+       compressor trees of the fit and the regrowth filter use full-adder
+       cells. The partition outline is derived from the new cell area at
+       58% and 3:2.
+     - The candidates at placement (run r22) and the partition build of
+       run r23.
+   * - R26
+     - ``make check-flat`` in ``shift`` reported 118.4 ps of skew over the
+       hierarchy at SS on release 1.0's layouts. The latest sinks were scan
+       lockup latches, timed at their opening edge, which is the falling
+       edge. At every sink the tree brings that edge about 36 ps after the
+       rising one, so the figure added duty-cycle distortion to the skew.
+       The check also skipped every register behind a clock gate in
+       ``shift``, because OpenSTA passes no rising edge through a gate
+       whose enable is held at 1.
+     - serious
+     - The clock and flat checks time a latch at its closing edge, where
+       its hold is checked, the edge that the flip-flops are timed at. In
+       ``shift`` the flat check holds ``scan_mode`` only at the clock
+       muxes, so the gates pass the test clock, and a register without
+       one clock arrival fails it. A planted fault behind a gate must
+       fail it.
+     - ``make check-flat`` and ``check-flat-bad`` on release 1.0's layouts
+       (run r24): 95.6 ps in ``shift`` and 93.4 ps in ``func`` at SS, all
+       21,271 registers timed in ``shift``.
+   * - R28
+     - Survivor 16 of the top's mutant run (``txhm_chan_control.sv:73``,
+       ``busy_before``) changes only a start one cycle after ``elem_busy``
+       falls, which the top cannot send, and the partition bench has no
+       check for it.
+     - minor
+     - None yet. The testbenches are held fixed for release 1.1, so a
+       partition bench check waits for the next bench change. The
+       argument stands in the README.
+     - The top's mutant run of r21.

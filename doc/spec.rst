@@ -423,10 +423,10 @@ flip-flops each.
 Floorplan
 ---------
 
-The partition's outline was sized at RTL freeze from its synthesized cell
-area, grown for the scan flip-flops, taps, the clock tree and repair
-buffers, at 58% utilization of the finished layout and a height of 1.5 times
-its width, and is kept since (see Derived sizes). It has no macros.
+The partition's outline is sized from its synthesized cell area, grown
+for the scan flip-flops, taps, the clock tree and repair buffers, at 58%
+utilization of the finished layout and a height of 1.5 times its width
+(see Derived sizes). It has no macros.
 Its pins are on its east edge: ``cap_`` ports across from the capture pair,
 ``clk_core`` at mid-height, ``wb_`` and ``elem_`` ports above and below. The
 four instances stand in the corners of the top die: ``u_chan0`` north-west
@@ -451,26 +451,28 @@ M7. The partitions route on M1 to M6.
 Derived sizes
 ~~~~~~~~~~~~~
 
-The partition keeps the outline of the RTL freeze: the frozen cell area
-(8,725.8 um2 synthesized) grown by 1.044 for scan, taps, tree and repair, at
-58% utilization and a height of 1.5 times the width. The top die follows from
-it. The floorplan scripts derive every other size from the partition's LEF,
-the SRAMs' LEF and the top's synthesized netlist. The figures below are from
-the placement runs r15 (partition) and r16 (top), see ``runs/``. The release
-run r21 rebuilt both outlines unchanged. *Meiningen-TXHM as built*, which
-``make doc-as-built`` generates from the layouts, gives the floorplan, cells,
-macros, pins, power grid and clock trees of both levels. Its present
-edition reads the released layouts of r21 (release 1.0).
+The partition's core is its synthesized cell area plus the area that the
+scan swap adds (each ``DFFHQN`` becomes the wider ``SDFH``), grown by 1.013
+for taps, tree and repair, at 58% and 1.5:1. The growth is release 1.0's:
+9,183.5 um2 after the scan swap became 9,298.5 um2 of cells and taps on the
+routed layout (run r21). The top die follows from the partition. The
+floorplan scripts derive every other size from the partition's LEF, the
+SRAMs' LEF and the top's synthesized netlist. *Meiningen-TXHM as built*,
+which ``make doc-as-built`` generates from the layouts, gives the
+floorplan, cells, macros, pins, power grid and clock trees of both levels.
+Its present edition reads the released layouts of r21 (release 1.0).
 
 ============================== ===================================================
 size                           derivation and figure
 ============================== ===================================================
-partition core                 8,725.8 um2 x 1.044 / 0.58 = 15,706 um2 at 1.5:1 on
-                               the 0.432 um grid in whole rows:
-                               102.384 x 153.900 um
+partition core                 (7,340.2 + 275.6) um2 x 1.013 / 0.58 = 13,301 um2
+                               at 1.5:1, the width on the 0.432 um grid and the
+                               height in whole row pairs: 94.176 x 141.480 um
+                               (run r23)
 partition outline              core plus 1.296 um on each side and about 1.08 um at
-                               the top and bottom: 104.976 x 156.072 um
-                               (16,383.8 um2, within the 16,400 um2 of the limits)
+                               the top and bottom: 96.768 x 143.640 um
+                               (13,899.8 um2, within the 16,400 um2 of the limits;
+                               release 1.0: 104.976 x 156.072 um)
 capture channel                11.88 um between a partition and its capture pair
 capture pair                   2 x 42 um SRAMs with 0.576 um (12 M4 pitches)
                                between them

@@ -46,13 +46,51 @@ proc macro_chain {net from_x from_y pin name} {
     lappend insts $buffer
   }
   $pin connect $previous
+  estimate_nets [concat [list $net] $nets]
   return [list $insts $nets]
+}
+
+# Estimate the wires of the nets that an edit changed, and only those. A full
+# estimate and the timing update after it took 9 s for each trial chain. The
+# new estimate alone leaves the driver's delay as it was, and only a pin
+# connected to the net makes the timer compute it again.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      error "cts: net [$net getName] is not in the timing graph"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+}
+
+# Print a progress line with the time since the last one
+set cts_start [clock milliseconds]
+set cts_last $cts_start
+proc progress {message} {
+  global cts_start cts_last
+  set now [clock milliseconds]
+  puts [format "cts: %s, %.1f s (%.0f s in all)" $message [expr {($now - $cts_last) / 1000.0}] \
+    [expr {($now - $cts_start) / 1000.0}]]
+  set cts_last $now
+}
+
+# Take a pin off its net. The timer retimes a net's driver when a load is
+# connected, not when one is disconnected, so the pin is connected once more
+# for a moment to leave the driver marked.
+proc detach_pin {pin} {
+  set net [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  $pin disconnect
+  estimate_nets [list $net]
 }
 
 # Take a chain out again
 proc remove_chain {chain pin} {
   lassign $chain insts nets
   $pin disconnect
+  detach_pin [[lindex $insts 0] findITerm A]
   foreach inst $insts {
     odb::dbInst_destroy $inst
   }
@@ -90,6 +128,7 @@ foreach {name default} {cts_port_buffer {} cts_extra_options {} cts_balanced_gat
 read_physical
 load_stage $build_dir/5_2_place.odb
 estimate_parasitics -placement
+progress "placement read"
 
 # Take the SRAM clock pins and the test inputs of the clock muxes off the tree
 # until the register tree is built, and note the registers on the same clock net
@@ -152,6 +191,7 @@ if {$gate_count != $clock_gate_count} {
   error "cts: found $gate_count divider gates, expected $clock_gate_count"
 }
 detailed_placement
+progress "divider placed"
 
 # Drive the clock port's loads from one strong buffer at the pin. The port's
 # driving cell took 78 ps into the port net's 23 fF at the top.
@@ -178,6 +218,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$cts_extra_options
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+progress "trees built"
 
 # Join each held pin to the leaf net of the nearest register, so that an SRAM
 # is clocked with the registers around it. Pins of the chained masters get a
@@ -221,6 +262,8 @@ foreach pin $held_pins {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+progress "held pins joined, constraints read"
+
 # Feed each hardened block's clock pin from the register tree, at the arrival
 # that puts its own registers at the mean arrival of the registers here, and
 # each chained SRAM's at that mean. The builder's own balancing put a 600 ps
@@ -243,22 +286,46 @@ proc late_arrival {pin clock_name} {
   return $found
 }
 
-# Arrivals of the registers of a clock. Registers behind a gate also see the
-# master clock, so the master's own are those with no other clock.
-proc clock_arrivals {clock_name} {
-  global clock_port cts_chained_masters
+# Time the whole design from scratch, as after a full estimate. Once chains
+# had been timed net by net, an incremental full update failed an assertion
+# in RequiredCmp::requiredsSave, and an update up to a pin's level crashed in
+# Genclks::copyGenClkSrcPaths after the gate's clock pin had moved.
+proc search_again {} {
+  sta::arrivals_invalid
   sta::worst_slack_cmd max
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    set master_name [get_property [get_cells -of_objects $pin] ref_name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {[string match ICG* $master_name] || ([$master isBlock] && $master_name ni $cts_chained_masters)} {
-      continue
+}
+
+# Arrivals of the registers of a clock. Registers behind a gate also see the
+# master clock, so the master's own are those with no other clock. The sinks
+# and their clocks are listed once, except the chained SRAMs, whose clocks
+# change as they are chained.
+proc clock_arrivals {clock_name} {
+  global clock_port cts_chained_masters clock_sinks
+  if {![info exists clock_sinks]} {
+    search_again
+    set clock_sinks {}
+    foreach pin [all_registers -clock_pins] {
+      set master_name [get_property [get_cells -of_objects $pin] ref_name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {[string match ICG* $master_name] || ([$master isBlock] && $master_name ni $cts_chained_masters)} {
+        continue
+      }
+      set clocks [expr {$master_name in $cts_chained_masters ? "chained" : [lmap clock [get_property $pin clocks] {get_name $clock}]}]
+      lappend clock_sinks [list $pin $clocks]
     }
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  }
+  set times {}
+  foreach sink $clock_sinks {
+    lassign $sink pin clocks
+    if {$clocks eq "chained"} {
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    }
     if {$clock_name ni $clocks || ($clock_name eq $clock_port && [llength $clocks] > 1)} {
       continue
     }
+
+    # Bring the arrivals up to the pin's level, which the path iterator does not do
+    get_property $pin arrival_max_rise
     set time [late_arrival $pin $clock_name]
     if {$time ne ""} {
       lappend times $time
@@ -279,8 +346,10 @@ proc register_mean {{clock_name ""}} {
 proc pin_arrival {pin} {
   global cts_balanced_gates clock_port
   set sta_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  # Time a gate's pin from scratch, but only up to its own level
   if {[[$pin getInst] getName] in $cts_balanced_gates} {
-    sta::worst_slack_cmd max
+    sta::arrivals_invalid
+    get_property $sta_pin arrival_max_rise
     return [late_arrival $sta_pin $clock_port]
   }
   return [get_property $sta_pin arrival_max_rise]
@@ -290,11 +359,11 @@ proc pin_arrival {pin} {
 # would give. Time the first, rank again with the estimate's error at it, and
 # try the best few of the new ranking. Keep the one closest to the target.
 proc chain_to_target {pin target tag tree_nets} {
-  global cts_macro_tries
+  global cts_macro_tries cts_balanced_gates
   # A gate stays on the tree until here. Timed with its clock pin open, the
   # generated clock behind it crashed OpenSTA in Genclks::copyGenClkSrcPaths.
   if {[$pin getNet] ne "NULL"} {
-    $pin disconnect
+    detach_pin $pin
   }
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -317,7 +386,6 @@ proc chain_to_target {pin target tag tree_nets} {
       }
       lappend tried $driver_name
       set chain [macro_chain $net $x $y $pin $tag]
-      estimate_parasitics -placement
       set arrival [pin_arrival $pin]
       if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
         set best [list [expr {abs($arrival - $target)}] $candidate $arrival [llength [lindex $chain 0]]]
@@ -335,6 +403,12 @@ proc chain_to_target {pin target tag tree_nets} {
   lassign $best error candidate arrival length
   lassign $candidate error driver_name net x y
   set chain [macro_chain $net $x $y $pin $tag]
+
+  # Bring the generated clock behind a gate up to date with a full search,
+  # because the trials timed only the gate's clock pin
+  if {[[$pin getInst] getName] in $cts_balanced_gates} {
+    search_again
+  }
   return [list $chain $driver_name $length]
 }
 
@@ -377,6 +451,7 @@ foreach item $cts_balanced_muxes {
   lappend macro_pins $pin
   dict set chained $pin $insertion
 }
+progress "gate and mux insertions measured"
 
 if {[llength $macro_pins] > 0} {
   set tree_nets {}
@@ -415,12 +490,12 @@ if {[llength $macro_pins] > 0} {
       }
       lassign [chain_to_target $pin $target $tag $tree_nets] chain driver_name length
       dict set chains $pin $chain
-      estimate_parasitics -placement
       puts $report [format "%-20s insertion %.1f target %.1f pin arrival %.1f from %s through %d buffers" \
         $name $insertion $target [pin_arrival $pin] $driver_name $length]
     }
     detailed_placement
     estimate_parasitics -placement
+    progress "chain pass $pass"
   }
   set mean [register_mean]
   puts $report [format "legalized: register mean arrival at SS %.1f ps" $mean]
@@ -429,16 +504,19 @@ if {[llength $macro_pins] > 0} {
     puts $report [format "%-20s target %.1f pin arrival %.1f" [[$pin getInst] getName] $target [pin_arrival $pin]]
   }
   close $report
+  progress "chains legalized"
 }
 
 # Balance further where a level asks for it
 if {$cts_chain_hook ne ""} {
   source $cts_chain_hook
+  progress "balance hook done"
 }
 
 report_clock_skew -digits 1 > [report_file 6_cts_skew_before_repair.rpt]
 report_clock_latency -digits 1 >> [report_file 6_cts_skew_before_repair.rpt]
 report_stage_timing 6_cts_before_repair "After the tree, before repair: placement parasitics, propagated clocks"
+progress "reports before repair written"
 
 # Repair slew, then setup. Hold is repaired in sessions of one corner each,
 # because with two corners loaded a divided clock takes the slow latency up to
@@ -446,9 +524,11 @@ report_stage_timing 6_cts_before_repair "After the tree, before repair: placemen
 set test_ports [get_ports $test_enables]
 unset_case_analysis $test_ports
 repair_design
+progress "design repaired"
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
+progress "setup repaired"
 if {[catch {check_placement -verbose -report_file_name [report_file 6_cts_placement_violations.rpt]} message]} {
   error "cts: placement is not legal, $message"
 }
@@ -461,3 +541,4 @@ report_clock_skew -digits 1 > [report_file 6_cts_skew.rpt]
 report_clock_latency -digits 1 >> [report_file 6_cts_skew.rpt]
 
 write_stage 6_1_cts
+progress "done"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] closure_common.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
 
 set corner $::env(TXHM_CORNER)
 set mode $::env(TXHM_MODE)
@@ -13,7 +14,20 @@ load_stage $build_dir/$stage_in.odb $corner
 if {![design_is_routed -verbose]} {
   error "eco: $stage_in has unrouted nets"
 }
-extract_routed $build_dir/${stage_out}_before.spef
+
+# Time with the parasitics written when the database was routed. Extraction
+# in this session would rewrite every wire without the router's patches, so a
+# database written after it needs a new route.
+set routed_spef $build_dir/$stage_in.spef
+set extracted [expr {![file exists $routed_spef]}]
+if {$extracted} {
+  extract_routed $build_dir/${stage_out}_before.spef
+} else {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $routed_spef
+  }
+  puts "flow: read $routed_spef"
+}
 report_stage_timing ${stage_out}_before "Routed, before the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
 
 # Skip the round when setup and hold are met at this corner, the shift paths
@@ -26,10 +40,36 @@ set hold_slack [sta::worst_slack_cmd min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $drv_count]
+proc pass_on_parasitics {} {
+  global build_dir stage_in stage_out routed_spef extracted
+  if {!$extracted} {
+    file copy -force $routed_spef $build_dir/$stage_out.spef
+  }
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0} {
   puts "eco: nothing to repair"
   file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
+  pass_on_parasitics
   exit
+}
+
+# Slow the failing hold paths in func mode by threshold swaps first, which
+# need no new route. A cell is swapped only while its paths keep 100 ps of
+# setup slack at this corner, and the session at SS times setup again.
+set eco_swap_guard 100.0
+if {$mode eq "func" && !$extracted && $setup_slack >= 0 && $drv_count == 0} {
+  set swaps [swap_hold_cells $eco_hold_margin $eco_swap_guard]
+  set hold_slack [sta::worst_slack_cmd min]
+  set setup_slack [sta::worst_slack_cmd max]
+  puts [format "eco: %d cells slowed, worst setup %.1f ps, worst hold %.1f ps" $swaps \
+    [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
+  if {$swaps > 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    hold_scan_enable
+    write_stage $stage_out
+    pass_on_parasitics
+    report_stage_timing $stage_out "Routed, after threshold swaps in $mode mode at $corner: routed parasitics, propagated clocks"
+    exit
+  }
 }
 
 # Note every instance and its master, so that only new and resized cells move

@@ -10,15 +10,23 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 read_constraints
 
-# Sum the synthesized cell area
+# Sum the synthesized cell area, and the area that the scan swap will add
+proc master_area {master} {
+  return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
 set cell_area 0.0
 set cell_count 0
+set scan_area 0.0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + [master_area $master]}]
   incr cell_count
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavor]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
+    set scan_area [expr {$scan_area + [master_area $scan_master] - [master_area $master]}]
+  }
 }
-puts [format "floorplan: %d cells, %.1f um2 synthesized" $cell_count $cell_area]
+puts [format "floorplan: %d cells, %.1f um2 synthesized, %.1f um2 more with scan" $cell_count $cell_area $scan_area]
 
 # Find the site and the grids that the outline must follow
 set site [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite asap7sc7p5t]
@@ -32,14 +40,11 @@ set pin_pitch [to_um [[$tech findLayer $pin_layer] getPitch]]
 set x_step [expr {8 * $site_width}]
 set y_step [expr {2 * $row_height}]
 
-# Keep the outline of the RTL freeze, which the top's floorplan is built around.
-# The cell area grown for scan, taps, tree and repair at the target utilization
-# gives the outline that the floorplan check holds it to.
-set core_area [expr {$cell_area * $area_growth / $utilization}]
-lassign $frozen_core core_width core_height
-puts [format "floorplan: frozen core %.3f x %.3f um, %.3f x %.3f um from the cell area" $core_width $core_height \
-  [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $x_step] \
-  [snap_up [expr {sqrt($core_area / $aspect_ratio) * $aspect_ratio}] $y_step]]
+# Size the core from the scan netlist, grown for taps, tree and repair, at the
+# target utilization and aspect
+set core_area [expr {($cell_area + $scan_area) * $area_growth / $utilization}]
+set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $x_step]
+set core_height [snap_up [expr {$core_area / $core_width}] $y_step]
 set margin_x [snap_up $core_margin $x_step]
 set margin_y [snap_up $core_margin $y_step]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -52,8 +57,8 @@ set pitch_nm [expr {round($pin_pitch * 1000)}]
 set residue_nm [expr {round(2 * $track_offset * 1000) % $pitch_nm}]
 incr die_height_nm [expr {($residue_nm - $die_height_nm % $pitch_nm + $pitch_nm) % $pitch_nm}]
 set die_height [expr {$die_height_nm / 1000.0}]
-puts [format "floorplan: core %.3f x %.3f um from %.1f um2 x %.2f / %.2f, die %.3f x %.3f um" \
-  $core_width $core_height $cell_area $area_growth $utilization $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um from (%.1f + %.1f) um2 x %.3f / %.2f, die %.3f x %.3f um" \
+  $core_width $core_height $cell_area $scan_area $area_growth $utilization $die_width $die_height]
 
 # Create the outline, rows and tracks
 initialize_floorplan -site asap7sc7p5t \
@@ -177,6 +182,7 @@ tapcell -distance $tap_distance \
 set report [open [report_file 2_floorplan.rpt] w]
 puts $report [format "synthesized_cells %d" $cell_count]
 puts $report [format "synthesized_area_um2 %.1f" $cell_area]
+puts $report [format "scan_area_um2 %.1f" $scan_area]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "capture_stack_bottom_um %.3f" $stack_bottom]

@@ -20,3 +20,7 @@ puts "route: $violations violations after detailed routing"
 # router's own session.
 check_antennas -report_file [report_file 8_route_antennas.rpt]
 write_stage 8_route
+
+# Extract after the database is written, because extraction drops the
+# router's patches, and leave the parasitics for the ECO sessions
+extract_routed $build_dir/8_route.spef

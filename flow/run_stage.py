@@ -64,8 +64,10 @@ def main():
             sys.exit(f"{args.name}: stopped")
         signal.signal(signal.SIGTERM, stop)
         signal.signal(signal.SIGINT, stop)
+        # Write each line as it comes, so that the log shows a stage's progress
         for line in process.stdout:
             log.write(line)
+            log.flush()
             if os.environ.get("STAGE_VERBOSE") == "1":
                 sys.stdout.write(line)
         status = process.wait()

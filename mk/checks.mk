@@ -93,11 +93,14 @@ check-crossings-bad:
 	  TXHM_CHECK_FAULT=tests/cases/check_crossings_bad.tcl,$(openroad_check) scripts/crossing_report.tcl,\
 	  "clk_core to clk_div4: [0-9]* wired registers untimed" "clk_div4 to clk_core setup slack -")
 
-# A slow clock tree in u_chan2, a missing partition SPEF, and the top's SPEF
-# given for the partitions
+# A slow clock tree in u_chan2, a slow tree behind its clk_div2 gate in shift
+# mode, a missing partition SPEF, and the top's SPEF given for the partitions
 check-flat-bad:
 	$(call run_bad,sta_flat,$(FLAT_REPORTS)/bad/sta_flat_fault.log,$(flat_env) \
 	  TXHM_CHECK_FAULT=tests/cases/check_flat_bad.tcl,$(sta_check) scripts/sta_flat.tcl,"u_chan2 clk_core mean")
+	$(call run_bad,sta_flat,$(FLAT_REPORTS)/bad/sta_flat_gated.log,$(flat_env) TXHM_MODE=shift \
+	  TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_CHECK_FAULT=tests/cases/check_flat_bad_gated.tcl,$(sta_check) scripts/sta_flat.tcl,\
+	  "u_chan2 clk_scan insertion" "clk_scan skew over the hierarchy")
 	$(call run_bad,sta_flat,$(FLAT_REPORTS)/bad/sta_flat_missing.log,$(flat_env) \
 	  TXHM_FLAT_CHAN_SPEF=$(FLAT_REPORTS)/bad/missing.spef,$(sta_check) scripts/sta_flat.tcl,"no input")
 	$(call run_bad,sta_flat,$(FLAT_REPORTS)/bad/sta_flat_wrong_spef.log,$(flat_env) \

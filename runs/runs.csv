@@ -23,3 +23,12 @@ r19,2026-12-24,0e2a431,txhm_top,final,4,35421,5341.2,74.5,29.1,0.0,6.2,0,0,signo
 r20,2026-12-24,3f1a864,txhm_top,final,4,,,,32.1,,6.1,0,0,leaf split in the last ECO round (13 registers onto clkbuf_split_1); routed with 0 violations; flow extraction only (setup SS, shift hold FF); its sign-off run did not finish before the session ended and the build folder was lost
 r21,2026-12-24,395fe68,txhm_chan,final,4,73436,9231.9,59.0,18.4,0.0,7.1,0,0,release run (make signoff from a clean checkout): partition identical to r15; signoff run and signoff run --release SIGNOFF PASS; every own check passes; the top is in the row below
 r21,2026-12-24,395fe68,txhm_top,final,4,35421,5341.7,74.5,32.1,0.0,6.1,0,0,release run (make signoff from a clean checkout; top resumed in the same clone): signoff run SIGNOFF PASS with 30 checks; clock-pin slew 51.1 ps at TT; every own check passes (28 steps); release 1.0
+r22a,2026-12-24,after efded15,txhm_chan,5_2_place,4,62783,7845.6,,12.1,0.0,,,,Booth in the canonicalize hook; -noabc; clk_core +40.9; SLVT 24.0%
+r22b,2026-12-24,after efded15,txhm_chan,5_2_place,4,62853,7807.2,,4.8,0.0,,,,Booth; abc -fast; clk_core +31.3; SLVT 20.5%
+r22c,2026-12-24,after efded15,txhm_chan,5_2_place,4,,,,-316.6,-99868.0,,,,Booth with the platform adder map; placement repair stopped; ripple carries from extract_fa (-1004.0 ps at global placement)
+r22d,2026-12-24,after efded15,txhm_chan,5_2_place,4,64262,7686.8,,-23.6,-352.0,,,,Booth with FAx1 compressors everywhere; -noabc; clk_core -11.9
+r22e,2026-12-24,after efded15,txhm_chan,5_2_place,4,63456,7636.8,,-13.2,-124.8,,,,Booth with FAx1 compressors in the fit and regrowth filter; -noabc; clk_core +46.0; SLVT 13.7%; taken
+r22f,2026-12-24,after efded15,txhm_chan,5_2_place,4,63299,7585.3,,-15.4,-373.2,,,,as r22d with abc -fast; clk_core -12.8
+r22g,2026-12-24,after efded15,txhm_chan,5_2_place,4,65030,7764.4,,-14.2,-373.6,,,,as r22d with Han-Carlson carry trees; clk_core -11.3
+r22t,2026-12-24,after efded15,txhm_top,5_2_place,4,34797,4972.3,,29.7,0.0,,,,top with abc -fast on r21's partition views; no area gain; the top keeps -noabc
+r24,2026-12-24,this commit,txhm_top,final,4,,,,545.5,,25.7,,,make check-flat on r21's layouts with latches at their closing edge and the gated registers timed in shift: clk_scan skew 95.6 ps (was 118.4); shift setup and hold at SS

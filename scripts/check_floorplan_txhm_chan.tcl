@@ -11,19 +11,22 @@ if {[llength $macros] > 0} {
 set report [open $build_dir/reports/2_floorplan.rpt]
 set plan [read $report]
 close $report
-regexp {synthesized_area_um2 ([\d.]+)} $plan -> synthesized_area
+if {![regexp {synthesized_area_um2 ([\d.]+)} $plan -> synthesized_area] ||
+    ![regexp {scan_area_um2 ([\d.]+)} $plan -> scan_area]} {
+  error "no synthesized or scan area in the floorplan report"
+}
 regexp {capture_stack_bottom_um ([\d.]+)} $plan -> stack_bottom
 lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set sized_area [expr {$synthesized_area * $area_growth / $utilization}]
+set sized_area [expr {($synthesized_area + $scan_area) * $area_growth / $utilization}]
 set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
 if {abs($core_area / $sized_area - 1.0) > 0.05} {
   fail [format "core %.0f um2, not %.0f um2 from the synthesized area" $core_area $sized_area]
 } elseif {abs($aspect - $aspect_ratio) > 0.05} {
   fail [format "core height over width %.3f, not %.2f" $aspect $aspect_ratio]
 } else {
-  pass [format "core %.0f um2 = %.0f um2 x %.2f / %.2f, height over width %.3f" \
-    $core_area $synthesized_area $area_growth $utilization $aspect]
+  pass [format "core %.0f um2 = (%.0f + %.0f) um2 x %.3f / %.2f, height over width %.3f" \
+    $core_area $synthesized_area $scan_area $area_growth $utilization $aspect]
 }
 
 # Check the utilization of placed cells and taps. The 58% target is that of

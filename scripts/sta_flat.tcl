@@ -67,18 +67,29 @@ proc instance_of {pin_name} {
   return [string range $pin_name 0 [expr {$cut - 1}]]
 }
 
-# Find the clock edge that launches a register
-proc active_edge {vertex} {
-  set active ""
+# Find the clock edge at which a register's arrival counts for skew: the
+# launching edge of a flop, and the closing edge of a latch. A scan lockup
+# latch opens on the falling edge, and the tree's buffers bring that edge
+# about 36 ps after the rising one at SS, so its opening edge against the
+# flops' rising edge would add duty-cycle distortion to the skew. Hold at
+# the latch is checked at the closing edge, the same edge as the flops'.
+# A latch also returns its opening edge.
+proc skew_edge {vertex} {
+  set found ""
+  set opening ""
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
     set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    set from [[lindex [$edge timing_arcs] 0] from_edge_name]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set found $from
+    } elseif {[$edge role] eq "Latch En to Q"} {
+      set found [expr {$from eq "rise" ? "fall" : "rise"}]
+      set opening $from
     }
   }
   $edges finish
-  return $active
+  return [list $found $opening]
 }
 
 # Return the late clock arrival of one edge at a pin, in ps, for each clock
@@ -156,6 +167,21 @@ if {[catch {
     set_propagated_clock $partition_clocks
     set_clock_uncertainty -setup 25 $partition_clocks
     set_clock_uncertainty -hold 10 $partition_clocks
+  } else {
+    # In shift mode scan_mode holds every clock gate open, and OpenSTA passes
+    # no rising edge through a gate whose enable is held at 1, so the
+    # registers behind the gates would go untimed. scan_mode is held at 1
+    # at the clock muxes only, and the gates' test enables are left free,
+    # so that the gates pass the test clock as they pass clk_core in func.
+    set selects {}
+    foreach mux {u_smp_clock_mux u_apb_clock_mux} {
+      lappend selects {*}[get_pins -quiet [list $mux/u_select_inv/A $mux/u_mux/B2]]
+    }
+    if {[llength $selects] != 4} {
+      error "found [llength $selects] clock mux select pins, not 4"
+    }
+    unset_case_analysis [get_ports scan_mode]
+    set_case_analysis 1 $selects
   }
 
   # Read the parasitics of the top and of each partition instance
@@ -240,31 +266,50 @@ if {[catch {
 
   # Collect the late arrival at every register, by level
   set arrival {}
+  set latches {}
+  set unclocked {}
   foreach pin [all_registers -clock_pins] {
     set instance [$pin instance]
     if {[string match ICG* [[$instance cell] name]]} {
       continue
     }
-    set edge [active_edge [lindex [$pin vertices] 0]]
-    if {$edge eq ""} {
-      continue
-    }
-    set clocks [late_arrivals $pin $edge]
+    lassign [skew_edge [lindex [$pin vertices] 0]] edge opening
+    set clocks [expr {$edge eq "" ? {} : [late_arrivals $pin $edge]}]
     set generated [lsearch -all -inline -not -exact [dict keys $clocks] $core_clock]
     if {[llength $generated] == 1} {
       set clock [lindex $generated 0]
     } elseif {[llength $generated] == 0 && [dict exists $clocks $core_clock]} {
       set clock $core_clock
     } else {
+      lappend unclocked [get_full_name $pin]
       continue
+    }
+    set time [dict get $clocks $clock]
+    if {$opening ne ""} {
+      set opened [late_arrivals $pin $opening]
+      if {[dict exists $opened $clock]} {
+        lappend latches [list $time [dict get $opened $clock] [get_full_name $instance]]
+      }
     }
     set name [get_full_name $instance]
     set level [lindex [split $name /] 0]
     if {$level ni $partitions} {
       set level top
     }
-    dict set arrival $name [dict get $clocks $clock]
-    dict lappend members "$level $clock" [dict get $clocks $clock]
+    dict set arrival $name $time
+    dict lappend members "$level $clock" $time
+  }
+  if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] register clock pins without one clock arrival, first [lindex $unclocked 0]"
+  }
+
+  # Show the latches' two edges, whose difference is the tree's duty-cycle distortion
+  if {[llength $latches] > 0} {
+    set closing_times [lmap latch $latches {lindex $latch 0}]
+    set latest [lindex [lsort -real -index 1 $latches] end]
+    say [format "latches %d, closing edge %.1f to %.1f ps, latest opening edge %.1f ps at %s" \
+      [llength $latches] [tcl::mathfunc::min {*}$closing_times] [tcl::mathfunc::max {*}$closing_times] \
+      [lindex $latest 1] [lindex $latest 2]]
   }
 
   # Compare each partition's core-clock registers with the top's

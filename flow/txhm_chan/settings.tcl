@@ -7,12 +7,11 @@ set ocv_derate 0.05
 
 # Floorplan
 set utilization 0.58
-# Growth of cell area from synthesis to the finished layout, from the first
-# routed run (r08: 8,672.6 um2 synthesized, 9,056 um2 final)
-set area_growth 1.044
+# Growth of cell area from the scan netlist to the routed layout, taps, tree
+# and repair included (r21: 9,183.5 um2 after the scan swap, 9,298.5 um2 of
+# cells and taps routed)
+set area_growth 1.013
 set aspect_ratio 1.5
-# Core outline at RTL freeze (r12): the frozen cell area at 58% and 3:2
-set frozen_core {102.384 153.900}
 set core_margin 1.08
 set pin_layer M4
 set pin_length 0.192

@@ -32,13 +32,16 @@ proc list_tree_nets {} {
 # Chain again each pin that is off its target, until no pin moves. The chains'
 # first buffers load the tree nets, so one pass moved the register mean by
 # 20 ps after its targets were set, and in r16 left the SRAM and partition
-# pins up to 37 ps early and 42 ps late after routing.
+# pins up to 37 ps early and 42 ps late after routing. A pin whose new chain
+# has the old source and length has not moved, and a pass in which no pin
+# moved would only repeat itself.
 proc rebalance {label} {
   global macro_pins chained chains tree_nets cts_macro_tolerance report cts_balance_passes clock_port
   for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
     set mean [register_mean]
     puts $report [format "%s pass %d: register mean arrival at SS %.1f ps" $label $pass $mean]
     set moved 0
+    set chained_again 0
     foreach pin $macro_pins {
       set name [[$pin getInst] getName]
       set target [expr {$mean - [dict get $chained $pin]}]
@@ -51,17 +54,23 @@ proc rebalance {label} {
         puts $report [format "  %-28s target %.1f, %.1f from the port, no earlier source" $name $target $arrival]
         continue
       }
-      remove_chain [dict get $chains $pin] $pin
+      set old_chain [dict get $chains $pin]
+      set old_source [chain_source $old_chain]
+      set old_length [llength [lindex $old_chain 0]]
+      remove_chain $old_chain $pin
       regsub -all {[^A-Za-z0-9_]} $name _ tag
       lassign [chain_to_target $pin $target $tag $tree_nets] chain driver_name length
       dict set chains $pin $chain
-      estimate_parasitics -placement
       puts $report [format "  %-28s target %.1f was %.1f, now %.1f from %s through %d buffers" \
         $name $target $arrival [pin_arrival $pin] $driver_name $length]
-      incr moved
+      incr chained_again
+      if {[chain_source $chain] ne $old_source || $length != $old_length} {
+        incr moved
+      }
     }
     detailed_placement
     estimate_parasitics -placement
+    progress "$label pass $pass, $chained_again pins chained again, $moved moved"
     if {$moved == 0} {
       break
     }
@@ -115,6 +124,9 @@ proc raise_tree {} {
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # Search in full, because the new buffer lies on the divider gate's clock path
+  search_again
 }
 
 if {![info exists cts_balance_passes]} {
@@ -136,6 +148,7 @@ while {$deficit > 0 && $raise_count < $cts_raise_limit} {
   set after [register_mean]
   puts $report [format "raised the register tree by buffer %d: mean %.1f to %.1f ps" $raise_count $before $after]
   set tree_nets [list_tree_nets]
+  progress "tree raised by buffer $raise_count"
   set deficit [expr {$deficit - ($after - $before)}]
   if {$deficit <= [expr {($after - $before) / 2.0}]} {
     break
@@ -171,6 +184,7 @@ foreach inst [[block] getInsts] {
 if {[dict size $leaf_times] == 0} {
   error "cts: no clk_core leaf buffer found"
 }
+progress "[dict size $leaf_times] clk_core leaves timed"
 
 # Feed each late leaf by a chain from an earlier tree net, at the arrival that
 # puts its registers at the mean
@@ -185,7 +199,6 @@ dict for {leaf_name times} $leaf_times {
   set insertion [expr {$leaf_mean - [pin_arrival $input]}]
   set candidates [lsearch -all -inline -not -index 0 $tree_nets $leaf_name]
   lassign [chain_to_target $input [expr {$mean - $insertion}] $leaf_name $candidates] chain driver_name length
-  estimate_parasitics -placement
   set after {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -197,6 +210,7 @@ dict for {leaf_name times} $leaf_times {
 }
 detailed_placement
 estimate_parasitics -placement
+progress "late leaves fed"
 
 # The fed leaves moved the mean: chain the pins to it again, and report
 # where every pin ends

@@ -17,21 +17,30 @@ register interface.
 ![Top after routing](doc/layout_top.png)
 
 Release 1.0 is commit 395fe68, and the design is **signed off** at both
-levels. The release run r21 was one `make signoff` from a clean checkout of
-that commit with an empty build folder (`runs/r21_release.rst`). Its
-`signoff run` ends SIGNOFF PASS at the partition (27 checks) and at the top
-(30 checks), in `func` and `shift` at every corner, `signoff run --release`
-ends SIGNOFF PASS at both levels, and all 28 steps of the run passed, the
-project's own checks and their planted faults included. Since the release
-the flat timing check (`make check-flat`) also reads the `shift`
-constraints. On r21's layouts it meets setup and hold in `shift` at SS and
-FF, but the scan clock's skew over the whole hierarchy is 118.4 ps at SS
-against 100, because in `shift` the partitions' divided-clock registers
-join that clock. That miss, the partition's utilization of 59.0% against
-the planned 58%, and two model tests of `MU_SHIFT` values that the
-interface no longer gives, which fail and stay in, are listed in
-`signoff/pending`. Six mutants survive the top's
-testbench of release 1.0, and a check added since catches one of them (see Verification).
+levels. Its release run r21 started as one `make signoff` from a clean
+checkout of that commit with an empty build folder, but the end of a
+session interrupted it during the top's ECO, and it was resumed in the same
+clone from its stamps (`runs/r21_release.rst`). It is therefore not an
+uninterrupted clean rebuild. Its `signoff run` ends SIGNOFF PASS at the
+partition (27 checks) and at the top (30 checks), in `func` and `shift` at
+every corner, `signoff run --release` ends SIGNOFF PASS at both levels, and
+all 28 steps of the run passed, the project's own checks and their planted
+faults included.
+
+Release 1.1 is in progress and has no release run yet. It keeps the RTL,
+the constraints and the testbenches of release 1.0 and recovers area and
+power in synthesis: the partition's products are Booth-encoded, the
+compressor trees of its fit and regrowth filter use full-adder cells
+(r22), and its outline is derived from the new area. The partition build
+of this commit is r23 (see the table below). The flat timing check now
+times the lockup latches at their closing edge and, in `shift`, the
+registers behind the clock gates, which it had skipped; on release 1.0's
+layouts the scan clock's skew over the hierarchy is then 95.6 ps against
+100 (r24). Open items are listed in `signoff/pending`: the two model tests
+of `MU_SHIFT` values that the interface no longer gives, which fail and
+stay in, and the items of release 1.1 that are not yet met. Six mutants
+survived the top's testbench of release 1.0, and a check added since
+catches one of them (see Verification).
 
 ## Targets and results
 
