@@ -335,6 +335,20 @@ testbench (``test=NAME``).
      - ``make check-flat`` and ``check-flat-bad`` on release 1.0's layouts
        (run r24): 95.6 ps in ``shift`` and 93.4 ps in ``func`` at SS, all
        21,271 registers timed in ``shift``.
+   * - R27
+     - A clean ``make signoff`` took 5 h 30 min on a 15-core machine, and
+       release 1.0's run r21 about nine hours with one resume. The top's
+       tree stage re-estimated every wire and retimed the whole design for
+       each of 856 trial chains (49 to 100 minutes), and each top ECO
+       session with any change rerouted the whole block (three sessions,
+       37 to 72 minutes each).
+     - serious
+     - The tree stage estimates only the nets that a trial changes (the
+       same database as r21's in 10 minutes). ECO sessions time from the
+       routed SPEF and mend ``func`` hold misses by threshold swaps, which
+       need no route. Repair-only top sessions with one reroute at the end
+       are designed and not yet run.
+     - Stage times of r21 against r23 (partition) and r25 (top).
    * - R28
      - Survivor 16 of the top's mutant run (``txhm_chan_control.sv:73``,
        ``busy_before``) changes only a start one cycle after ``elem_busy``

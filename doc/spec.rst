@@ -452,10 +452,12 @@ Derived sizes
 ~~~~~~~~~~~~~
 
 The partition's core is its synthesized cell area plus the area that the
-scan swap adds (each ``DFFHQN`` becomes the wider ``SDFH``), grown by 1.013
-for taps, tree and repair, at 58% and 1.5:1. The growth is release 1.0's:
-9,183.5 um2 after the scan swap became 9,298.5 um2 of cells and taps on the
-routed layout (run r21). The top die follows from the partition. The
+scan swap adds (each ``DFFHQN`` becomes the wider ``SDFH``), grown by 1.030
+for taps, tree and repair, at 58% and 1.5:1. The growth is that of the
+partition build r23: 7,615.8 um2 after the scan swap became 7,840.5 um2 of
+cells and taps on the routed layout. r23 itself was sized with release
+1.0's growth of 1.013 and reached 58.8%.
+The top die follows from the partition. The
 floorplan scripts derive every other size from the partition's LEF, the
 SRAMs' LEF and the top's synthesized netlist. *Meiningen-TXHM as built*,
 which ``make doc-as-built`` generates from the layouts, gives the
@@ -465,24 +467,25 @@ Its present edition reads the released layouts of r21 (release 1.0).
 ============================== ===================================================
 size                           derivation and figure
 ============================== ===================================================
-partition core                 (7,340.2 + 275.6) um2 x 1.013 / 0.58 = 13,301 um2
+partition core                 (7,340.2 + 275.6) um2 x 1.030 / 0.58 = 13,525 um2
                                at 1.5:1, the width on the 0.432 um grid and the
-                               height in whole row pairs: 94.176 x 141.480 um
-                               (run r23)
+                               height in whole row pairs: 95.040 x 142.560 um
+                               (r23 was 94.176 x 141.480 um at 1.013)
 partition outline              core plus 1.296 um on each side and about 1.08 um at
-                               the top and bottom: 96.768 x 143.640 um
-                               (13,899.8 um2, within the 16,400 um2 of the limits;
-                               release 1.0: 104.976 x 156.072 um)
+                               the top and bottom: about 97.6 x 144.7 um
+                               (about 14,130 um2, within the 16,400 um2 of the
+                               limits; release 1.0: 104.976 x 156.072 um)
 capture channel                11.88 um between a partition and its capture pair
 capture pair                   2 x 42 um SRAMs with 0.576 um (12 M4 pitches)
                                between them
 middle and north channels      11.88 um and 11.77 um
 center column                  the trend pair (2 x 16.72 um) with 15 um of logic
                                and a 1.08 um halo on each side: 68.256 um
-top die                        2 x (104.976 + 11.88 + 16.72) + 68.256 wide and
-                               2 x 156.072 + 11.88 + 11.77 plus margins high:
-                               336.272 x 336.420 um (113,128.6 um2, within the
-                               113,200 um2 of the limits)
+top die                        2 x (partition width + 11.88 + 16.72) + 68.256 wide
+                               and 2 x partition height + 11.88 + 11.77 plus
+                               margins high: 319.856 x 311.580 um on r23's
+                               partition (99,661 um2, within the 113,200 um2 of
+                               the limits; release 1.0: 336.272 x 336.420 um)
 ============================== ===================================================
 
 Planned size
@@ -494,7 +497,9 @@ Trial synthesis with ``LAGS_PER_CYCLE`` at 4 (2 misses the element time of
 partition and 35,000 at the top. In the partition (73,436 cells, r15) the
 LMS fit takes 41,366, most of them in its 20 products of 16 by 16 bits, the
 correlator 17,060, the regrowth filter and power accumulator 11,542 and the
-step-shift pipeline 1,401. At the top (35,438 cells, r16) the neighbor test
+step-shift pipeline 1,401. With the products Booth-encoded (r23) the placed
+partition holds 65,293 cells, of which the fit takes 33,415, the correlator
+16,266 and the regrowth filter 9,581. At the top (35,438 cells, r16) the neighbor test
 takes 8,447 and the write-back collector 7,411, both on the 128-bit trend
 snapshots and the wide state words, the capture FIFO 5,433, the register file
 4,947 and the results port 3,140. No function was cut and none was padded to

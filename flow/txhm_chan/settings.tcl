@@ -8,9 +8,9 @@ set ocv_derate 0.05
 # Floorplan
 set utilization 0.58
 # Growth of cell area from the scan netlist to the routed layout, taps, tree
-# and repair included (r21: 9,183.5 um2 after the scan swap, 9,298.5 um2 of
+# and repair included (r23: 7,615.8 um2 after the scan swap, 7,840.5 um2 of
 # cells and taps routed)
-set area_growth 1.013
+set area_growth 1.030
 set aspect_ratio 1.5
 set core_margin 1.08
 set pin_layer M4

@@ -42,6 +42,31 @@ stay in, and the items of release 1.1 that are not yet met. Six mutants
 survived the top's testbench of release 1.0, and a check added since
 catches one of them (see Verification).
 
+## Release 1.1 so far
+
+The partition build r23 against release 1.0's partition (r21), both from
+the sign-off command unless an own check is named:
+
+| figure | release 1.0 (r21) | r23 | target of release 1.1 |
+|---|---|---|---|
+| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | |
+| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,385 um2 or less (-20%), **missed** |
+| die | 104.976 x 156.072 um | 96.768 x 143.640 um | within 16,400 um2 |
+| utilization (own check) | 59.0% | 58.8% | 58%, **missed** |
+| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | met |
+| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | met |
+| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | met |
+| SLVT share routed | 26.3% | 14.1% | 28% at most |
+| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 13.61 mW or less (-10%), **missed** |
+| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 595, 80 ps |
+| detailed route | 53 min | 73 min | |
+
+r23's `signoff run` passed 27 checks and failed only `record`, whose
+figures are release 1.0's until the release run records them again. The
+top is being rebuilt on r23 (r25), and its tree stage took 572 s against
+r21's 6,000 s. The records are `runs/r22_synthesis.rst`,
+`runs/r23_chan_booth.rst` and `runs/r24_flat_shift.rst`.
+
 ## Targets and results
 
 Each figure names the run (see `runs/runs.csv`) and the commit it came from.
@@ -84,9 +109,12 @@ Trial synthesis gave about 73,000 and 35,000, which the specification now
 states as the planned size (section Planned size): the LMS fit alone is
 about 41,000 cells, because its 20 products of 16 by 16 bits are built
 without the platform's adder map (with the map the fit missed its period by
-680 ps, r01). Both levels stay within sign-off's size check. The partition
-keeps the RTL-freeze outline of 104.976 x 156.072 um and the top its die of
-336.272 x 336.420 um, both locked as goals.
+680 ps, r01). Both levels stay within sign-off's size check. Release 1.0 kept the
+RTL-freeze outline of 104.976 x 156.072 um for the partition and a top die
+of 336.272 x 336.420 um. Since then the partition's products are
+Booth-encoded, about 10,000 cells fewer, and its outline is derived from
+its area (specification, Derived sizes), with the locked goals as
+ceilings.
 
 ## Verification
 
@@ -170,8 +198,12 @@ give. Hold is repaired in sessions of one corner and mode each: `func` at
 FF, `shift` at FF and SS, then `func` at SS, which also recovers setup,
 because with both corners loaded a divided clock takes the slow latency up
 to its gate at FF too. Scan hops are repaired to a 10 ps margin and the
-rest to 15 ps (r15). The ECO repeats the sessions on the routed layout and
-skips each one that finds nothing to repair.
+rest to 15 ps (r15). The ECO repeats the sessions on the routed layout, timed
+with the parasitics extracted when the block was routed, and skips each one
+that finds nothing to repair. In `func` it first slows failing hold paths
+by moving cells to a slower threshold flavor of the same footprint, which
+needs no new route (r23); only what that cannot mend gets buffers and a
+new route.
 
 The top's tree is built by the tree builder from one BUFx24 at the clock
 pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
