@@ -34,7 +34,7 @@ compressor trees of its fit and regrowth filter use full-adder cells
 (r22), and its outline is derived from the new area. The partition build
 of this commit is r23 (see the table below). The flat timing check now
 times the lockup latches at their closing edge and, in `shift`, the
-registers behind the clock gates, which it had skipped; on release 1.0's
+registers behind the clock gates, which it had skipped. On release 1.0's
 layouts the scan clock's skew over the hierarchy is then 95.6 ps against
 100 (r24). Open items are listed in `signoff/pending`: the two model tests
 of `MU_SHIFT` values that the interface no longer gives, which fail and
