@@ -1,11 +1,11 @@
-r25: the top on the r23 partition (stopped in detailed routing)
-================================================================
+r25: the top on the r23 partition (stopped in its first ECO session)
+=====================================================================
 
 r25 builds the top on r23's routed partition views, in ``build/`` of the
 working checkout at 8 threads, with the scripts of commit 5145150. It shows
-the top floorplan on the smaller partition and the new tree stage. It was
-stopped in detailed routing by the end of the session, so it has no ECO,
-no final database and no sign-off run.
+the top floorplan on the smaller partition and the new tree stage. It
+routed with no violation and was stopped in its first ECO session by the
+end of the session, so it has no final database and no sign-off run.
 
 The floorplan derives the die from the partition: 319.856 x 311.580 um
 (99,661 um2) against release 1.0's 336.272 x 336.420 um. The center column
@@ -44,10 +44,17 @@ placement           231.4      258.0
 tree stage          5,999.7    571.8
 hold sessions       238.3      334.0
 global route        508.4      519.7
+detailed route      3,713.9    4,018.8
 =================== ========== ==========
 
 r21's times come from a run that had other jobs beside it, as do r25's (a
 partition sign-off run and a CI run).
 
-Not reached: detailed routing, the ECO, the final stage, views, the flat
-check on the new partition and sign-off.
+Detailed routing ended with 0 violations. The first ECO session at FF
+found ``func`` hold at -7.4 ps, and the threshold swaps slowed 30 cells in
+their first round and 70 in the second, on 36 and then 166 endpoints under
+the 5 ps margin. The session was stopped there, so whether swaps alone mend
+the top's misses is not known.
+
+Not reached: the rest of the ECO, the final stage, views, the flat check on
+the new partition and sign-off.

@@ -63,7 +63,7 @@ the sign-off command unless an own check is named:
 
 r23's `signoff run` passed 27 checks and failed only `record`, whose
 figures are release 1.0's until the release run records them again. The
-top was rebuilt on r23 as far as detailed routing (r25): its die is
+top was rebuilt on r23 and routed with no violation (r25): its die is
 319.856 x 311.580 um, and its tree stage took 572 s against r21's 6,000 s
 with the same method. The records are `runs/r22_synthesis.rst`,
 `runs/r23_chan_booth.rst`, `runs/r24_flat_shift.rst` and
