@@ -12,6 +12,40 @@ proc free_scan_enable {} {
   set_input_delay -min 0 {*}[at_mean_arrival clk_core] $port
 }
 
+# Global-route capacity adjustment of each routing layer: a number for every
+# layer of the level, or pairs of layer and adjustment
+proc apply_route_adjustment {} {
+  global route_adjustment min_routing_layer max_routing_layer
+  if {[llength $route_adjustment] == 1} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    return
+  }
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# In shift mode the constraints hold scan_mode at 1, which holds every clock
+# gate open through its test enable, and OpenSTA passes no rising edge through
+# a gate whose enable is held at 1: the registers behind the gates would go
+# untimed in the flow, while sign-off times them. The flow's shift sessions
+# therefore hold scan_mode at the clock-mux selects only, as the flat check
+# does, and leave the gates' test enables free, so that the gates pass the
+# test clock as they pass clk_core in func. A level without clock muxes names
+# no select pin.
+proc free_gate_test_enables {} {
+  global shift_case_pins
+  unset_case_analysis [get_ports scan_mode]
+  if {[llength $shift_case_pins] == 0} {
+    return
+  }
+  set pins [get_pins -quiet $shift_case_pins]
+  if {[llength $pins] != [llength $shift_case_pins]} {
+    error "flow: found [llength $pins] of the [llength $shift_case_pins] clock-mux select pins $shift_case_pins"
+  }
+  set_case_analysis 1 $pins
+}
+
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -31,9 +31,12 @@ if {$extracted} {
 report_stage_timing ${stage_out}_before "Routed, before the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
 
 # Skip the round when setup and hold are met at this corner, the shift paths
-# from the scan enable included
+# from the scan enable included, and in shift mode the registers behind the
+# clock gates
 if {$mode eq "func"} {
   free_scan_enable
+} else {
+  free_gate_test_enables
 }
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -136,6 +139,7 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco: unrouted $unrouted nets"
+apply_route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file [report_file ${stage_out}_congestion.rpt]
 detailed_route \
   -output_drc [report_file ${stage_out}_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1

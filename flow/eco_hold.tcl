@@ -9,25 +9,47 @@ proc swap_hold_cells {margin_ps guard_ps {rounds 20}} {
   set slower {SL L L R}
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    # Retime in full: after replace_cell the worst slack that OpenSTA keeps
+    # can be stale (on r25's top it read -524.6 ps of setup after three swaps,
+    # where every path still had +244.6 ps)
+    sta::arrivals_invalid
     set ends [find_timing_paths -path_delay min -slack_max $margin_ps \
       -group_path_count 10000 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       break
     }
     # Read the output pins of each failing path before anything else is
-    # timed, because a later query leaves the found paths stale
+    # timed, because a later query leaves the found paths stale. The pins
+    # are put in order from the endpoint back, whichever order the path
+    # gives them in.
     set paths {}
     foreach end $ends {
-      set outputs {}
+      set endpoint [get_full_name [get_property $end endpoint]]
+      set pins {}
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-          lappend outputs [get_full_name $pin]
+        lappend pins [get_full_name $pin] [get_property $pin direction]
+      }
+      if {[lindex $pins end-1] eq $endpoint} {
+        set pins [lreverse $pins]
+        set order {direction name}
+      } elseif {[lindex $pins 0] eq $endpoint} {
+        set order {name direction}
+      } else {
+        error "eco: the path to $endpoint neither starts nor ends at it"
+      }
+      set outputs {}
+      foreach $order $pins {
+        if {$direction eq "output"} {
+          lappend outputs $name
         }
       }
-      lappend paths [lreverse $outputs]
+      lappend paths $outputs
     }
 
-    # Pick on each path the cell nearest its end that can be slowed
+    # Pick on each path the cell nearest its end that can be slowed. The walk
+    # stops at the launching register, partition or SRAM: with propagated
+    # clocks a path's pins go on back through the launch clock tree, and a
+    # slower clock buffer would move every register on its branch.
     set picks {}
     foreach outputs $paths {
       foreach pin_name $outputs {
@@ -35,8 +57,10 @@ proc swap_hold_cells {margin_ps guard_ps {rounds 20}} {
         set inst [get_cells -of_objects $pin]
         set name [get_full_name $inst]
         set master [get_property $inst ref_name]
-        if {[dict exists $picks $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor] ||
-            [regexp {^(DFF|SDF|ICG|DLL)} $master]} {
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $master] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]} {
+          break
+        }
+        if {[dict exists $picks $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
           continue
         }
         if {[get_property $pin slack_max] < $guard_ps} {
@@ -61,5 +85,6 @@ proc swap_hold_cells {margin_ps guard_ps {rounds 20}} {
       break
     }
   }
+  sta::arrivals_invalid
   return $swapped
 }

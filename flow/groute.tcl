@@ -9,7 +9,7 @@ load_stage $build_dir/6_cts.odb
 
 # Route on the level's layers, clocks on M4 and above
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+apply_route_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [report_file 7_groute_congestion.rpt] -verbose
 estimate_parasitics -global_routing

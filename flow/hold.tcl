@@ -17,6 +17,8 @@ estimate_parasitics -placement
 # and clock the clk_smp and pclk registers from clk_core through the muxes.
 if {$mode eq "func"} {
   free_scan_enable
+} else {
+  free_gate_test_enables
 }
 
 # Repair the scan hops to a smaller margin than the rest. A direct QN to SI hop

@@ -10,9 +10,15 @@ set cts_macro_clock_pins {}
 set cts_chained_masters {}
 set hold_margin 15
 set scan_hold_margin 10
+# scan_mode reaches only the divider gates' test enables
+set shift_case_pins {}
 
 # Routing
-set route_adjustment 0.25
+# Global routes of r23 at a flat 0.25 filled M2 to 40% and M3 to 46%, but M4
+# to M6 under 10%, and detailed routing then spent an hour clearing 18,000
+# violations, 12,000 on M2, where the cell pins and the full adders' input
+# rails lie. Less capacity on M2 and M3 moves the longer nets up.
+set route_adjustment {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
 set drv_margin 10
 set clock_port clk_core
 set divider_pattern {u_clkgen/*}

@@ -38,9 +38,13 @@ set clock_gate_count 1
 set divider_inset 3.0
 set hold_margin 15
 set scan_hold_margin 10
+# Selects of the two clock muxes, which scan_mode holds in shift mode
+set shift_case_pins {u_smp_clock_mux/u_select_inv/A u_smp_clock_mux/u_mux/B2 u_apb_clock_mux/u_select_inv/A u_apb_clock_mux/u_mux/B2}
 
 # Routing
-set route_adjustment 0.25
+# As at the partition: with r25's global routes at a flat 0.25, the first
+# pass of detailed routing met 15,162 violations, 10,117 of them on M2
+set route_adjustment {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # The partition's scan_out[0] of u_chan3 reached its port buffer over a 139 um
 # wire from a BUFx2: 234 ps at global route, 411 ps routed (limit 320), after
 # a detour on M3. Long nets get a buffer, and the margin is wider at the top.
