@@ -137,10 +137,10 @@ chan-route: chan-groute
 # Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
 # extracted parasitics; a session with nothing to repair copies its database
 chan-eco: chan-route
-	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
-	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
-	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
-	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
+	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
+	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
+	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
+	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
 
 .PHONY: chan-cts chan-groute chan-route chan-eco
 
@@ -253,11 +253,11 @@ top-route: top-groute
 # Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
 # extracted parasitics; a session with nothing to repair copies its database
 top-eco: top-route
-	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_3_eco_shift_ss,eco.tcl,$(TOP_DIR)/9_2_eco_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
-	$(call openroad_stage,top,9_5_eco_final,txhm_top/eco_final.tcl,$(TOP_DIR)/9_eco.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/txhm_top/closure.tcl flow/txhm_top/eco_clock_reach.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_eco TXHM_STAGE_OUT=9_5_eco_final TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_3_eco_shift_ss,eco.tcl,$(TOP_DIR)/9_2_eco_shift_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_5_eco_final,txhm_top/eco_final.tcl,$(TOP_DIR)/9_eco.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl flow/txhm_top/eco_clock_reach.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_eco TXHM_STAGE_OUT=9_5_eco_final TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-final: top-eco
 	$(call openroad_stage,top,10_final,final.tcl,$(TOP_DIR)/9_5_eco_final.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_STAGE_IN=9_5_eco_final TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))

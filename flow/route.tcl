@@ -20,3 +20,8 @@ puts "route: $violations violations after detailed routing"
 # router's own session.
 check_antennas -report_file [report_file 8_route_antennas.rpt]
 write_stage 8_route
+
+# Extract after writing, since extraction rewrites the wires, and leave the
+# SPEF for the ECO sessions, which must not extract before they reroute
+extract_routed $build_dir/8_route.spef
+report_stage_timing 8_route "Routed: extracted parasitics, propagated clocks"

@@ -1,7 +1,8 @@
-# Last top ECO round: clock reach and shift hold
+# Last top ECO round: clock reach, shift hold and the one reroute
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. closure_common.tcl]
+source [file join [file dirname [info script]] .. eco_route.tcl]
 
 set corner $::env(TXHM_CORNER)
 set mode $::env(TXHM_MODE)
@@ -10,17 +11,16 @@ set stage_out $::env(TXHM_STAGE_OUT)
 set ::clock_tree_built 1
 read_physical
 load_stage $build_dir/$stage_in.odb $corner
-if {![design_is_routed -verbose]} {
-  error "eco: $stage_in has unrouted nets"
-}
-extract_routed $build_dir/${stage_out}_before.spef
-report_stage_timing ${stage_out}_before "Routed, before the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
 
-# Note every instance and its master, so that only new and resized cells move
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# Read the nets that earlier sessions changed and left unrouted
+set carried [read_net_list $build_dir/$stage_in.eco_nets]
+check_routed_except $carried
+read_routed_parasitics $build_dir/$stage_in.spef $carried
+report_stage_timing ${stage_out}_before "Before the ECO in $mode mode at $corner: extracted parasitics, placement estimates on [llength $carried] changed nets, propagated clocks"
+
+# Note the netlist to find the changed nets later
+set before [note_netlist]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Mend the register clock pins with a slow edge, then repair hold to wider
 # margins than the earlier rounds: rerouting after r17's shift round at FF
@@ -32,8 +32,13 @@ source [file join [file dirname [info script]] eco_clock_reach.tcl]
 set eco_hold_margin 15
 set eco_scan_hold_margin 10
 
-# Skip the round when setup and hold are met at this corner, the shift paths
-# from the scan enable included
+# Time the new clock nets on placement estimates, not on none
+if {$eco_netlist_changed} {
+  read_routed_parasitics $build_dir/$stage_in.spef [concat $carried [changed_nets $before]]
+}
+
+# Skip the repairs when setup and hold are met at this corner, the shift
+# paths from the scan enable included
 if {$mode eq "func"} {
   free_scan_enable
 }
@@ -42,88 +47,52 @@ set hold_slack [sta::worst_slack_cmd min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $drv_count]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0 && !$eco_netlist_changed} {
-  puts "eco: nothing to repair"
-  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
-  exit
-}
-
-# Repair setup, then hold, with the scan enable free as in the earlier stages
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-if {$drv_count > 0} {
-  repair_design
-}
-if {$corner eq "ss" && $mode eq "func"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-}
-# Repair the scan hops to a smaller margin than the rest, as at the tree
-set scan_pins {}
-foreach inst [[block] getInsts] {
-  set pin_name [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend scan_pins [get_pins "[$inst getName]/$pin_name"]
+if {$setup_slack < 0 || $hold_slack < 0 || $drv_count > 0} {
+  # Repair setup, then hold, with the scan enable free as in the earlier stages
+  if {$drv_count > 0} {
+    repair_design
   }
+  if {$corner eq "ss" && $mode eq "func"} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  }
+
+  # Repair the scan hops to a smaller margin than the rest, as at the tree
+  set scan_pins {}
+  foreach inst [[block] getInsts] {
+    set pin_name [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend scan_pins [get_pins "[$inst getName]/$pin_name"]
+    }
+  }
+  set_false_path -hold -to $scan_pins
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_path_exceptions -hold -to $scan_pins
+  repair_timing -hold -hold_margin $eco_scan_hold_margin
 }
-set_false_path -hold -to $scan_pins
-repair_timing -hold -hold_margin $eco_hold_margin
-unset_path_exceptions -hold -to $scan_pins
-repair_timing -hold -hold_margin $eco_scan_hold_margin
 if {$mode eq "func"} {
   hold_scan_enable
 }
 
-# Legalize only the new and resized cells
-set changed {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] new or resized cells"
-
-# Keep the routed database when the repairs changed nothing. A slew
-# violation that repair_design cannot mend otherwise costs a full route in
-# every session.
-if {[llength $changed] == 0 && [llength [[block] getInsts]] == [dict size $before] && !$eco_netlist_changed} {
+# Keep the routed database when no session changed anything
+legalize_changed_cells $before
+set nets [lsort -unique [concat $carried [changed_nets $before]]]
+puts "eco: [llength $nets] changed nets, [llength $carried] of them from earlier sessions"
+if {[llength $nets] == 0} {
   puts "eco: nothing changed"
-  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
+  pass_on_unchanged $stage_in $stage_out
   exit
 }
-detailed_placement
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
+read_routed_parasitics $build_dir/$stage_in.spef $nets
+report_stage_timing ${stage_out}_placed "Repaired in $mode mode at $corner, before the reroute: extracted parasitics, placement estimates on the changed nets, propagated clocks"
 
-# Route the whole block again from a fresh global route. Rerouting only the
-# touched nets left the detailed router with over a million markers to clear
-# around the old wires, which took longer than a full route.
-set unrouted 0
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
-puts "eco: unrouted $unrouted nets"
-global_route -congestion_iterations 50 -congestion_report_file [report_file ${stage_out}_congestion.rpt]
-detailed_route \
-  -output_drc [report_file ${stage_out}_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
-
-# Write the database before extraction, which drops the router's patches,
-# then time the result
+# Reroute once for every ECO session, and write the database before
+# extraction
+lassign [reroute_block $stage_out] violations antennas
 write_stage $stage_out
+file delete $build_dir/$stage_out.eco_nets
 extract_routed $build_dir/$stage_out.spef
 report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
+if {$violations > 0 || $antennas > 0} {
+  error "eco: the reroute left $violations routing and $antennas antenna violations"
+}
