@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] closure_common.tcl]
 source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set corner $::env(TXHM_CORNER)
 set mode $::env(TXHM_MODE)
@@ -11,24 +12,15 @@ set stage_out $::env(TXHM_STAGE_OUT)
 set ::clock_tree_built 1
 read_physical
 load_stage $build_dir/$stage_in.odb $corner
-if {![design_is_routed -verbose]} {
-  error "eco: $stage_in has unrouted nets"
-}
 
 # Time with the parasitics written when the database was routed. Extraction
 # in this session would rewrite every wire without the router's patches, so a
-# database written after it needs a new route.
-set routed_spef $build_dir/$stage_in.spef
-set extracted [expr {![file exists $routed_spef]}]
-if {$extracted} {
-  extract_routed $build_dir/${stage_out}_before.spef
-} else {
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $routed_spef
-  }
-  puts "flow: read $routed_spef"
-}
-report_stage_timing ${stage_out}_before "Routed, before the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
+# database written after it needs a new route. The nets that earlier sessions
+# changed and left unrouted (at the top) are timed on placement estimates.
+set carried [read_net_list $build_dir/$stage_in.eco_nets]
+check_routed_except $carried
+read_routed_parasitics $build_dir/$stage_in.spef $carried
+report_stage_timing ${stage_out}_before "Before the ECO in $mode mode at $corner: extracted parasitics, placement estimates on [llength $carried] changed nets, propagated clocks"
 
 # Skip the round when setup and hold are met at this corner, the shift paths
 # from the scan enable included, and in shift mode the registers behind the
@@ -43,24 +35,19 @@ set hold_slack [sta::worst_slack_cmd min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $drv_count]
-proc pass_on_parasitics {} {
-  global build_dir stage_in stage_out routed_spef extracted
-  if {!$extracted} {
-    file copy -force $routed_spef $build_dir/$stage_out.spef
-  }
-}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0} {
   puts "eco: nothing to repair"
-  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
-  pass_on_parasitics
+  pass_on_unchanged $stage_in $stage_out
   exit
 }
 
 # Slow the failing hold paths in func mode by threshold swaps first, which
-# need no new route. A cell is swapped only while its paths keep 100 ps of
-# setup slack at this corner, and the session at SS times setup again.
+# need no new route: the flavors of a cell share their pins, so its wires and
+# their parasitics stay valid. A cell is swapped only while its paths keep 100
+# ps of setup slack at this corner, and the session at SS times setup again.
 set eco_swap_guard 100.0
-if {$mode eq "func" && !$extracted && $setup_slack >= 0 && $drv_count == 0} {
+set swaps 0
+if {$mode eq "func" && $setup_slack >= 0 && $drv_count == 0} {
   set swaps [swap_hold_cells $eco_hold_margin $eco_swap_guard]
   set hold_slack [sta::worst_slack_cmd min]
   set setup_slack [sta::worst_slack_cmd max]
@@ -68,21 +55,17 @@ if {$mode eq "func" && !$extracted && $setup_slack >= 0 && $drv_count == 0} {
     [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
   if {$swaps > 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     hold_scan_enable
-    write_stage $stage_out
-    pass_on_parasitics
-    report_stage_timing $stage_out "Routed, after threshold swaps in $mode mode at $corner: routed parasitics, propagated clocks"
+    pass_on_changed $stage_in $stage_out $carried
+    report_stage_timing $stage_out "After threshold swaps in $mode mode at $corner: extracted parasitics, placement estimates on [llength $carried] changed nets, propagated clocks"
     exit
   }
 }
 
-# Note every instance and its master, so that only new and resized cells move
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# Note the netlist to find the changed nets later
+set before [note_netlist]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Repair setup, then hold, with the scan enable free as in the earlier stages
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 if {$drv_count > 0} {
   repair_design
 }
@@ -94,58 +77,42 @@ if {$mode eq "func"} {
   hold_scan_enable
 }
 
-# Legalize only the new and resized cells
-set changed {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
+# Legalize the new and resized cells only, and keep the database when the
+# repairs changed nothing. A slew violation that repair_design cannot mend
+# otherwise costs a route.
+legalize_changed_cells $before
+set own {}
+foreach name [changed_nets $before] {
+  if {$name ni $carried} {
+    lappend own $name
   }
 }
-puts "eco: [llength $changed] new or resized cells"
-
-# Keep the routed database when the repairs changed nothing. A slew
-# violation that repair_design cannot mend otherwise costs a full route in
-# every session.
-if {[llength $changed] == 0 && [llength [[block] getInsts]] == [dict size $before]} {
-  puts "eco: nothing changed"
-  file copy -force $build_dir/$stage_in.odb $build_dir/$stage_out.odb
+set nets [lsort -unique [concat $carried $own]]
+puts "eco: [llength $own] nets changed in this session, [llength $nets] with the earlier sessions'"
+if {[llength $own] == 0} {
+  puts "eco: nothing changed by the repairs"
+  if {$swaps > 0} {
+    pass_on_changed $stage_in $stage_out $carried
+  } else {
+    pass_on_unchanged $stage_in $stage_out
+  }
   exit
 }
-detailed_placement
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
 
-# Route the whole block again from a fresh global route. Rerouting only the
-# touched nets left the detailed router with over a million markers to clear
-# around the old wires, which took longer than a full route.
-set unrouted 0
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
+# The top routes once, in its last session (txhm_top/eco_final.tcl): pass the
+# changed nets on unrouted
+if {$design eq "txhm_top"} {
+  pass_on_changed $stage_in $stage_out $nets
+  read_routed_parasitics $build_dir/$stage_out.spef $nets
+  report_stage_timing $stage_out "Repaired in $mode mode at $corner: extracted parasitics, placement estimates on the changed nets, propagated clocks"
+  exit
 }
-puts "eco: unrouted $unrouted nets"
-apply_route_adjustment
-global_route -congestion_iterations 50 -congestion_report_file [report_file ${stage_out}_congestion.rpt]
-detailed_route \
-  -output_drc [report_file ${stage_out}_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
 
-# Write the database before extraction, which drops the router's patches,
-# then time the result
+# Reroute and write the database before extraction
+lassign [reroute_block $stage_out] violations antennas
 write_stage $stage_out
 extract_routed $build_dir/$stage_out.spef
 report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
+if {$violations > 0 || $antennas > 0} {
+  error "eco: the reroute left $violations routing and $antennas antenna violations"
+}
