@@ -135,12 +135,14 @@ chan-route: chan-groute
 	$(call openroad_stage,chan,8_route,route.tcl,$(CHAN_DIR)/7_groute.odb flow/closure_common.tcl flow/txhm_chan/closure.tcl)
 
 # Hold at FF, shift-mode hold at FF and SS, then setup and hold at SS, on
-# extracted parasitics; a session with nothing to repair copies its database
+# extracted parasitics; a session with nothing to repair copies its database.
+# The sessions leave the nets they change unrouted, and the last one routes
+# the block once if any was changed.
 chan-eco: chan-route
 	$(call openroad_stage,chan,9_1_eco_ff,eco.tcl,$(CHAN_DIR)/8_route.odb flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff)
 	$(call openroad_stage,chan,9_2_eco_shift_ff,eco.tcl,$(CHAN_DIR)/9_1_eco_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff)
 	$(call openroad_stage,chan,9_3_eco_shift_ss,eco.tcl,$(CHAN_DIR)/9_2_eco_shift_ff.odb $(CHAN_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_SDC=$(CHAN_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ss TXHM_STAGE_IN=9_2_eco_shift_ff TXHM_STAGE_OUT=9_3_eco_shift_ss)
-	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco)
+	$(call openroad_stage,chan,9_eco,eco.tcl,$(CHAN_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_chan/closure.tcl,TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_ECO_ROUTE=1)
 
 .PHONY: chan-cts chan-groute chan-route chan-eco
 

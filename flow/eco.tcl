@@ -16,11 +16,38 @@ load_stage $build_dir/$stage_in.odb $corner
 # Time with the parasitics written when the database was routed. Extraction
 # in this session would rewrite every wire without the router's patches, so a
 # database written after it needs a new route. The nets that earlier sessions
-# changed and left unrouted (at the top) are timed on placement estimates.
+# changed and left unrouted are timed on placement estimates.
 set carried [read_net_list $build_dir/$stage_in.eco_nets]
 check_routed_except $carried
 read_routed_parasitics $build_dir/$stage_in.spef $carried
 report_stage_timing ${stage_out}_before "Before the ECO in $mode mode at $corner: extracted parasitics, placement estimates on [llength $carried] changed nets, propagated clocks"
+
+# End the session. Every session but a level's last leaves the nets it and the
+# earlier sessions changed unrouted, with the routed SPEF for the rest, so
+# that the level is routed once; the last session (TXHM_ECO_ROUTE) routes the
+# block when any net was changed.
+set last_session [expr {[info exists ::env(TXHM_ECO_ROUTE)] && $::env(TXHM_ECO_ROUTE)}]
+proc finish_session {nets swaps} {
+  global build_dir stage_in stage_out last_session mode corner
+  if {[llength $nets] == 0 && $swaps == 0} {
+    pass_on_unchanged $stage_in $stage_out
+    return
+  }
+  if {!$last_session || [llength $nets] == 0} {
+    pass_on_changed $stage_in $stage_out $nets
+    read_routed_parasitics $build_dir/$stage_out.spef $nets
+    report_stage_timing $stage_out "After the ECO in $mode mode at $corner: extracted parasitics, placement estimates on [llength $nets] changed nets, propagated clocks"
+    return
+  }
+  lassign [reroute_block $stage_out] violations antennas
+  write_stage $stage_out
+  file delete $build_dir/$stage_out.eco_nets
+  extract_routed $build_dir/$stage_out.spef
+  report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
+  if {$violations > 0 || $antennas > 0} {
+    error "eco: the reroute left $violations routing and $antennas antenna violations"
+  }
+}
 
 # Skip the round when setup and hold are met at this corner, the shift paths
 # from the scan enable included, and in shift mode the registers behind the
@@ -37,7 +64,7 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacita
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $drv_count]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0} {
   puts "eco: nothing to repair"
-  pass_on_unchanged $stage_in $stage_out
+  finish_session $carried 0
   exit
 }
 
@@ -55,8 +82,7 @@ if {$mode eq "func" && $setup_slack >= 0 && $drv_count == 0} {
     [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
   if {$swaps > 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     hold_scan_enable
-    pass_on_changed $stage_in $stage_out $carried
-    report_stage_timing $stage_out "After threshold swaps in $mode mode at $corner: extracted parasitics, placement estimates on [llength $carried] changed nets, propagated clocks"
+    finish_session $carried $swaps
     exit
   }
 }
@@ -77,9 +103,9 @@ if {$mode eq "func"} {
   hold_scan_enable
 }
 
-# Legalize the new and resized cells only, and keep the database when the
-# repairs changed nothing. A slew violation that repair_design cannot mend
-# otherwise costs a route.
+# Legalize the new and resized cells only. A session whose repairs changed
+# nothing passes the database on as it came, since a slew violation that
+# repair_design cannot mend would otherwise cost a route.
 legalize_changed_cells $before
 set own {}
 foreach name [changed_nets $before] {
@@ -89,30 +115,4 @@ foreach name [changed_nets $before] {
 }
 set nets [lsort -unique [concat $carried $own]]
 puts "eco: [llength $own] nets changed in this session, [llength $nets] with the earlier sessions'"
-if {[llength $own] == 0} {
-  puts "eco: nothing changed by the repairs"
-  if {$swaps > 0} {
-    pass_on_changed $stage_in $stage_out $carried
-  } else {
-    pass_on_unchanged $stage_in $stage_out
-  }
-  exit
-}
-
-# The top routes once, in its last session (txhm_top/eco_final.tcl): pass the
-# changed nets on unrouted
-if {$design eq "txhm_top"} {
-  pass_on_changed $stage_in $stage_out $nets
-  read_routed_parasitics $build_dir/$stage_out.spef $nets
-  report_stage_timing $stage_out "Repaired in $mode mode at $corner: extracted parasitics, placement estimates on the changed nets, propagated clocks"
-  exit
-}
-
-# Reroute and write the database before extraction
-lassign [reroute_block $stage_out] violations antennas
-write_stage $stage_out
-extract_routed $build_dir/$stage_out.spef
-report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
-if {$violations > 0 || $antennas > 0} {
-  error "eco: the reroute left $violations routing and $antennas antenna violations"
-}
+finish_session $nets $swaps
