@@ -34,3 +34,4 @@ r22t,2026-12-24,after efded15,txhm_top,5_2_place,4,34797,4972.3,,29.7,0.0,,,,top
 r24,2026-12-24,this commit,txhm_top,final,4,,,,545.5,,25.7,,,make check-flat on r21's layouts with latches at their closing edge and the gated registers timed in shift: clk_scan skew 95.6 ps (was 118.4); shift setup and hold at SS
 r23,2026-12-25,5145150,txhm_chan,final,4,65047,7786.9,58.8,37.9,0.0,4.2,0,0,Booth netlist (r22e) on its derived outline; threshold-swap ECO (3 cells, no reroute); signoff run: 27 passed and only record failed (figures differ from release 1.0's record); 14.17 mW at TT; IR 0.33%; detailed route 73 min
 r25,2026-12-25,5145150,txhm_top,8_route,4,,,,6.3,0.0,25.1,0,0,top on r23's views: die 319.856 x 311.580 um; tree stage 571.8 s (r21 5999.7 s); routed with 0 violations in 4018.8 s; stopped in the first ECO session (func FF hold -7.4 ps before swaps)
+r27,2026-12-25,ea0ba6e,txhm_chan,7_groute,4,,,,0.0,0.0,,0,,r23's 6_cts.odb globally routed with adjustments by layer (M2 0.6 M3 0.45 above 0.15): demand on M2 94931 (r23 137890) and M3 182211 (r23 221890); M4 and M5 demand doubled; groute 765 s (r23 940.5 s); detailed route stopped in pin access
