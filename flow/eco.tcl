@@ -39,14 +39,7 @@ proc finish_session {nets swaps} {
     report_stage_timing $stage_out "After the ECO in $mode mode at $corner: extracted parasitics, placement estimates on [llength $nets] changed nets, propagated clocks"
     return
   }
-  lassign [reroute_block $stage_out] violations antennas
-  write_stage $stage_out
-  file delete $build_dir/$stage_out.eco_nets
-  extract_routed $build_dir/$stage_out.spef
-  report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
-  if {$violations > 0 || $antennas > 0} {
-    error "eco: the reroute left $violations routing and $antennas antenna violations"
-  }
+  reroute_and_write $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
 }
 
 # Skip the round when setup and hold are met at this corner, the shift paths
@@ -84,6 +77,12 @@ if {$mode eq "func" && $setup_slack >= 0 && $drv_count == 0} {
     hold_scan_enable
     finish_session $carried $swaps
     exit
+  }
+  # After the swaps, repair_timing stopped on the estimator's state (EST-0104
+  # on r25's top). The swapped cells keep their pins, so the parasitics are
+  # read again as at the start.
+  if {$swaps > 0} {
+    read_routed_parasitics $build_dir/$stage_in.spef $carried
   }
 }
 

@@ -243,6 +243,20 @@ proc reroute_block {stage_out} {
   return [list $violations $antennas]
 }
 
+# Route the block once, write the database before extraction, which drops
+# the router's patches, and time it. A violation left stops the stage.
+proc reroute_and_write {stage_out title} {
+  global build_dir
+  lassign [reroute_block $stage_out] violations antennas
+  write_stage $stage_out
+  file delete $build_dir/$stage_out.eco_nets
+  extract_routed $build_dir/$stage_out.spef
+  report_stage_timing $stage_out $title
+  if {$violations > 0 || $antennas > 0} {
+    error "eco: the reroute left $violations routing and $antennas antenna violations"
+  }
+}
+
 # Write the names of nets for a later session
 proc write_net_list {file names} {
   set channel [open $file w]

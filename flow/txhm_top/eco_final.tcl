@@ -91,11 +91,4 @@ report_stage_timing ${stage_out}_placed "Repaired in $mode mode at $corner, befo
 
 # Reroute once for every ECO session, and write the database before
 # extraction
-lassign [reroute_block $stage_out] violations antennas
-write_stage $stage_out
-file delete $build_dir/$stage_out.eco_nets
-extract_routed $build_dir/$stage_out.spef
-report_stage_timing $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
-if {$violations > 0 || $antennas > 0} {
-  error "eco: the reroute left $violations routing and $antennas antenna violations"
-}
+reroute_and_write $stage_out "Routed, after the ECO in $mode mode at $corner: extracted parasitics, propagated clocks"
