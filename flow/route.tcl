@@ -9,11 +9,16 @@ load_stage $build_dir/7_groute.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 read_guides $build_dir/7_groute.guide
 
-# Route with a fixed seed and thread count, so that a run repeats exactly
+# Route with a fixed seed and thread count, so that a run repeats exactly. A
+# level whose last ECO session always routes it again stops after the
+# router's first passes: this route only gives the ECO its parasitics.
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
 detailed_route \
-  -output_drc [report_file 8_route_drc.rpt] -droute_end_iter 64 -or_seed 7 -verbose 1
+  -output_drc [report_file 8_route_drc.rpt] -droute_end_iter $route_end_iter -or_seed 7 -verbose 1
 set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
+puts "route: $violations violations after $route_end_iter detailed routing passes at most"
 
 # Check the antennas. Routing completeness is checked by the next stage on the
 # database as written, because design_is_routed reports open nets in the

@@ -50,6 +50,13 @@ set route_adjustment {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # a detour on M3. Long nets get a buffer, and the margin is wider at the top.
 set drv_margin 20
 set drv_max_wire_length 120
+# The top's last ECO session routes the whole block again from a fresh global
+# route, so its first detailed route only gives the ECO sessions their
+# parasitics. r25's first pass took 20 of its 62 minutes of detailed routing
+# and left every net routed with 15,162 local violations. One pass is run,
+# and the last ECO session routes the block whatever the sessions change.
+set route_end_iter 1
+set eco_route_always 1
 
 # Fill and views
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -77,11 +77,12 @@ if {$mode eq "func"} {
   hold_scan_enable
 }
 
-# Keep the routed database when no session changed anything
+# Keep the routed database when no session changed anything, unless the
+# level's first detailed route stopped early and must be routed again
 legalize_changed_cells $before
 set nets [lsort -unique [concat $carried [changed_nets $before]]]
 puts "eco: [llength $nets] changed nets, [llength $carried] of them from earlier sessions"
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && !$eco_route_always} {
   puts "eco: nothing changed"
   pass_on_unchanged $stage_in $stage_out
   exit
