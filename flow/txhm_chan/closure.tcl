@@ -10,6 +10,7 @@ set cts_macro_clock_pins {}
 set cts_chained_masters {}
 set hold_margin 15
 set scan_hold_margin 10
+set scan_in_hold_margin 30
 # scan_mode reaches only the divider gates' test enables
 set shift_case_pins {}
 
