@@ -71,11 +71,12 @@ step build_chan make chan
 if grep -q "^build_chan passed" $steps; then
   partition_checks &
   partition_pid=$!
-  # The top to GDS, its views, and the hand-off folder of both levels
-  step build make handoff
+  # The top to GDS. Its views and the hand-off folder of both levels are
+  # written beside the top's sign-off run, which reads the layout only.
+  step build make top
   wait $partition_pid
   if grep -q "^build passed" $steps; then
-    top_checks &
+    (step handoff make handoff; top_checks) &
     top_pid=$!
     step signoff_top signoff run signoff/txhm_top.toml -j $jobs
     wait $top_pid
