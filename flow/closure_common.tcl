@@ -46,6 +46,25 @@ proc free_gate_test_enables {} {
   set_case_analysis 1 $pins
 }
 
+# Repair the paths from the scan inputs to a wider margin than the rest.
+# Their wires run from the pins at the edge to a chain's first register,
+# wherever it sits, and lost 16 to 20 ps of hold slack at FF from the
+# placement estimates to the routed layout (r23: three misses of -1.0 ps;
+# r29: two of -5.2 ps, which cost the partition an ECO route), and 13 ps
+# at the top from its last ECO session to sign-off (r28: -2.75 ps in shift
+# at FF). Only those paths are left timed for this pass.
+proc repair_scan_in_hold {margin} {
+  set starts [all_registers]
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_in* [get_full_name $port]]} {
+      lappend starts $port
+    }
+  }
+  set_false_path -hold -from $starts
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from $starts
+}
+
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }

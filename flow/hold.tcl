@@ -40,21 +40,8 @@ repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -hold -to $scan_pins
 repair_timing -hold -hold_margin $scan_hold_margin
 
-# Repair the paths from the scan inputs to a wider margin. Their wires run
-# from the pins at the edge to the first register of a chain, wherever it
-# sits, and lost 16 to 20 ps of hold slack at FF from the placement estimates
-# to the routed layout (r23: three misses of -1.0 ps; r29: two of -5.2 ps,
-# which cost the partition an ECO route). Only those paths are left timed
-# for this pass.
-set starts [all_registers]
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_in* [get_name $port]]} {
-    lappend starts $port
-  }
-}
-set_false_path -hold -from $starts
-repair_timing -hold -hold_margin $scan_in_hold_margin
-unset_path_exceptions -hold -from $starts
+# Repair the paths from the scan inputs to a wider margin (closure_common.tcl)
+repair_scan_in_hold $scan_in_hold_margin
 
 if {$mode eq "func"} {
   hold_scan_enable

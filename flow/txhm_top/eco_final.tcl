@@ -73,6 +73,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $drv_count > 0} {
   unset_path_exceptions -hold -to $scan_pins
   repair_timing -hold -hold_margin $eco_scan_hold_margin
 }
+# The scan-input paths to a wider margin, whatever the other paths need
+repair_scan_in_hold $scan_in_hold_margin
 if {$mode eq "func"} {
   hold_scan_enable
 }
