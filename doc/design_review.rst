@@ -346,9 +346,18 @@ testbench (``test=NAME``).
      - The tree stage estimates only the nets that a trial changes (the
        same database as r21's in 10 minutes). ECO sessions time from the
        routed SPEF and mend ``func`` hold misses by threshold swaps, which
-       need no route. Repair-only top sessions with one reroute at the end
-       are designed and not yet run.
-     - Stage times of r21 against r23 (partition) and r25 (top).
+       need no route. Every ECO session leaves the nets it changes
+       unrouted, and the last session of a level routes it once: the top's
+       four repair sessions took 11 minutes and its one route ended with 0
+       violations (r28). The top's first route stops after one pass, since
+       its last session always routes again. The hold sessions repair the
+       scan-input paths to 30 ps, whose misses after routing cost r29's
+       partition a second route of 75 minutes. Global-route adjustments by
+       layer cut the first-pass violations by a quarter at the top but did
+       not shorten the partition's route (r27, r29). No clean rebuild of
+       release 1.1 has run from end to end.
+     - Stage times of r21 against r23 and r29 (partition) and r25 and r28
+       (top).
    * - R28
      - Survivor 16 of the top's mutant run (``txhm_chan_control.sv:73``,
        ``busy_before``) changes only a start one cycle after ``elem_busy``

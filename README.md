@@ -31,8 +31,10 @@ Release 1.1 is in progress and has no release run yet. It keeps the RTL,
 the constraints and the testbenches of release 1.0 and recovers area and
 power in synthesis: the partition's products are Booth-encoded, the
 compressor trees of its fit and regrowth filter use full-adder cells
-(r22), and its outline is derived from the new area. The partition build
-of this commit is r23 (see the table below). The flat timing check now
+(r22), and its outline is derived from the new area. Its last partition
+builds are r23 and the rebuild trial r29, and its last top is r28 (see the
+table below); no build has run on this commit's flow from end to end. The
+flat timing check now
 times the lockup latches at their closing edge and, in `shift`, the
 registers behind the clock gates, which it had skipped. On release 1.0's
 layouts the scan clock's skew over the hierarchy is then 95.6 ps against
@@ -44,30 +46,45 @@ catches one of them (see Verification).
 
 ## Release 1.1 so far
 
-The partition build r23 against release 1.0's partition (r21), both from
-the sign-off command unless an own check is named:
+The partition builds r23 and r29 against release 1.0's partition (r21),
+each from the sign-off command unless an own check is named. r29 is the
+partition of a trial of the clean rebuild (`runs/r29_rebuild_trial.rst`);
+its scripts are those of this series up to commit 86306e8 but for the
+scan-input hold pass, which came in after its hold stages.
 
-| figure | release 1.0 (r21) | r23 | target of release 1.1 |
-|---|---|---|---|
-| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | |
-| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,385 um2 or less (-20%), **missed** |
-| die | 104.976 x 156.072 um | 96.768 x 143.640 um | within 16,400 um2 |
-| utilization (own check) | 59.0% | 58.8% | 58%, **missed** |
-| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | met |
-| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | met |
-| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | met |
-| SLVT share routed | 26.3% | 14.1% | 28% at most |
-| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 13.61 mW or less (-10%), **missed** |
-| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 595, 80 ps |
-| detailed route | 53 min | 73 min | |
+| figure | release 1.0 (r21) | r23 | r29 | target of release 1.1 |
+|---|---|---|---|---|
+| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | 63,323 and 65,209 | |
+| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,804.7 um2 (-15.5%) | 7,385 um2 or less (-20%), **missed** |
+| die | 104.976 x 156.072 um | 96.768 x 143.640 um | 97.632 x 144.744 um | within 16,400 um2 |
+| utilization | 59.0% | 58.8% | 58.0% | 58% |
+| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | +36.6, +143.3, +179.6 ps | met |
+| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | +16.2, +11.2, +5.3 ps | met |
+| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | +21.1, +5.5 ps | met |
+| SLVT share routed (own report) | 26.3% | 14.1% | 13.9% | 28% at most |
+| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 14.11 mW (-6.7%) | 13.61 mW or less (-10%), **missed** |
+| IR drop | 0.58% | 0.33% | 0.27% | 1.0% |
+| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 262.3, 38.7 ps | 595, 80 ps |
+| detailed route, and ECO route | 53 min, none | 73 min, none | 73 min, 75 min | |
 
-r23's `signoff run` passed 27 checks and failed only `record`, whose
-figures are release 1.0's until the release run records them again. The
-top was rebuilt on r23 and routed with no violation (r25): its die is
+r23's and r29's `signoff run` passed 27 checks each and failed only
+`record`, whose figures are release 1.0's until the release run records
+them again. r29's ECO routed the partition a second time for two buffers
+on `scan_in` paths; the hold sessions now repair those paths to 30 ps
+before routing.
+
+The top was rebuilt on r23 and routed with no violation (r25): its die is
 319.856 x 311.580 um, and its tree stage took 572 s against r21's 6,000 s
-with the same method. The records are `runs/r22_synthesis.rst`,
-`runs/r23_chan_booth.rst`, `runs/r24_flat_shift.rst` and
-`runs/r25_top_on_r23.rst`.
+with the same method. r28 ran the ECO of this series on r25's routed top:
+four repair sessions in 11 minutes that left 390 changed nets unrouted,
+then one session that mended a slow clock pin, repaired `shift` hold at
+FF to 15 ps and routed the block once, with 0 violations. On that layout
+`make check-flat` passes in both modes at SS and FF (hierarchy skew 76.3
+ps in `func` and 90.7 ps in `shift`), and sign-off's `slack` check failed only on three `shift` hold paths from
+the scan inputs at FF, by at most 2.75 ps, which the flow now repairs to
+30 ps (the other checks that ended passed; `mutants` and `drc` had not
+ended when this was written). The
+records are `runs/r22_synthesis.rst` to `runs/r29_rebuild_trial.rst`.
 
 ## Targets and results
 
@@ -200,12 +217,25 @@ give. Hold is repaired in sessions of one corner and mode each: `func` at
 FF, `shift` at FF and SS, then `func` at SS, which also recovers setup,
 because with both corners loaded a divided clock takes the slow latency up
 to its gate at FF too. Scan hops are repaired to a 10 ps margin and the
-rest to 15 ps (r15). The ECO repeats the sessions on the routed layout, timed
-with the parasitics extracted when the block was routed, and skips each one
-that finds nothing to repair. In `func` it first slows failing hold paths
-by moving cells to a slower threshold flavor of the same footprint, which
-needs no new route (r23); only what that cannot mend gets buffers and a
-new route.
+rest to 15 ps (r15). In `shift` the flow holds `scan_mode` at the clock
+muxes' selects only, so that the registers behind the clock gates are timed
+and repaired as sign-off times them; OpenSTA passes no rising edge through a
+gate whose test enable is held at 1. Global routing reserves more of M2 and
+M3 than of the layers above (adjustments 0.6, 0.45 and 0.15), since the
+cell pins and the full adders' input rails crowd M2 (r27). The ECO repeats
+the sessions on the routed layout, timed with the parasitics extracted when
+the block was routed, and skips each one that finds nothing to repair. In
+`func` it first slows failing hold paths by moving cells to a slower
+threshold flavor of the same footprint, which keeps the wires (r23). What
+that cannot mend gets buffers, whose nets the session leaves unrouted and
+the next sessions time on placement estimates beside the routed SPEF; the
+last session of each level routes the block once (`flow/eco_route.tcl`;
+r28 at the top, r29 at the partition). Release 1.0 rerouted the top in
+three sessions. Since the top's last session always routes it again, the
+top's first detailed route stops after one pass and serves only to time
+the ECO. The hold sessions and the top's last ECO session repair the paths
+from the scan inputs to 30 ps, because their wires from the edge pins
+lost up to 20 ps between the estimates and sign-off (r28, r29).
 
 The top's tree is built by the tree builder from one BUFx24 at the clock
 pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
