@@ -65,6 +65,20 @@ proc repair_scan_in_hold {margin} {
   unset_path_exceptions -hold -from $starts
 }
 
+# The connected scan hop pins: SI of each scan flip-flop, D of each lockup
+# latch
+proc scan_hop_pins {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    set pin_name [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/$pin_name"]
+    }
+  }
+  return $pins
+}
+
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -26,14 +26,7 @@ if {$mode eq "func"} {
 # nearly every hop a buffer: two thirds of the hold buffers at both levels,
 # 95% of them on hops that already met hold. The hops are cut from the first
 # repair only, and the cut is taken out again before the second.
-set scan_pins {}
-foreach inst [[block] getInsts] {
-  set pin_name [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend scan_pins [get_pins "[$inst getName]/$pin_name"]
-  }
-}
+set scan_pins [scan_hop_pins]
 puts "hold: [llength $scan_pins] scan hop pins"
 set_false_path -hold -to $scan_pins
 repair_timing -hold -hold_margin $hold_margin

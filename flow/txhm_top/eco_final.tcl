@@ -60,14 +60,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $drv_count > 0} {
   }
 
   # Repair the scan hops to a smaller margin than the rest, as at the tree
-  set scan_pins {}
-  foreach inst [[block] getInsts] {
-    set pin_name [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend scan_pins [get_pins "[$inst getName]/$pin_name"]
-    }
-  }
+  set scan_pins [scan_hop_pins]
   set_false_path -hold -to $scan_pins
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_path_exceptions -hold -to $scan_pins
