@@ -79,9 +79,10 @@ The flow read those paths at +3.3 ps after the route, with its margin of
 class that r23 and r29 missed at the partition. The last ECO session and
 the hold sessions now repair them to 30 ps (commit 4960bee); on r28's
 routed layout that pass adds 6 buffers and leaves them at +31.5 ps, in a
-session that was not written back. Every other check that had ended when
-this record was written passed: lock, design, size, structure,
-crossings, equivalence, grid, placement, power, LVS, electrical,
-parasitics, corners, coverage, bench, RTL, IR, constrained, clocks,
-exceptions, SDC, routing, macros and gate simulation. ``mutants`` and
-``drc`` were still running.
+session that was not written back. The run ended ``SIGNOFF FAIL`` with 27
+checks passed and three failed: ``slack`` as above; ``levels``, because it
+reads r23's partition report, whose ``record`` had failed; and ``record``,
+whose figures are release 1.0's (die 99,661 um2 against 113,130). ``drc``
+passed with 0 violations on 205 of 1,024 windows, ``mutants`` passed, and
+the chip drew 169.9 mW at TT (release 1.0: 173.8 mW) with an IR drop of
+0.92%.

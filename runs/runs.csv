@@ -37,4 +37,4 @@ r25,2026-12-25,5145150,txhm_top,8_route,4,,,,6.3,0.0,25.1,0,0,top on r23's views
 r27,2026-12-25,ea0ba6e,txhm_chan,7_groute,4,,,,0.0,0.0,,0,,r23's 6_cts.odb globally routed with adjustments by layer (M2 0.6 M3 0.45 above 0.15): demand on M2 94931 (r23 137890) and M3 182211 (r23 221890); M4 and M5 demand doubled; groute 765 s (r23 940.5 s); detailed route stopped in pin access
 r26,2026-12-24,1583d4b,txhm_top,9_5_eco_final,4,,,,,,,,,ECO chain on r21's top (3 threads): repair sessions leave changed nets unrouted; 33/221/0/0/323 cells; the trial route of the changed nets only left 65 nets unreached (DRT-0206); no final route
 r29,2026-12-25,849adf2 to 86306e8,txhm_chan,final,4,65209,7804.7,58.0,36.6,0.0,5.3,0,0,rebuild trial (make signoff in a clean clone; brought forward three times; stopped in the top): derived outline 97.632 x 144.744 um; signoff run 27 passed and only record failed; 14.11 mW; IR 0.27%; SLVT 13.9%; ECO rerouted for 2 buffers on scan_in paths (75 min); make chan 12234 s
-r28,2026-12-25,d249263,txhm_top,final,4,,,,,,-2.75,0,0,ECO chain on r25's routed top (4 threads): 3 swaps and 38+159 buffers in four repair sessions (11 min); last session 1 clock buffer and 344 hold buffers and one route (0 violations; 1 h 52 min at 4 threads); make check-flat passes both modes (skew 76.3/90.7 ps); signoff slack fails shift FF hold -2.75 ps on 3 scan_in paths; mutants and drc not ended at the time of the record
+r28,2026-12-25,d249263,txhm_top,final,4,,,,,,-2.75,0,0,ECO chain on r25's routed top (4 threads): 3 swaps and 38+159 buffers in four repair sessions (11 min); last session 1 clock buffer and 344 hold buffers and one route (0 violations; 1 h 52 min at 4 threads); make check-flat passes both modes (skew 76.3/90.7 ps); signoff 27 passed and slack (shift FF hold -2.75 ps on 3 scan_in paths), levels and record failed; drc 0; 169.9 mW; IR 0.92%

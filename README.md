@@ -82,8 +82,9 @@ FF to 15 ps and routed the block once, with 0 violations. On that layout
 `make check-flat` passes in both modes at SS and FF (hierarchy skew 76.3
 ps in `func` and 90.7 ps in `shift`), and sign-off's `slack` check failed only on three `shift` hold paths from
 the scan inputs at FF, by at most 2.75 ps, which the flow now repairs to
-30 ps (the other checks that ended passed; `mutants` and `drc` had not
-ended when this was written). The
+30 ps. It also failed `levels` and `record`, which compare with r23's
+report and release 1.0's record; the other 27 checks passed, `drc` with 0
+violations, and the chip drew 169.9 mW at TT against release 1.0's 173.8. The
 records are `runs/r22_synthesis.rst` to `runs/r29_rebuild_trial.rst`.
 
 ## Targets and results
