@@ -12,10 +12,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift mode
-# Hold scan_mode high, so that both divider gates stay open through their
-# test enable and every register runs on clk_scan. scan_en stays free, so
-# that shift and capture cycles are both timed.
-set_case_analysis 1 [get_ports scan_mode]
+# scan_mode is not held by case analysis. It opens both divider gates
+# through their test enable, but OpenSTA passes no clock edge through a gate
+# whose test enable is held at 1, and the clk_div2 and clk_div4 registers
+# would go untimed. Left free, the gates pass clk_scan as they pass clk_core
+# in func. scan_en stays free too, so that shift and capture cycles are both
+# timed.
 
 # Margins
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -33,7 +35,7 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk_scan]
 
 # Scan chains
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]

@@ -12,11 +12,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift mode
-# Hold scan_mode high, so that the clock muxes pass clk_core to the clk_smp
-# and pclk logic, the divider gate stays open through its test enable and
-# every register runs on clk_scan. scan_en stays free, so that shift and
-# capture cycles are both timed.
-set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_mode high at the two clock muxes' selects only, so that they pass
+# clk_core to the clk_smp and pclk logic. Held at the port, it would also
+# hold the test enables of the divider gates here and in the partitions, and
+# OpenSTA passes no clock edge through a gate whose test enable is held at 1,
+# so every register behind a gate would go untimed. Left free there, the
+# gates pass clk_scan as they pass clk_core in func. scan_en stays free, so
+# that shift and capture cycles are both timed.
+set_case_analysis 1 [get_pins {u_smp_clock_mux/u_select_inv/A u_smp_clock_mux/u_mux/B2 u_apb_clock_mux/u_select_inv/A u_apb_clock_mux/u_mux/B2}]
 
 # Margins
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -38,7 +41,7 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk_scan]
 
 # Scan chains
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]

@@ -25,25 +25,36 @@ proc apply_route_adjustment {} {
   }
 }
 
-# In shift mode the constraints hold scan_mode at 1, which holds every clock
-# gate open through its test enable, and OpenSTA passes no rising edge through
-# a gate whose enable is held at 1: the registers behind the gates would go
-# untimed in the flow, while sign-off times them. The flow's shift sessions
-# therefore hold scan_mode at the clock-mux selects only, as the flat check
-# does, and leave the gates' test enables free, so that the gates pass the
-# test clock as they pass clk_core in func. A level without clock muxes names
-# no select pin.
-proc free_gate_test_enables {} {
-  global shift_case_pins
-  unset_case_analysis [get_ports scan_mode]
-  if {[llength $shift_case_pins] == 0} {
-    return
+# Fail the session when a register gets no clock edge that launches it, such
+# as a register behind a clock gate whose test enable a constraint holds at
+# 1. OpenSTA passes no rising edge through such a gate and then reports no
+# path through the register, without a warning.
+proc check_register_clocks {} {
+  set unclocked {}
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        incr count
+        set launch [[lindex [$edge timing_arcs] 0] from_edge_name]
+        if {[string match *INF [get_property $pin arrival_max_$launch]]} {
+          lappend unclocked [get_full_name $pin]
+        }
+        break
+      }
+    }
+    $edges finish
   }
-  set pins [get_pins -quiet $shift_case_pins]
-  if {[llength $pins] != [llength $shift_case_pins]} {
-    error "flow: found [llength $pins] of the [llength $shift_case_pins] clock-mux select pins $shift_case_pins"
+  if {[llength $unclocked] > 0} {
+    puts "flow: [llength $unclocked] of $count register clock pins get no launching clock edge, such as"
+    foreach name [lrange $unclocked 0 9] {
+      puts "  $name"
+    }
+    error "flow: registers left untimed by the constraints"
   }
-  set_case_analysis 1 $pins
+  puts "flow: all $count register clock pins get a launching clock edge"
 }
 
 # Repair the paths from the scan inputs to a wider margin than the rest.

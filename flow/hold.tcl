@@ -13,13 +13,11 @@ load_stage $build_dir/$stage_in.odb $corner
 estimate_parasitics -placement
 
 # Repair hold with the scan enable free, so that the shift paths into SI and
-# SE pins are repaired too. The shift constraints leave it free themselves,
-# and clock the clk_smp and pclk registers from clk_core through the muxes.
+# SE pins are repaired too. The shift constraints leave it free themselves.
 if {$mode eq "func"} {
   free_scan_enable
-} else {
-  free_gate_test_enables
 }
+check_register_clocks
 
 # Repair the scan hops to a smaller margin than the rest. A direct QN to SI hop
 # has about 14 ps of hold slack at FF with no skew, so the full margin gave

@@ -144,21 +144,6 @@ if {[catch {
     set_propagated_clock $partition_clocks
     set_clock_uncertainty -setup 25 $partition_clocks
     set_clock_uncertainty -hold 10 $partition_clocks
-  } else {
-    # In shift mode scan_mode holds every clock gate open, and OpenSTA passes
-    # no rising edge through a gate whose enable is held at 1, so the
-    # registers behind the gates would go untimed. scan_mode is held at 1
-    # at the clock muxes only, and the gates' test enables are left free,
-    # so that the gates pass the test clock as they pass clk_core in func.
-    set selects {}
-    foreach mux {u_smp_clock_mux u_apb_clock_mux} {
-      lappend selects {*}[get_pins -quiet [list $mux/u_select_inv/A $mux/u_mux/B2]]
-    }
-    if {[llength $selects] != 4} {
-      error "found [llength $selects] clock mux select pins, not 4"
-    }
-    unset_case_analysis [get_ports scan_mode]
-    set_case_analysis 1 $selects
   }
 
   # Read the parasitics of the top and of each partition instance

@@ -11,8 +11,6 @@ set cts_chained_masters {}
 set hold_margin 15
 set scan_hold_margin 10
 set scan_in_hold_margin 30
-# scan_mode reaches only the divider gates' test enables
-set shift_case_pins {}
 
 # Routing
 # Global routes of r23 at a flat 0.25 filled M2 to 40% and M3 to 46%, but M4

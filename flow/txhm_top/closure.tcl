@@ -39,8 +39,6 @@ set divider_inset 3.0
 set hold_margin 15
 set scan_hold_margin 10
 set scan_in_hold_margin 30
-# Selects of the two clock muxes, which scan_mode holds in shift mode
-set shift_case_pins {u_smp_clock_mux/u_select_inv/A u_smp_clock_mux/u_mux/B2 u_apb_clock_mux/u_select_inv/A u_apb_clock_mux/u_mux/B2}
 
 # Routing
 # As at the partition: with r25's global routes at a flat 0.25, the first

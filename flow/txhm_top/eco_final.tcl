@@ -38,13 +38,11 @@ if {$eco_netlist_changed} {
 }
 
 # Skip the repairs when setup and hold are met at this corner, the shift
-# paths from the scan enable included, and in shift mode the registers
-# behind the clock gates
+# paths from the scan enable included
 if {$mode eq "func"} {
   free_scan_enable
-} else {
-  free_gate_test_enables
 }
+check_register_clocks
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -37,22 +37,26 @@ module txhm_chan_ports (
   input  logic [63:0] wb_data_next
 );
 
-  // register control pins
+  // register control pins and the outputs with a reset value
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       start_pin <= 1'b0;
       ready_pin <= 1'b0;
       elem_busy <= 1'b0;
       cap_rd_en <= 1'b0;
+      cap_rd_addr <= 8'd0;
       wb_valid <= 1'b0;
       wb_last <= 1'b0;
+      wb_data <= 64'd0;
     end else begin
       start_pin <= elem_start;
       ready_pin <= wb_ready;
       elem_busy <= busy_next;
       cap_rd_en <= read_enable_next;
+      cap_rd_addr <= read_address_next;
       wb_valid <= wb_valid_next;
       wb_last <= wb_last_next;
+      wb_data <= wb_data_next;
     end
   end
 
@@ -63,8 +67,6 @@ module txhm_chan_ports (
     obs_word <= cap_obs_rdata;
     part_id_pin <= cfg_part_id;
     mu_shift_pin <= cfg_mu_shift;
-    cap_rd_addr <= read_address_next;
-    wb_data <= wb_data_next;
   end
 
 endmodule

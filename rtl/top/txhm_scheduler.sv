@@ -124,9 +124,16 @@ module txhm_scheduler (
             state <= SELECT;
           end
         end
+        // Repeat the aborted capture whatever RUN is, since it is the
+        // capture in progress. A cleared mask bit skips it like any visit.
         RETRY: begin
           if (capture_ready) begin
-            state <= CHECK;
+            if (mask_bit) begin
+              state <= REQUEST;
+            end else begin
+              visit <= visit + 6'd1;
+              state <= SELECT;
+            end
           end
         end
         default: begin
@@ -135,9 +142,11 @@ module txhm_scheduler (
       endcase
 
       // A reset of the capture path alone aborts the capture, which then
-      // starts again from sample 0 and is not counted as failed.
+      // starts again from sample 0 and is not counted as failed. The abort
+      // also withdraws a failure raised in the same cycle.
       if (capturing && !capture_rst_n) begin
         state <= RETRY;
+        fail_valid <= 1'b0;
       end
     end
   end
