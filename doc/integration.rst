@@ -21,7 +21,8 @@ command's ``at_mean_arrival`` procedure, so you need that command's SDC
 procedures to read them as delivered.
 
 Every figure on this page comes from the release run r21 (commit 395fe68),
-a ``make signoff`` from an empty build folder, unless another run is named.
+a ``make signoff`` from an empty build folder that was resumed once in its
+clone, unless another run is named.
 Both levels are signed off: ``signoff run`` and ``signoff run --release`` end SIGNOFF PASS at the partition and at the top, in ``func`` and ``shift`` at every corner, and every own check of the run passed. The open items are listed at the end of this page.
 
 Clocks
@@ -125,16 +126,17 @@ partitions are left out of that mean.
      - none
      - a maximum delay of 888.889 ps to their synchronizers, clock latency
        ignored, removal not checked
-   * - ``scan_en``, ``scan_in``, ``scan_out`` and every functional port
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and every
+       functional port
      - ``shift``
      - ``clk_scan``
      - ``clk_core``
      - mean arrival of ``clk_scan``
    * - ``scan_mode``
-     - both
+     - ``func``
      - none
      - none
-     - static: 0 in ``func`` and 1 in ``shift``, not timed
+     - static at 0, not timed
 
 In ``func`` mode ``scan_en`` is also static at 0.
 
@@ -221,7 +223,8 @@ chains.
      - south edge, M5
      - ``u_resets.u_core_sync`` (``clk_core``), ``u_core_smp_sync``
        (``clk_smp``), ``u_core_apb_sync`` (``pclk``)
-     - 72 ``clk_core`` cycles (64 ns)
+     - 72 ``clk_core`` cycles (64 ns), and at least five ``clk_smp`` and
+       five ``pclk`` cycles
      - Resets all ``clk_core`` and divided-clock logic of the top and the
        partitions, the register file, the counts and the flags. It holds the
        capture path and the APB bridge in reset. An element in progress is
@@ -230,16 +233,17 @@ chains.
      - south edge, M5
      - ``u_resets.u_smp_sync`` (``clk_smp``), ``u_smp_core_sync``
        (``clk_core``)
-     - 8 ``clk_smp`` cycles (16.3 ns)
+     - 8 ``clk_smp`` cycles (16.3 ns), and at least five ``clk_core``
+       cycles
      - Resets the sample receiver and the switch control, and holds the
-       capture FIFO, the capture writer and the switch toggles in reset.
-       When it ends, the scheduler captures the aborted element again from
-       sample 0, and nothing is counted as failed.
+       capture FIFO, the capture writer and the switch toggles in reset. It
+       aborts the capture in progress, which the scheduler then repeats
+       (see *Meiningen-TXHM specification*, section Resets).
    * - ``rst_apb_n``
      - west edge, M4
      - ``u_resets.u_apb_sync`` (``pclk``), ``u_apb_core_sync``
        (``clk_core``)
-     - 6 ``pclk`` cycles (60 ns)
+     - 6 ``pclk`` cycles (60 ns), and at least five ``clk_core`` cycles
      - Resets the APB slave and holds the APB bridge in reset. The register
        file keeps its contents.
 
@@ -251,8 +255,8 @@ pipeline, so you drive none of their resets. Because ``CTRL`` is reset by
 ``rst_core_n``, your software must set ``CTRL.RUN`` again after every core
 reset. While only the core side is in reset, an APB access ends after one
 wait state with ``apb_pslverr`` high and has no effect. ``res_valid`` is low
-while ``rst_core_n`` holds the results port, and a result that was being sent
-is cut off.
+from the second ``clk_core`` edge after ``rst_core_n`` falls, and a result
+that was being sent is cut off.
 
 The resets stay asynchronous in shift mode and reach only their
 synchronizers, which then run on ``clk_scan``.
@@ -490,6 +494,19 @@ simulation gives four ``clk_scan`` cycles with ``scan_mode`` high before the
 first shift, so that the clock gates' latches open, and holds every other
 input low, the resets included.
 
+The top's ``shift`` constraints hold ``scan_mode`` at 1 only at the select
+pins of the two clock muxes (``u_smp_clock_mux`` and ``u_apb_clock_mux``),
+so the muxes pass ``clk_core`` to the ``clk_smp`` and ``pclk`` logic. The
+partition's hold it nowhere. Otherwise ``scan_mode`` is a scan input with
+the scan budget at both levels. The divider gates of the top and the
+partitions therefore pass ``clk_scan`` as they pass ``clk_core`` in
+``func``, and every register, those on ``clk_div2`` and ``clk_div4``
+included, is timed in ``shift``. Hold ``scan_mode`` the same way in your
+chip's ``shift`` constraints. OpenSTA passes no clock edge through an
+integrated clock gate whose test enable is held at 1, so a case analysis of
+1 on a ``scan_mode`` net that reaches the gates leaves every register behind
+them untimed.
+
 Where a chain passes from one clock tree of the block to another, a lockup
 latch (``scan_lockup_<chain>_<n>``, a DLLx1 that is open while the launching
 clock is low) holds the bit for half a cycle. Every chain ends on a
@@ -501,9 +518,10 @@ To stitch the block into your chains:
 * Connect all 40 chains, either to chains of your own or to your scan pins.
   If you join several block chains in series, their lengths and inversions
   add.
-* Time each ``scan_in`` and ``scan_out`` at 4 ns of the 10 ns test cycle
-  outside the block, counted from the mean arrival of ``clk_scan`` at the
-  block's registers. The minimum is 0 at both ends.
+* Time ``scan_mode``, ``scan_en``, each ``scan_in`` and each ``scan_out``
+  at 4 ns of the 10 ns test cycle outside the block, counted from the mean
+  arrival of ``clk_scan`` at the block's registers. The minimum is 0 at both
+  ends.
 * Put a lockup latch wherever your chain passes between your tree and the
   block's, as the block does between its own trees, unless your registers
   next to the block are clocked at the block's mean arrival. That arrival in
@@ -515,9 +533,12 @@ To stitch the block into your chains:
 
 In r21 shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and
 7.1 ps at FF in the partition's sign-off, and setup by 545.5 ps and hold by
-25.7 ps at SS and 6.1 ps at FF in the top's. The scan shift
-simulation (``make scan-sim``) passed the 8 chains of the final partition
-netlist and the 40 chains of the final netlists of both levels together.
+25.7 ps at SS and 6.1 ps at FF in the top's. The scan shift simulation
+(``make scan-sim``) passed the 8 chains of the final partition netlist and
+the 40 chains of the final netlists of both levels together. The flat
+timing check over both levels (``make check-flat``) measures the scan
+clock's skew over the hierarchy in ``shift`` at 90.7 ps at SS against
+100 ps, in run r28 on the top rebuilt on r23's partition.
 
 Estimates from the SRAM views
 -----------------------------
@@ -563,17 +584,10 @@ items stay open:
    * - ``MU_SHIFT`` values other than the reset value
      - 0x57 at -10 dBFS leaves 4 of 8 captures unconverged, and 0x78 at
        -6 dBFS leaves 7 of 8
-     - these model tests fail and stay in, because ``MU_SHIFT`` now sets
+     - these model tests fail and stay in, because ``MU_SHIFT`` sets
        the shifts at -8 dBFS. The reset value converges all 12 captures
-       from -10 to -6 dBFS.
-   * - scan clock skew over the hierarchy in ``shift`` mode
-     - 118.4 ps at SS against 100 ps (flat timing of r21's layouts with the
-       ``shift`` constraints, run after the release)
-     - in ``shift`` the partitions' divided-clock registers join the scan
-       clock, and ``u_chan3``'s ``clk_div2`` registers come 118.4 ps after
-       the top's earliest ``clk_core`` register. Setup and hold in ``shift``
-       are met flat (+545.5 ps and +25.7 ps at SS, +6.1 ps of hold at FF),
-       and sign-off times ``shift`` at both levels.
+       from -10 to -6 dBFS (converged as defined in *Meiningen-TXHM
+       specification*, section LMS fit).
    * - mutants that survive the top's testbench
      - 4 of 30 over all modules and 2 of 20 in control logic (86.7% and
        90.0% caught, against 85% and 70%), r21
@@ -586,5 +600,5 @@ items stay open:
        SRAMs, the top's cells and the four partitions together
        (*Design review*, finding R18) is not recorded.
 
-The figures on this page are those of the released layouts, so they are
-the ones your integration should use.
+The figures of r21 on this page are those of the released layouts, so they
+are the ones your integration should use.

@@ -208,7 +208,9 @@ come in four consecutive cycles. Once ``res_valid`` rises for the first beat
 it stays high until the fourth beat is taken, and while ``res_ready`` is low
 ``res_valid`` and ``res_data`` hold. Results are never interleaved. Every
 results output comes from a flip-flop of the skid buffer
-(``u_results_skid``), and ``res_ready`` goes to that buffer alone. A result
+(``u_results_skid``), and ``res_ready`` goes to that buffer alone.
+``res_valid`` and ``res_alarm`` are low from the second ``clk_core`` edge
+after ``rst_core_n`` falls, and a beat can still move at the first. A result
 that ``rst_core_n`` cuts off is not sent again.
 
 APB
@@ -288,7 +290,11 @@ access phase. An access that reaches the register file has at least three
 wait states, because its request and the acknowledge each pass a two-stage
 synchronizer. With the specified clocks it has exactly three, because the
 register file answers within nine ``clk_core`` cycles, including a
-``MEM_SEL`` read that waits for an SRAM port. While only the ``clk_core``
+``MEM_SEL`` read that waits for an SRAM port. The exception is an access
+that begins while the slave is still held by its reset synchronizer, in the
+two ``pclk`` cycles after ``rst_apb_n`` rises. It waits for the release and
+then ends correctly, with four wait states when its setup phase is the
+first ``pclk`` cycle after the rise. While only the ``clk_core``
 side is in reset, an access ends after one wait state with ``apb_pslverr``
 high and has no effect. While ``rst_apb_n`` holds the slave, ``apb_pready``
 is low.
@@ -431,7 +437,7 @@ ports are on ``clk_core``. Cycle numbers below are at the partition's pins.
      - out
      - 8
      - ``clk_core``
-     - 0 while ``cap_rd_en`` is low
+     - reset 0, and 0 while ``cap_rd_en`` is low
      - east
      - word address in both capture SRAMs
    * - ``cap_ref_rdata``
@@ -467,7 +473,7 @@ ports are on ``clk_core``. Cycle numbers below are at the partition's pins.
      - out
      - 64
      - ``clk_core``
-     - 0 while ``wb_valid`` is low
+     - reset 0, and 0 while ``wb_valid`` is low
      - east
      - write-back word ``k`` is bits ``[64k+63:64k]`` of the record (see Result record)
    * - ``wb_ready``
@@ -504,8 +510,9 @@ ignored. ``elem_index`` and ``cfg_mu_shift`` are taken in cycle ``s``.
 ``wb_last`` is at the pins, and low from the next cycle. The partition reads
 the capture SRAMs only while ``elem_busy`` is high, one address a cycle for
 both SRAMs. It offers one record of four words for each element, word 0
-first, only in the last cycle of a period of its ``clk_div4``, so its words
-are at least four cycles apart.
+first. Its words are at the pins only in cycles ``4k + 2``, where cycle 0 is
+the first cycle with ``rst_n`` high at the pin, so they are at least four
+cycles apart.
 
 Inside the partition, every port but ``clk_core``, ``scan_mode``,
 ``scan_en`` and the chain ends is taken or driven by a ``clk_core``
@@ -606,7 +613,9 @@ cleared by a write of any value.
      - ``0x00000000``
      - ``[0]``
      - RUN. While it is 1 the scheduler starts new captures. When it is cleared, the capture
-       in progress and the partitions' elements finish.
+       in progress and the partitions' elements finish. A capture that ``rst_smp_n`` aborted is
+       the capture in progress until it is repeated or skipped (see *Meiningen-TXHM
+       specification*, section Resets).
    * - ``0x008``
      - ``ELEM_MASK_LO``
      - RW
@@ -643,7 +652,8 @@ cleared by a write of any value.
      - ``0x00000000``
      - ``[0]``
      - ``capture_busy``: from the switch request until the capture is in the capture pair or
-       flushed, and while a capture waits to be repeated after a reset of the capture path
+       flushed. After ``rst_smp_n`` aborts a capture, it stays 1 until the repeat is in the
+       capture pair or flushed, or is skipped.
    * -
      -
      -
@@ -884,7 +894,8 @@ between the reads of the data registers.
 
 A configuration write takes effect as follows:
 
-* ``CTRL.RUN`` at the scheduler's next check of a visit.
+* ``CTRL.RUN`` at the scheduler's next check of a visit. A visit that waits
+  for its partition does not start once ``RUN`` is cleared.
 * ``ELEM_MASK_LO`` and ``ELEM_MASK_HI`` at the next visit checked. A visit
   that waits for its partition is skipped if its bit is cleared meanwhile.
 * ``MU_SHIFT`` at the next ``elem_start``. An element in progress keeps its
@@ -932,9 +943,9 @@ In functional mode ``scan_in`` and ``scan_out`` are bounded only by a
 maximum delay of one ``clk_core`` period (888.9 ps), and ``scan_in`` counts
 355 ps from the clock edge at the pin. Each reset pin is bounded by the same
 888.9 ps to its synchronizers, and its removal is not checked, because the
-release is synchronized. In shift mode the scan ports (``scan_en``
-included) and every data port of the top have a budget of 4 ns against the
-mean arrival of ``clk_scan``, and the resets keep their bound.
+release is synchronized. In shift mode the scan ports (``scan_mode`` and
+``scan_en`` included) and every data port of the top have a budget of 4 ns
+against the mean arrival of ``clk_scan``, and the resets keep their bound.
 
 The mean arrival of ``clk_core`` that the budgets count from is 468.9 ps
 after the ``clk_core`` pin at SS, 366.0 ps at TT and 307.1 ps at FF,
@@ -974,6 +985,6 @@ between the levels, and the top owns hold across the boundary.
 So a top signal must reach a partition pin 500 ps after the clock (580 ps
 for the capture read data), and a partition output has 470 ps from its pin
 to the top's register (520 ps to the capture SRAM). In shift mode the scan
-ports (``scan_en`` included) and every other partition port but
-``clk_core`` and ``scan_mode`` have a budget of 5 ns against the mean
-arrival of ``clk_scan``.
+ports (``scan_mode`` and ``scan_en`` included) and every other partition
+port but ``clk_core`` have a budget of 5 ns against the mean arrival of
+``clk_scan``.

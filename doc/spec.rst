@@ -170,17 +170,24 @@ leading one of ``P``,
 
 ``L`` is ``log2 P`` in eighths, with the three bits below the leading one
 taken as a linear fraction. An octave of ``P`` (3 dB) moves ``S1`` by one
-and ``S3`` by three. ``S1`` is truncated and ``S3`` rounded. Both shifts
-equal those of ``MU_SHIFT`` for ``L`` of 161 and 162 (``log2 P`` from 20.17
-to 20.46), which holds a -8 dBFS reference (``log2 P`` from 20.30 to 20.40
-over the model's -8 dBFS captures). ``MU_SHIFT`` therefore gives the shifts
-at -8 dBFS, and its reset value keeps its meaning there.
+and ``S3`` by three. ``d >> 3`` is the floor of ``d / 8``, and
+``(3d + 2) >> 3`` is the floor of ``3d / 8 + 1/4``, which rounds ``3d / 8``
+up only for a fraction of .75 or more (``d = 4`` gives 1 and ``d = 7``
+gives 2). Both shifts equal those of ``MU_SHIFT`` for ``L`` of 161 and 162
+(``log2 P`` from 20.17 to 20.46), which holds a -8 dBFS reference
+(``log2 P`` from 20.30 to 20.40 over the model's -8 dBFS captures).
+``MU_SHIFT`` therefore gives the shifts at -8 dBFS, and its reset value
+keeps its meaning there.
 
 The shifts are formed in a pipeline after the first correlation pass and
 stay unchanged through the fit and the residual. With the reset value the
 model converges every capture of its convergence tests at -10, -8 and -6
 dBFS (``test_convergence_reset_mu_shift``, 12 of 12, against 7 of 12 with
-the fixed shifts ``0x69``).
+the fixed shifts ``0x69``). A capture counts as converged when the delay
+found is the delay that it was made with, ``w1`` and ``w3`` each lie less
+than 0.01 from the coefficient that it was made with, taken as complex
+values, and ``res_pwr`` is at most twice the noise floor. The noise floor is
+the ``res_pwr`` of the same capture with those coefficients and no updates.
 
 Residual and regrowth
 ~~~~~~~~~~~~~~~~~~~~~
@@ -194,8 +201,8 @@ error ``e`` of pair ``n`` for ``n`` from 0 to ``M - 1``, one pair a
 
     F[n]    = sum over k = 0 .. 6 of h[k] * R[n-k]        (I and Q alike)
     Fs[n]   = F[n] >> 4
-    res_pwr = usat32((sum over n of RI[n]^2 + RQ[n]^2) >> 8)
-    hp_pwr  = usat32((sum over n of FsI[n]^2 + FsQ[n]^2) >> 8)
+    res_pwr = usat32((sum over n = 0 .. M - 1 of RI[n]^2 + RQ[n]^2) >> 8)
+    hp_pwr  = usat32((sum over n = 0 .. M - 1 of FsI[n]^2 + FsQ[n]^2) >> 8)
     gain    = usat16((W1I^2 + W1Q^2) >> 13)
 
 Write-back
@@ -376,34 +383,51 @@ partitions leave reset in the same cycle, 13 ``clk_core`` cycles after
 at the top and from the port register in a partition, so the reset takes
 effect without waiting for the dividers.
 
-============== ====================== =================================================================
-reset          minimum length         what it alone does
-============== ====================== =================================================================
-``rst_core_n`` 72 ``clk_core`` cycles Resets all ``clk_core`` and divided-clock logic at both levels:
-               (64 ns)                partitions, scheduler, writer, collector, neighbor test, results
-                                      port, register file, counts, flags. Holds the capture path and
-                                      the APB bridge in reset. An element in progress is lost. The
-                                      SRAM contents stay but are unused until written again.
-``rst_smp_n``  8 ``clk_smp`` cycles   Resets the sample receiver and switch control, and holds the
-               (16.3 ns)              capture FIFO, the capture writer and the switch toggles in reset.
-                                      When it ends, the scheduler captures the aborted element again
-                                      from sample 0. Nothing is counted as failed.
-``rst_apb_n``  6 ``pclk`` cycles      Resets the APB slave and holds the APB bridge in reset. The
-               (60 ns)                register file keeps its contents.
-============== ====================== =================================================================
+============== ============================ ===========================================================
+reset          minimum length               what it alone does
+============== ============================ ===========================================================
+``rst_core_n`` 72 ``clk_core`` cycles       Resets all ``clk_core`` and divided-clock logic at both
+               (64 ns), and at least five   levels: partitions, scheduler, writer, collector, neighbor
+               ``clk_smp`` cycles and five  test, results port, register file, counts, flags. Holds the
+               ``pclk`` cycles              capture path and the APB bridge in reset. An element in
+                                            progress is lost. The SRAM contents stay but are unused
+                                            until written again.
+``rst_smp_n``  8 ``clk_smp`` cycles         Resets the sample receiver and switch control, and holds the
+               (16.3 ns), and at least five capture FIFO, the capture writer and the switch toggles in
+               ``clk_core`` cycles          reset. It aborts the capture in progress, and after the reset
+                                            the scheduler repeats that capture from sample 0 whatever
+                                            ``CTRL.RUN`` is, because it is the capture in progress. The
+                                            repeat is skipped like any visit if the element's mask bit
+                                            is cleared before it starts. A capture can be aborted until
+                                            it is in the capture pair or flushed, which is when
+                                            ``STATUS.capture_busy`` falls. A reset that meets that point
+                                            either keeps the capture, so that its record or failure
+                                            comes once (one ``CAP_FAILS`` count and one failed state
+                                            word), or aborts it, so that it is captured again and
+                                            nothing is reported, not even a failure raised in the cycle
+                                            of the abort.
+``rst_apb_n``  6 ``pclk`` cycles            Resets the APB slave and holds the APB bridge in reset. The
+               (60 ns), and at least five   register file keeps its contents.
+               ``clk_core`` cycles
+============== ============================ ===========================================================
 
-Each length covers the reset's own synchronizer and pipeline plus three
-cycles of every clock on the other side of a crossing that it clears. For
-``rst_core_n`` that is two synchronizer stages, three pipeline stages and
-five ``pclk`` cycles (57 ``clk_core`` cycles) for the APB bridge. The 8
-cycles of the release step follow the end of the reset, so they add nothing
-to its minimum length.
+Each length covers the reset's own two synchronizer stages and, for
+``rst_core_n``, the three pipeline stages in front of the dividers. It also
+covers five cycles of every clock on the other side of a crossing that it
+clears: that clock's two synchronizer stages and three more cycles. For
+``rst_core_n`` at the specified clocks that is two synchronizer stages,
+three pipeline stages and five ``pclk`` cycles (57 ``clk_core`` cycles), 62
+``clk_core`` cycles in all, within the 72. The lengths in ns hold at the specified
+clocks. With slower clocks, a reset must meet every cycle count in its row.
+The 8 cycles of the release step follow the end of the reset, so they add
+nothing to its minimum length.
 
 No port accepts a transfer while the logic behind it is in reset:
 
 * Sample input: beats are ignored while the receiver is in reset.
-* Results: ``res_valid`` is low while ``rst_core_n`` holds the port. A result
-  that was being sent is cut off.
+* Results: ``res_valid`` is low from the second ``clk_core`` edge after
+  ``rst_core_n`` falls (see *Meiningen-TXHM interface*, section Results). A
+  result that was being sent is cut off.
 * APB: while ``rst_apb_n`` holds the slave, ``apb_pready`` is low. While only
   the core side is in reset, each access ends after one wait state with
   ``apb_pslverr`` high and has no effect.

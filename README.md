@@ -95,7 +95,7 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 |---|---|---|---|
 | clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +32.1 ps at SS, +194.8 at TT, +255.2 at FF (sign-off, partition views); +18.4 ps flat over both levels (`make check-flat`) | r15 at e8bec85, r21 at 395fe68; r21 |
 | hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); +6.1 ps flat at FF | r15, r21; r21 |
-| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +545.5 ps, hold +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); flat: setup +545.5 ps, hold +25.7 at SS, +6.1 at FF, but scan clock skew over the hierarchy **118.4 ps** against 100 | r15, r21; r21 (flat check added after the release) |
+| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +545.5 ps, hold +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); flat: setup +545.5 ps, hold +25.7 at SS, +6.1 at FF; scan clock skew over the hierarchy 90.7 ps at SS against 100 (flat, top of r28 on r23's partition) | r15, r21; r21 (flat check added after the release), skew r28 at d249263 |
 | element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r21; r21 |
 | planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized, 38,215 placed | r21; r21 |
 | SLVT at most 28% of cells | 26.3% routed | 14.1% routed; 24.9% over the four partitions and the top | r21; r21 |
