@@ -367,14 +367,37 @@ check-flow-bad:
 	done; \
 	echo "check-flow-bad: every planted fault detected"
 
+# Shift constraints of a level: every register must get a launching clock
+# edge, and holding scan_mode at the port must fail the check
+shift_sdc_chan = $(CHAN_SHIFT_SDC)
+shift_sdc_top = $(TOP_SHIFT_SDC)
+shift_bad_log = $($(LEVEL)_DIR)/logs/check_flow_shift_bad.log
+.PHONY: check-flow-shift check-flow-shift-bad
+check-flow-shift:
+	env $(check_env) TXHM_SDC=$(shift_sdc_$(LEVEL)) TXHM_CHECK_MODE=shift \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_flow.tcl
+
+check-flow-shift-bad:
+	@mkdir -p $(dir $(shift_bad_log))
+	@env $(check_env) TXHM_SDC=$(shift_sdc_$(LEVEL)) TXHM_CHECK_MODE=shift TXHM_CHECK_FAULT=tests/cases/flow_bad_shift.tcl \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_flow.tcl \
+	  > $(shift_bad_log) 2>&1; status=$$?; \
+	grep "check_flow: FAIL" $(shift_bad_log); \
+	if [ $$status -eq 0 ]; then echo "check-flow-shift-bad: the check passed a bad case"; exit 1; fi; \
+	grep -q "FAIL shift constraints: flow: registers left untimed" $(shift_bad_log) || \
+	  { echo "check-flow-shift-bad: the untimed registers were not detected"; exit 1; }; \
+	echo "check-flow-shift-bad: the untimed registers were detected"
+
 # Partition through global placement, then the flow and floorplan checks, each also
 # on its deliberately bad case
 ci-flow: chan-global
 	$(PYTHON) scripts/cell_report.py $(CHAN_DIR)/1_synth.v --top txhm_chan
 	$(MAKE) --no-print-directory check-cells-bad
 	$(MAKE) --no-print-directory check-flow LEVEL=chan CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-flow-shift LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-floorplan LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-flow-bad LEVEL=chan CHECK_STAGE=5_1_global
+	$(MAKE) --no-print-directory check-flow-shift-bad LEVEL=chan CHECK_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=chan CHECK_STAGE=5_1_global
 
 # Top through placement on the partition's placement views, with the
@@ -382,6 +405,8 @@ ci-flow: chan-global
 # cells are legalized.
 .PHONY: ci-top-flow
 ci-top-flow: top-place
+	$(MAKE) --no-print-directory check-flow-shift LEVEL=top CHECK_STAGE=5_2_place
+	$(MAKE) --no-print-directory check-flow-shift-bad LEVEL=top CHECK_STAGE=5_2_place
 	$(MAKE) --no-print-directory check-floorplan LEVEL=top CHECK_STAGE=5_2_place
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=top CHECK_STAGE=5_2_place
 

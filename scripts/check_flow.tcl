@@ -46,6 +46,24 @@ if {[llength $unmatched] > 0} {
   pass "every constraint matches an object"
 }
 
+# In shift mode, check only that every register gets a launching clock edge
+if {[info exists ::env(TXHM_CHECK_MODE)] && $::env(TXHM_CHECK_MODE) eq "shift"} {
+  source [file join [file dirname [info script]] .. flow closure_common.tcl]
+  set ::clock_tree_built 0
+  estimate_parasitics -placement
+  if {[catch check_register_clocks message]} {
+    fail "shift constraints: $message"
+  } else {
+    pass "every register gets a launching clock edge in shift mode"
+  }
+  if {$failures > 0} {
+    puts "check_flow: $failures checks failed"
+    exit 1
+  }
+  puts "check_flow: all checks passed"
+  exit 0
+}
+
 # Check for unconstrained endpoints, unclocked registers and loops
 estimate_parasitics -placement
 utl::teeStringBegin
