@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=permits", "+test=saturation", "+test=reset", "+test=delays", "+test=reset_writeback"]
+    "plusargs": ["+test=workload", "+test=permits", "+test=saturation", "+test=reset", "+test=delays", "+test=reset_writeback", "+test=reset_outputs"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txhm_model.py",

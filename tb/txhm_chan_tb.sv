@@ -97,6 +97,17 @@ module txhm_chan_tb;
   int          reset_length;
   logic        prompt_start;
 
+  // one-cycle resets and the outputs that follow them
+  logic        output_check;
+  longint unsigned fall_cycle;
+  logic        rst_n_previous;
+  logic        held_idle;
+  logic        profiling;
+  int          read_edges [$];
+  int          offer_cycles [$];
+  logic        read_previous;
+  int          output_errors;
+
   // clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -285,7 +296,48 @@ module txhm_chan_tb;
     end
     ready_2 = ready_1;
     ready_1 = wb_ready;
+    check_outputs();
   end
+
+  // Outputs with a reset value. From the third cycle after rst_n falls
+  // they hold that value until an element is taken again, and
+  // cap_rd_addr and wb_data are 0 whenever their strobe is low.
+  task automatic check_outputs();
+    if (output_check) begin
+      if (rst_n === 1'b0 && rst_n_previous === 1'b1) begin
+        fall_cycle = cycle;
+        held_idle = 1'b1;
+      end
+      if (cycle >= fall_cycle + 3) begin
+        if (elem_start === 1'b1 && rst_n === 1'b1 && !in_reset) held_idle = 1'b0;
+        if (held_idle && {elem_busy, cap_rd_en, wb_valid, wb_last} !== 4'b0000) begin
+          output_fail($sformatf("cycle f+%0d: elem_busy %b, cap_rd_en %b, wb_valid %b, wb_last %b after the reset",
+                                cycle - fall_cycle, elem_busy, cap_rd_en, wb_valid, wb_last));
+        end
+        if (cap_rd_en !== 1'b1 && cap_rd_addr !== 8'd0) begin
+          output_fail($sformatf("cycle f+%0d: cap_rd_addr %0d with cap_rd_en %b", cycle - fall_cycle, cap_rd_addr,
+                                cap_rd_en));
+        end
+        if (wb_valid !== 1'b1 && wb_data !== 64'd0) begin
+          output_fail($sformatf("cycle f+%0d: wb_data %h with wb_valid %b", cycle - fall_cycle, wb_data, wb_valid));
+        end
+      end
+    end
+    rst_n_previous = rst_n;
+
+    // read edges and offered words of a profiled element, by cycle after its start
+    if (profiling && job_active) begin
+      if (cap_rd_en !== read_previous) read_edges.push_back(int'(cycle - start_cycle));
+      if (wb_valid === 1'b1) offer_cycles.push_back(int'(cycle - start_cycle));
+    end
+    read_previous = cap_rd_en;
+  endtask
+
+  task automatic output_fail(input string text);
+    output_errors++;
+    if (output_errors <= 20) fail(text);
+    else errors++;
+  endtask
 
   // move to a quarter period after the next edge, where the bench drives
   task automatic core_step();
@@ -505,6 +557,90 @@ module txhm_chan_tb;
   always @(dut.u_clkgen.clk_div4) divided_edge(1, dut.u_clkgen.clk_div4, 4, "clk_div4");
 `endif
 
+  // Start an element promptly after a reset and hold rst_n low for one
+  // cycle, offset cycles after the start cycle. Every start follows a
+  // one-cycle reset, so the divided clocks stand in the same phase and the
+  // reads and offers fall in the same cycles in every trial.
+  task automatic cut_job(input int job, input int offset, input string where);
+    int variant;
+    variant = int'(jobs[job][47:32]);
+    load_variant(variant);
+    wait_idle();
+    cfg_part_id = jobs[job][13:12];
+    elem_index = jobs[job][11:8];
+    cfg_mu_shift = variants[variant][55:48];
+    elem_start = 1'b1;
+    core_step();
+    elem_start = 1'b0;
+    elem_index = 4'(draw(16));
+    cfg_mu_shift = ~cfg_mu_shift;
+    repeat (offset - 1) core_step();
+    $display("one-cycle reset %0d cycles after the start (%s): cap_rd_en %b, wb_valid %b", offset, where, cap_rd_en,
+             wb_valid);
+    one_cycle_reset();
+  endtask
+
+  task automatic one_cycle_reset();
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    core_step();
+    leave_reset();
+  endtask
+
+  // profile one element, then cut it across its reads and its write-back
+  task automatic run_reset_outputs(input int job);
+    int cut;
+    int first_offer;
+    int last_offer;
+    int cuts;
+    int edges;
+    output_check = 1'b1;
+    ready_mode = 0;
+    one_cycle_reset();
+    profiling = 1'b1;
+    run_job(job, 0);
+    profiling = 1'b0;
+    edges = read_edges.size();
+    if (edges < 4 || offer_cycles.size() != 4) begin
+      fail($sformatf("profile: %0d read edges and %0d offered words", edges, offer_cycles.size()));
+      return;
+    end
+    first_offer = offer_cycles[0];
+    last_offer = offer_cycles[3];
+    $display("profile: reads from cycle %0d to %0d in %0d edges, words offered in cycles %0d %0d %0d %0d", read_edges[0],
+             read_edges[edges - 1], edges, offer_cycles[0], offer_cycles[1], offer_cycles[2], offer_cycles[3]);
+    cuts = 0;
+
+    // around the first two and the last three edges of cap_rd_en
+    foreach (read_edges[n]) begin
+      if (n < 2 || n >= edges - 3) begin
+        for (cut = read_edges[n] - 4; cut <= read_edges[n] + 2; cut++) begin
+          if (cut < 1) continue;
+          cut_job(job, cut, $sformatf("read edge %0d at %0d", n, read_edges[n]));
+          cuts++;
+        end
+      end
+    end
+
+    // within reads, at eight points between the first and the last edge
+    for (int point = 1; point <= 8; point++) begin
+      cut = read_edges[0] + (read_edges[edges - 1] - read_edges[0]) * point / 9;
+      cut_job(job, cut, "inside the reads");
+      cuts++;
+    end
+
+    // every cycle of the write-back, from four cycles before the first word
+    for (cut = first_offer - 4; cut <= last_offer + 1; cut++) begin
+      cut_job(job, cut, $sformatf("write-back, words at %0d to %0d", first_offer, last_offer));
+      cuts++;
+    end
+
+    // an uncut element after the last reset
+    run_job(job, 0);
+    output_check = 1'b0;
+    $display("reset_outputs: %0d one-cycle resets, %0d output errors", cuts, output_errors);
+  endtask
+
   // watchdog
   initial begin
     #2ms;
@@ -529,6 +665,13 @@ module txhm_chan_tb;
     spurious_starts = 0;
     reset_length = 0;
     prompt_start = 1'b0;
+    output_check = 1'b0;
+    fall_cycle = 0;
+    rst_n_previous = 1'b0;
+    held_idle = 1'b0;
+    profiling = 1'b0;
+    read_previous = 1'b0;
+    output_errors = 0;
     in_reset = 1'b1;
     record_done = 1'b0;
     job_active = 1'b0;
@@ -574,6 +717,7 @@ module txhm_chan_tb;
       "reset":      run_number = 3;
       "delays":     run_number = 4;
       "reset_writeback": run_number = 5;
+      "reset_outputs": run_number = 0;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -622,6 +766,7 @@ module txhm_chan_tb;
         check_quiet();
         foreach (selected[n]) run_job(selected[n], 0);
       end
+      "reset_outputs": run_reset_outputs(selected[0]);
       default: begin
         foreach (selected[n]) run_job(selected[n], 0);
       end

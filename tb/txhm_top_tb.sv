@@ -67,9 +67,21 @@ module txhm_top_tb;
   localparam int MODE_UNSETTLE = 3;
   localparam int MODE_SWITCH = 4;
   localparam int MODE_OVERRUN = 5;
+  localparam int MODE_BAD_FIRST = 6;
+  localparam int MODE_QUIET = 7;
+  localparam int MODE_FULL = 8;
   localparam int KIND_EXACT = 0;
   localparam int KIND_LOOSE = 1;
   localparam int KIND_SEQUENCE = 2;
+  localparam int KIND_OWN = 3;
+
+  // sample resets met by a failed capture
+  localparam int OWN_ELEMENT = 3;
+  localparam int PACER_ELEMENT = 19;
+  localparam int OWN_WINDOW = 1500;
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_ABORTED = 1;
+  localparam int OUTCOME_REPORTED = 2;
 
   // source states
   localparam int SOURCE_IDLE = 0;
@@ -212,6 +224,22 @@ module txhm_top_tb;
   int          burst_captures;
   int          reference_scale;
 
+  // captures that the reset tests script themselves
+  logic        own_trial;
+  int          sweep_kind;
+  logic        own_hold;
+  int          own_variant;
+  int          own_first_mode;
+  int          own_repeat_mode;
+  int          own_strobes [64];
+  int          own_failed [64];
+  int          own_good [64];
+  int          own_count [64];
+  logic        own_last_failed [64];
+  real         own_reference;
+  logic        own_reference_set;
+  real         core_period;
+
   // captures of one variant under several MU_SHIFT values, judged against each other
   logic        shift_trial;
   int          trial_variant;
@@ -259,6 +287,7 @@ module txhm_top_tb;
   // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+    core_period = period_ns;
     clk_core = 1'b0;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
@@ -580,12 +609,14 @@ module txhm_top_tb;
         settled = source_settle > 2;
         if (source_settle > 0) begin
           source_settle--;
-        end else if (source_mode != MODE_TIMEOUT) begin
+        end else if (source_mode != MODE_TIMEOUT && !(own_trial && own_hold && source_element == PACER_ELEMENT)) begin
           source_state = SOURCE_STREAM;
         end
       end
       SOURCE_STREAM: begin
-        valid = source_mode == MODE_OVERRUN || draw(100) < 85;
+        valid = source_mode == MODE_OVERRUN || source_mode == MODE_FULL || source_mode == MODE_BAD_FIRST ||
+                draw(100) < 85;
+        if (source_mode == MODE_QUIET) valid = source_sample == 0;
         element = 6'(source_element);
         settled = 1'b1;
 
@@ -624,6 +655,13 @@ module txhm_top_tb;
           if (source_mode == MODE_SWITCH && source_sample >= 250 && source_sample < 254) begin
             element = element ^ 6'h01;
           end
+
+          // mark the edge that registers the beat of a trial's reference
+          if (source_mode == MODE_BAD_FIRST && source_sample == 1) begin
+            element = element ^ 6'h01;
+            mark_reference(2.0 * smp_half);
+          end
+          if (source_mode == MODE_FULL && source_sample == 0) mark_reference(2.0 * smp_half);
           if (valid) begin
             if (source_sample == 511) begin
               last_sample_time[source_element] = $realtime;
@@ -656,6 +694,14 @@ module txhm_top_tb;
     smp_tdata <= #(smp_half / 2.0) beat;
     smp_tuser <= #(smp_half / 2.0) {draw(2) == 0, settled, element};
   end
+
+  // time of the reference edge of the first capture in a trial
+  task automatic mark_reference(input real delay);
+    if (source_element == OWN_ELEMENT && own_strobes[source_element] == 1 && !own_reference_set) begin
+      own_reference = $realtime + delay;
+      own_reference_set = 1'b1;
+    end
+  endtask
 
   // visit order of the scheduler
   function automatic int visit_of(input int element);
@@ -702,6 +748,29 @@ module txhm_top_tb;
         fail($sformatf("new selection %0d while element %0d is at sample %0d", element, source_element,
                        source_sample));
       end
+    end
+    if (own_trial) begin
+      own_strobes[element]++;
+      source_element = element;
+      source_variant = own_variant;
+      source_mode = own_strobes[element] == 1 ? own_first_mode : own_repeat_mode;
+      if (element == PACER_ELEMENT) source_mode = MODE_BAD_FIRST;
+      smp_half = SMP_PERIOD / 2.0;
+      source_bursts = 1'b0;
+      fast_left = 0;
+      source_sample = 0;
+      source_settle = 3 + int'(draw(6));
+      source_state = SOURCE_SETTLE;
+      source_visit[element]++;
+      visits_started++;
+      strobe_time[element] = $realtime;
+      planned_mode[element] = source_mode;
+      captured[element] = 1'b1;
+
+      // the capture window of a quiet capture closes 4,097 edges after the strobe cycle
+      if (source_mode == MODE_QUIET) mark_reference(4097.0 * SMP_PERIOD);
+      $display("capture %0d of element %0d in this trial, mode %0d", own_strobes[element], element, source_mode);
+      return;
     end
     if (shift_trial) begin
       source_element = element;
@@ -855,6 +924,18 @@ module txhm_top_tb;
     if (shift_trial) begin
       if (failed) fail($sformatf("trial capture of element %0d failed", element));
       trial_records.push_back(got);
+    end else if (phase_loose[phase] == KIND_OWN) begin
+      // a failed word keeps the count, and a record advances it
+      if (failed) begin
+        own_failed[element]++;
+        want = failed_record(element, 1'b0, own_count[element]);
+      end else begin
+        own_good[element]++;
+        own_count[element] = next_count(own_count[element]);
+        want = result_record(own_variant, element, 1'b0, own_count[element]);
+      end
+      if (got !== want) fail($sformatf("element %0d result %h, expected %h", element, got, want));
+      own_last_failed[element] = failed;
     end else if (phase_loose[phase] == KIND_SEQUENCE) begin
       // the count names the visit whose record this must be, and counts only grow
       if (failed || count == 0 || count > VISITS || visit_variant[phase][element][count - 1] < 0) begin
@@ -2119,6 +2200,390 @@ module txhm_top_tb;
     $display("overlap: %0d records written, %0d sent, %0d dropped", done, results_since_reset, value);
   endtask
 
+  // sample resets that meet a failed capture or a cleared RUN
+
+  // core reset and a fresh view for the scripted captures
+  task automatic own_setup();
+    pulse_resets(1'b1, 1'b0, 1'b0, 72.0 * period_ns, 0.0, 0.0);
+    if (phase_loose[phase] != KIND_OWN) new_phase();
+    access_after_reset(1'b1);
+    phase_loose[phase] = KIND_OWN;
+    phase_consumer[phase] = 3;
+    consumer_mode = 3;
+    alarm_quiet = 1'b1;
+    own_trial = 1'b1;
+    own_hold = 1'b0;
+    own_variant = -1;
+    for (int e = 0; e < 64; e++) begin
+      own_strobes[e] = 0;
+      own_failed[e] = 0;
+      own_good[e] = 0;
+      own_count[e] = 0;
+      own_last_failed[e] = 1'b0;
+      for (int v = 0; v < VISITS; v++) begin
+        if (own_variant < 0 && visit_variant[0][e][v] >= 0 && visit_mode[0][e][v] == MODE_NORMAL) begin
+          own_variant = visit_variant[0][e][v];
+        end
+      end
+    end
+    if (own_variant < 0) fail("no normal capture in the plan to take a variant from");
+    set_mask((64'h1 << OWN_ELEMENT) | (64'h1 << PACER_ELEMENT));
+  endtask
+
+  // Hold rst_smp_n low for its minimum length, 8 clk_smp cycles and at
+  // least five clk_core cycles, which count with clk_core slowed.
+  task automatic smp_reset_pulse(output real fall);
+    away_from_edges();
+    fall = $realtime;
+    rst_smp_n = 1'b0;
+    #(8.0 * SMP_PERIOD > 5.0 * period_ns ? 8.0 * SMP_PERIOD : 5.0 * period_ns);
+    away_from_edges();
+    rst_smp_n = 1'b1;
+  endtask
+
+  task automatic read_counts(output logic [31:0] fails, output logic [31:0] done);
+    logic [31:0] value [2];
+    for (int n = 0; n < 2; n++) reg_read(n == 0 ? REG_CAP_FAILS : REG_DONE, value[n]);
+    fails = value[0];
+    done = value[1];
+  endtask
+
+  task automatic read_state_word(input int element, output logic [255:0] got);
+    logic [31:0] data;
+    reg_write(REG_MEM_SEL, {21'h0, 3'd0, 2'b00, 6'(element)});
+    for (int word = 0; word < 8; word++) begin
+      reg_read(REG_MEM_DATA0 + 12'(4 * word), data);
+      got[32 * word +: 32] = data;
+    end
+  endtask
+
+  // One failed capture of OWN_ELEMENT with rst_smp_n falling offset ns after
+  // its reference edge, and RUN set. It must be reported once and not
+  // captured again, or be captured again and not counted. The scheduler
+  // then visits PACER_ELEMENT, whose capture the source holds before
+  // sample 0 until RUN is cleared, and which then fails on its own beat.
+  task automatic fail_trial(input int kind, input real offset, input int repeat_mode, output int outcome);
+    logic [31:0] fails_before;
+    logic [31:0] done_before;
+    logic [31:0] fails_after;
+    logic [31:0] done_after;
+    logic [255:0] got;
+    logic [255:0] want;
+    int failed_before;
+    int good_before;
+    int pacer_before;
+    int repeats;
+    int want_fails;
+    int want_good;
+    int guard;
+    real fall;
+    int element;
+    string what;
+    element = OWN_ELEMENT;
+    outcome = OUTCOME_NONE;
+    read_counts(fails_before, done_before);
+    failed_before = own_failed[element];
+    good_before = own_good[element];
+    pacer_before = own_failed[PACER_ELEMENT];
+    own_strobes[element] = 0;
+    own_strobes[PACER_ELEMENT] = 0;
+    own_first_mode = kind;
+    own_repeat_mode = repeat_mode;
+    own_reference_set = 1'b0;
+    own_hold = 1'b1;
+    fall = 0.0;
+
+    // start the capture and wait for its reference edge
+    reg_write(REG_CTRL, 32'h1);
+    guard = 0;
+    while (!own_reference_set && guard < 40000) begin
+      @(posedge clk_smp);
+      guard++;
+    end
+    if (!own_reference_set) begin
+      fail($sformatf("no capture of element %0d reached its reference beat", element));
+    end else if (own_reference + offset <= $realtime) begin
+      fail($sformatf("offset %0.3f ns is already past", offset));
+    end else begin
+      #(own_reference + offset - $realtime);
+      smp_reset_pulse(fall);
+    end
+
+    // stop at the pacer's capture, then let it fail and the block settle
+    guard = 0;
+    while (own_strobes[PACER_ELEMENT] == 0 && guard < 40000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    own_hold = 1'b0;
+    if (own_strobes[PACER_ELEMENT] == 0) fail($sformatf("no capture of element %0d after the trial", PACER_ELEMENT));
+    wait_idle();
+    core_cycles(OWN_WINDOW);
+    read_counts(fails_after, done_after);
+
+    // judge the outcome by the captures seen and the repeat's own end
+    repeats = own_strobes[element] - 1;
+    if (repeats == 0) begin
+      outcome = OUTCOME_REPORTED;
+      want_fails = 1;
+      want_good = 0;
+    end else begin
+      outcome = OUTCOME_ABORTED;
+      want_fails = repeat_mode == MODE_NORMAL ? 0 : 1;
+      want_good = repeat_mode == MODE_NORMAL ? 1 : 0;
+    end
+    what = repeats == 0 ? "reported" : "repeated";
+    $display("fail trial, mode %0d, reset %0.3f ns after the reference edge: %s, %0d captures, CAP_FAILS +%0d, DONE +%0d, failed results %0d, records %0d",
+             kind, fall - own_reference, what, repeats + 1, fails_after - fails_before, done_after - done_before,
+             own_failed[element] - failed_before, own_good[element] - good_before);
+    if (repeats > 1) fail($sformatf("element %0d captured %0d times after one failed capture", element, repeats + 1));
+    if (fails_after - fails_before != 32'(want_fails + 1) || own_failed[element] - failed_before != want_fails ||
+        own_failed[PACER_ELEMENT] - pacer_before != 1) begin
+      fail($sformatf("offset %0.3f ns: CAP_FAILS +%0d, %0d failed results of element %0d and %0d of element %0d, expected +%0d, %0d and 1 (%s)",
+                     fall - own_reference, fails_after - fails_before, own_failed[element] - failed_before, element,
+                     own_failed[PACER_ELEMENT] - pacer_before, PACER_ELEMENT, want_fails + 1, want_fails, what));
+    end
+    if (done_after - done_before != 32'(want_good) || own_good[element] - good_before != want_good) begin
+      fail($sformatf("offset %0.3f ns: DONE +%0d and %0d records sent, expected %0d", fall - own_reference,
+                     done_after - done_before, own_good[element] - good_before, want_good));
+    end
+
+    // the last word written stands in the state SRAM
+    if (want_good == 1 && own_last_failed[element]) begin
+      fail($sformatf("offset %0.3f ns: a failed word of element %0d was sent after its record", fall - own_reference,
+                     element));
+    end
+    if (want_good == 1) begin
+      want = result_record(own_variant, element, 1'b0, 0);
+    end else begin
+      want = failed_record(element, 1'b0, 0);
+    end
+    read_state_word(element, got);
+    if (got !== want) fail($sformatf("state word of element %0d is %h, expected %h", element, got, want));
+  endtask
+
+  // Sweep rst_smp_n over the failure's report: first in coarse steps to
+  // find where a repeat gives way to a report, then in fine steps around
+  // that point. The repeat fails at once, except in every third fine step
+  // after a bad beat, where it ends with a record. The coarse sweep stops
+  // two steps past the report, because a later reset would cut the pacer's
+  // capture instead. A beat in every clk_smp cycle with clk_core at one
+  // eighth of its rate fills the capture FIFO, and the report then follows
+  // the flush, so that coarse sweep spans many slow clk_core cycles.
+  task automatic run_fail_sweep(input int kind);
+    string name;
+    real first;
+    real last;
+    real coarse;
+    real fine;
+    real lead;
+    real lag;
+    logic good_repeats;
+    logic fine_stage;
+    int outcome;
+    int previous;
+    real boundary;
+    int aborted;
+    int reported;
+    int step;
+    int past;
+    real offset;
+    case (kind)
+      MODE_BAD_FIRST: begin
+        name = "bad beat after sample 0";
+        first = 0.0;
+        last = 20.0;
+        coarse = SMP_PERIOD;
+        fine = 0.1 * SMP_PERIOD;
+        lead = 3.0 * SMP_PERIOD;
+        lag = 2.0 * SMP_PERIOD;
+        good_repeats = 1'b1;
+      end
+      MODE_QUIET: begin
+        name = "capture timeout";
+        first = 0.0;
+        last = 20.0;
+        coarse = 2.0 * SMP_PERIOD;
+        fine = 0.25 * SMP_PERIOD;
+        lead = 2.0 * SMP_PERIOD;
+        lag = 2.0 * SMP_PERIOD;
+        good_repeats = 1'b0;
+      end
+      default: begin
+        name = "full capture FIFO";
+        first = 40.0;
+        last = 320.0;
+        coarse = 4.0 * SMP_PERIOD;
+        fine = 0.25 * SMP_PERIOD;
+        lead = 8.0 * SMP_PERIOD;
+        lag = 3.0 * SMP_PERIOD;
+        good_repeats = 1'b0;
+      end
+    endcase
+    own_setup();
+    if (kind == MODE_FULL) begin
+      period_ns = 8.0 * core_period;
+      core_cycles(20);
+    end
+
+    boundary = -1.0;
+    past = 0;
+    previous = OUTCOME_NONE;
+    aborted = 0;
+    reported = 0;
+    step = 0;
+    fine_stage = 1'b0;
+    offset = first;
+    $display("sweep of rst_smp_n over a %s: coarse steps of %0.3f ns from %0.1f to %0.1f ns", name, coarse, first,
+             last);
+    forever begin
+      if (!fine_stage && (offset > last || past > 2)) begin
+        if (boundary < 0.0) begin
+          fail($sformatf("%s: the coarse sweep never saw a repeat give way to a report", name));
+          break;
+        end
+        fine_stage = 1'b1;
+        offset = boundary - lead;
+        $display("%s: first report at %0.3f ns, fine steps of %0.3f ns from %0.3f to %0.3f ns", name, boundary, fine,
+                 boundary - lead, boundary + lag);
+      end
+      if (fine_stage && offset > boundary + lag) break;
+      fail_trial(kind, offset, fine_stage && good_repeats && step % 3 == 2 ? MODE_NORMAL : MODE_BAD_FIRST, outcome);
+      if (fine_stage) begin
+        if (outcome == OUTCOME_ABORTED) aborted++;
+        if (outcome == OUTCOME_REPORTED) reported++;
+        step++;
+        offset += fine;
+      end else begin
+        if (outcome == OUTCOME_REPORTED && previous == OUTCOME_ABORTED && boundary < 0.0) boundary = offset;
+        previous = outcome;
+        if (boundary >= 0.0) past++;
+        offset += coarse;
+      end
+    end
+    if (fine_stage) begin
+      $display("%s: %0d fine trials, %0d repeated and %0d reported", name, step, aborted, reported);
+      if (aborted == 0 || reported == 0) fail($sformatf("%s: the fine sweep did not cross the report", name));
+    end
+
+    if (kind == MODE_FULL) begin
+      period_ns = core_period;
+      core_cycles(20);
+    end
+  endtask
+
+  // STATUS while an aborted capture is owed, and repeats under a cleared mask bit
+  task automatic run_owed();
+    logic [31:0] status;
+    logic [31:0] fails;
+    logic [31:0] done;
+    real fall;
+    real limit;
+    int reads;
+    int idle_reads;
+    int guard;
+    int element;
+    int other;
+    string what;
+    element = OWN_ELEMENT;
+    other = OWN_ELEMENT + 32;
+
+    // Part 0 clears RUN in mid-capture, then pulses rst_smp_n, and the
+    // capture must be repeated and finish. Part 1 also clears the mask bit,
+    // and part 2 clears the mask bit alone, so the repeat must be skipped.
+    for (int part = 0; part < 3; part++) begin
+      own_setup();
+      own_first_mode = MODE_NORMAL;
+      own_repeat_mode = MODE_NORMAL;
+      set_mask(part == 2 ? (64'h1 << element) | (64'h1 << other) : 64'h1 << element);
+      reg_write(REG_CTRL, 32'h1);
+      wait_sample(element, 50);
+      if (part < 2) reg_write(REG_CTRL, 32'h0);
+      if (part > 0) set_mask(part == 1 ? 64'h0 : 64'h1 << other);
+      wait_sample(element, 200);
+      what = "mask bit cleared with RUN set";
+      if (part == 0) what = "RUN cleared";
+      if (part == 1) what = "RUN and the mask bit cleared";
+      $display("part %0d: %s, rst_smp_n in mid-capture of element %0d at sample %0d", part, what, element,
+               source_sample);
+      smp_reset_pulse(fall);
+
+      // every STATUS read before the repeat's last sample shows the capture busy
+      if (part == 0) begin
+        reads = 0;
+        idle_reads = 0;
+        limit = $realtime + 6000.0;
+        while (!(own_strobes[element] >= 2 && source_state == SOURCE_AFTER) && $realtime < limit) begin
+          reg_read(REG_STATUS, status);
+          reads++;
+          if (status[0] !== 1'b1) begin
+            idle_reads++;
+            if (idle_reads <= 3) begin
+              fail($sformatf("STATUS %h %0.1f ns after rst_smp_n fell, while the capture of element %0d is owed",
+                             status, $realtime - fall, element));
+            end
+          end
+        end
+        $display("owed capture: %0d STATUS reads, %0d without capture_busy, %0d captures of element %0d", reads,
+                 idle_reads, own_strobes[element], element);
+        if (own_strobes[element] < 2) begin
+          fail($sformatf("the aborted capture of element %0d was not repeated while RUN is 0", element));
+        end
+      end
+
+      // with RUN set, stop once the next element is captured
+      if (part == 2) begin
+        guard = 0;
+        while (own_strobes[other] == 0 && guard < 400) begin
+          core_cycles(20);
+          guard++;
+        end
+        reg_write(REG_CTRL, 32'h0);
+      end
+
+      // wait for the record, then for a quiet block
+      guard = 0;
+      while (part != 1 && own_good[element] + own_good[other] == 0 && guard < 400) begin
+        core_cycles(100);
+        guard++;
+      end
+      core_cycles(200);
+      wait_idle();
+      core_cycles(part == 1 ? 3000 : OWN_WINDOW);
+      read_counts(fails, done);
+      $display("part %0d: %0d captures of element %0d, %0d of element %0d, CAP_FAILS %0d, DONE %0d", part,
+               own_strobes[element], element, own_strobes[other], other, fails, done);
+      if (part == 0 && (own_strobes[element] != 2 || own_good[element] != 1)) begin
+        fail($sformatf("element %0d captured %0d times with %0d records, expected 2 and 1", element,
+                       own_strobes[element], own_good[element]));
+      end
+      if (part > 0 && own_strobes[element] != 1) begin
+        fail($sformatf("element %0d captured again although its mask bit is 0", element));
+      end
+      if (part > 0 && own_good[element] + own_failed[element] != 0) fail("a result of the skipped capture was sent");
+      if (part == 2 && (own_strobes[other] != 1 || own_good[other] != 1)) begin
+        fail($sformatf("element %0d not captured once", other));
+      end
+      if (fails != 32'h0 || done != (part == 1 ? 32'h0 : 32'h1)) begin
+        fail($sformatf("part %0d: CAP_FAILS %0d and DONE %0d, expected 0 and %0d", part, fails, done,
+                       part == 1 ? 0 : 1));
+      end
+    end
+    own_trial = 1'b0;
+  endtask
+
+  // wait until a capture of an element has sent the given sample
+  task automatic wait_sample(input int element, input int sample);
+    int guard;
+    guard = 0;
+    while (!(source_state == SOURCE_STREAM && source_element == element && source_sample >= sample) && guard < 40000) begin
+      @(posedge clk_smp);
+      guard++;
+    end
+    if (guard >= 40000) fail($sformatf("capture of element %0d never reached sample %0d", element, sample));
+  endtask
+
   // wait for the end of the next capture of an element
   task automatic wait_capture(input int element);
     real last;
@@ -2171,6 +2636,14 @@ module txhm_top_tb;
     bursts_sent = 0;
     burst_captures = 0;
     reference_scale = 4096;
+    own_trial = 1'b0;
+    sweep_kind = MODE_NORMAL;
+    own_hold = 1'b0;
+    own_variant = 0;
+    own_first_mode = MODE_NORMAL;
+    own_repeat_mode = MODE_NORMAL;
+    own_reference = 0.0;
+    own_reference_set = 1'b0;
     shift_trial = 1'b0;
     trial_variant = 0;
     consumer_mode = 0;
@@ -2201,6 +2674,11 @@ module txhm_top_tb;
       last_sample_time[e] = 0.0;
       planned_mode[e] = MODE_NORMAL;
       result_latency[e] = 0.0;
+      own_strobes[e] = 0;
+      own_failed[e] = 0;
+      own_good[e] = 0;
+      own_count[e] = 0;
+      own_last_failed[e] = 1'b0;
       state_known[e] = 1'b0;
       state_waiting[e] = 1'b0;
       state_value[e] = '0;
@@ -2267,17 +2745,30 @@ module txhm_top_tb;
     case (test_name)
       "workload": run_workload();
       "edges": run_edges();
-      "capture_fail": run_capture_fail();
-      "overrun": run_overrun();
+      "capture_fail": begin
+        run_capture_fail();
+        sweep_kind = MODE_BAD_FIRST;
+      end
+      "overrun": begin
+        run_overrun();
+        sweep_kind = MODE_FULL;
+      end
       "stall": run_stall();
       "memory": run_memory();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_owed();
+        sweep_kind = MODE_QUIET;
+      end
       "reset_min": run_reset_min();
       "trend": run_trend();
       "pending": run_pending();
       "overlap": run_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // sample resets swept over a failed capture, after the run's own test
+    if (sweep_kind != MODE_NORMAL) run_fail_sweep(sweep_kind);
 
     core_cycles(100);
     $display("%0d captures, %0d stale matching beats in strobe cycles, %0d memory words matched", visits_started,
