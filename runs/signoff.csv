@@ -1,17 +1,17 @@
 name,figure,value
 txhm_chan,bench_element_cycles,12404
-txhm_chan,cell_area_um2,9231.88
-txhm_chan,core_area_um2,15756.9
-txhm_chan,die_area_um2,16383.8
+txhm_chan,cell_area_um2,7799.78
+txhm_chan,core_area_um2,13548.9
+txhm_chan,die_area_um2,14131.6
 txhm_chan,excepted_endpoints,0
-txhm_chan,exceptions,3
-txhm_chan,hold_slack_ns,0.00709
+txhm_chan,exceptions,2
+txhm_chan,hold_slack_ns,0.00446
 txhm_chan,period_ns,0.888889
-txhm_chan,power_mw,15.1214
-txhm_chan,setup_slack_ns,0.018438
-txhm_chan,synth_cells,73436
-txhm_chan,timed_endpoints,19045
-txhm_chan,wire_length_um,328092
+txhm_chan,power_mw,14.2329
+txhm_chan,setup_slack_ns,0.043406
+txhm_chan,synth_cells,63403
+txhm_chan,timed_endpoints,19075
+txhm_chan,wire_length_um,244536
 txhm_top,bench_element_cycles,12407
 txhm_top,cell_area_um2,5341.18
 txhm_top,core_area_um2,112471
