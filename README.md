@@ -174,7 +174,12 @@ only RTL changes since freeze (commit 3c937f4, r15): the partition's
 assertions now judge only after reset, which gate simulation of the top
 needed (review R22), and the fit's step shifts follow the measured
 reference power, so that the reset `MU_SHIFT` converges from -10 to -6 dBFS
-(R23).
+(R23). Three reset faults called for the changes of commit 921218c, each
+with a bench test that fails without it: a reset of the capture path that
+met a failed capture in the cycle of its report left the failure raised, so
+that it was counted again and again; a capture aborted with `CTRL.RUN`
+clear waited for `RUN` while `STATUS` read idle; and the partition's
+`cap_rd_addr` and `wb_data` registers had no reset.
 
 ## Test command
 
@@ -184,7 +189,10 @@ It runs `make ci` (`scripts/ci.sh`): the model's tests; `signoff run --only
 lock,design,bench,coverage,mutants` on both levels; the partition flow
 through global placement with its flow and floorplan checks and their
 planted faults; the top through placement on views of the globally placed
-partition, with its floorplan check and planted fault; `signoff run
+partition, with its floorplan check and planted fault; at both levels the
+check that the `shift` constraints give every register a launching clock
+edge (`make check-flow-shift`), and its planted fault, `scan_mode` held at
+the port; `signoff run
 --early` on both levels; and the four-state checks with their four planted
 faults. Its last line counts the steps.
 
@@ -205,7 +213,7 @@ installed.
 | `make signoff` | rebuilds both levels, runs `signoff run` on each and every own check with its planted fault (`scripts/signoff_all.sh`) |
 | `make check-clocks`, `check-crossings`, `check-flat`, `check-channels`, `check-cells-final`, `check-hold-buffers` | the own checks (`LEVEL=chan|top`, `TIMING_STAGE=final`), each with a `-bad` twin |
 | `make scan-sim LEVEL=chan|top NETLIST=...` | scan shift through every chain of a netlist, and `scan-sim-bad` |
-| `make ci-flow`, `ci-top-flow` | the partition through global placement or the top through placement, with the floorplan check and its bad case (the partition also with the flow check) |
+| `make ci-flow`, `ci-top-flow` | the partition through global placement or the top through placement, with the floorplan check and the `shift` clock check and their bad cases (the partition also with the flow check) |
 | `make pictures` | the layout pictures in doc/ |
 | `make LAGS=2 chan-synth` | the partition at another `LAGS_PER_CYCLE`, from a build-time copy of the package |
 
@@ -218,10 +226,11 @@ give. Hold is repaired in sessions of one corner and mode each: `func` at
 FF, `shift` at FF and SS, then `func` at SS, which also recovers setup,
 because with both corners loaded a divided clock takes the slow latency up
 to its gate at FF too. Scan hops are repaired to a 10 ps margin and the
-rest to 15 ps (r15). In `shift` the flow holds `scan_mode` at the clock
-muxes' selects only, so that the registers behind the clock gates are timed
-and repaired as sign-off times them; OpenSTA passes no rising edge through a
-gate whose test enable is held at 1. Global routing reserves more of M2 and
+rest to 15 ps (r15). The `shift` sessions read the delivered `shift`
+constraints as they are. These hold `scan_mode` at the top's clock-mux
+selects only, because OpenSTA passes no rising edge through a clock gate
+whose test enable is held at 1, and every session stops if a register gets
+no launching clock edge. Global routing reserves more of M2 and
 M3 than of the layers above (adjustments 0.6, 0.45 and 0.15), since the
 cell pins and the full adders' input rails crowd M2 (r27). The ECO repeats
 the sessions on the routed layout, timed with the parasitics extracted when
