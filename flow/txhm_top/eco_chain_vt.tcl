@@ -25,26 +25,34 @@ set hold [worst_hold]
 puts [format "eco_chain: shift hold at FF %.1f ps" $hold]
 report_checks -path_delay min -format end -group_path_count 10
 
-# Swap the buffers of each clock mux's test-input chain to SLVT while shift
-# hold at FF fails. The chain carries clk_core to the mux's test input and
-# only shift mode selects it, so functional timing keeps every wire and
-# arrival. The final route can leave the clk_smp and pclk registers later
-# than the estimates that chose the chain (r30: the clk_smp registers 72 ps
-# after the mean register arrival, and 34 smp_tdata inputs missed hold by up
-# to 11 ps). SLVT buffers are barred in the flow only to bound the SLVT
-# share, which a chain of six cells does not move. Same footprint, so no
-# wire changes.
+# Speed the shift-only clock paths to the clk_smp and pclk registers in
+# SLVT, one step at a time, until shift hold at FF has its margin. A step
+# that does not help is undone. Each mux's test-input chain carries clk_core
+# to the mux's test input, which only shift mode selects, so functional
+# timing keeps every wire and arrival; the mux cell itself is also on the
+# functional clock path and comes last. The final route can leave these
+# registers later than the estimates that chose the chains (r30: the
+# clk_smp registers 72 ps after the mean register arrival, and 34 smp_tdata
+# inputs missed hold by up to 11 ps). The margin covers the shift of the
+# mean register arrival that at_mean_arrival measures once the registers
+# move, which cost 1.9 ps in r30. SLVT buffers are barred in the flow only
+# to bound the SLVT share, which a few cells do not move. Same footprint,
+# so no wire changes.
+set hold_goal 3.0
+set steps {}
 foreach mux {u_smp_clock_mux u_apb_clock_mux} {
-  if {$hold >= 0} {
+  lappend steps [list "$mux chain" [get_cells -quiet clkbuf_macro_${mux}_u_mux_*]]
+}
+foreach mux {u_smp_clock_mux u_apb_clock_mux} {
+  lappend steps [list "$mux cell" [get_cells -quiet $mux/u_mux]]
+}
+foreach step $steps {
+  if {$hold >= $hold_goal} {
     break
   }
-  set chain [get_cells -quiet clkbuf_macro_${mux}_u_mux_*]
-  if {[llength $chain] == 0} {
-    puts "eco_chain: $mux has no test-input chain"
-    continue
-  }
+  lassign $step name cells
   set swapped {}
-  foreach cell $chain {
+  foreach cell $cells {
     set master [get_property $cell ref_name]
     if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]} {
       continue
@@ -52,17 +60,21 @@ foreach mux {u_smp_clock_mux u_apb_clock_mux} {
     lappend swapped [list $cell $master]
     replace_cell $cell [get_lib_cells */$faster]
   }
+  if {[llength $swapped] == 0} {
+    puts "eco_chain: $name has no cell to swap"
+    continue
+  }
   set after [worst_hold]
   if {$after <= $hold} {
     foreach entry $swapped {
       lassign $entry cell master
       replace_cell $cell [get_lib_cells */$master]
     }
-    puts [format "eco_chain: %s chain of %d buffers in SLVT gives %.1f ps, kept as it was" $mux [llength $swapped] $after]
+    puts [format "eco_chain: %s, %d cells in SLVT, gives %.1f ps, undone" $name [llength $swapped] $after]
     set hold [worst_hold]
     continue
   }
-  puts [format "eco_chain: %s chain of %d buffers in SLVT, shift hold at FF %.1f ps" $mux [llength $swapped] $after]
+  puts [format "eco_chain: %s, %d cells in SLVT, shift hold at FF %.1f ps" $name [llength $swapped] $after]
   set hold $after
 }
 report_checks -path_delay min -format end -group_path_count 10
