@@ -537,8 +537,8 @@ In r21 shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and
 (``make scan-sim``) passed the 8 chains of the final partition netlist and
 the 40 chains of the final netlists of both levels together. The flat
 timing check over both levels (``make check-flat``) measures the scan
-clock's skew over the hierarchy in ``shift`` at 90.7 ps at SS against
-100 ps, in run r28 on the top rebuilt on r23's partition.
+clock's skew over the hierarchy in ``shift`` on these layouts at 95.6 ps
+at SS against 100 ps (r24).
 
 Estimates from the SRAM views
 -----------------------------
