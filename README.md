@@ -27,67 +27,69 @@ every corner, `signoff run --release` ends SIGNOFF PASS at both levels, and
 all 28 steps of the run passed, the project's own checks and their planted
 faults included.
 
-Release 1.1 is in progress and has no release run yet. It keeps the RTL,
-the constraints and the testbenches of release 1.0 and recovers area and
-power in synthesis: the partition's products are Booth-encoded, the
-compressor trees of its fit and regrowth filter use full-adder cells
-(r22), and its outline is derived from the new area. Its last partition
-builds are r23 and the rebuild trial r29, and its last top is r28 (see the
-table below); no build has run on this commit's flow from end to end. The
-flat timing check now
-times the lockup latches at their closing edge and, in `shift`, the
-registers behind the clock gates, which it had skipped. On release 1.0's
-layouts the scan clock's skew over the hierarchy is then 95.6 ps against
-100 (r24). Open items are listed in `signoff/pending`: the two model tests
-of `MU_SHIFT` values that the interface no longer gives, which fail and
-stay in, and the items of release 1.1 that are not yet met. Six mutants
+Since release 1.0 the partition is synthesized with Booth-encoded products
+and full-adder compressor trees (r22) on an outline derived from its area,
+three reset faults of the RTL are mended with bench tests that fail without
+the mends (see RTL freeze), and the delivered `shift` constraints hold
+`scan_mode` only at the top's clock-mux selects, so that the registers
+behind the clock gates are timed. The current build is r30
+(`runs/r30_reset_mends.rst`): one `make signoff` from a clean clone of
+commit 921218c rebuilt both levels, and the top's last ECO stage (commit
+c3588b9) ran on its routed top. The partition's `signoff run --record`
+ends SIGNOFF PASS with the current benches, and so does the top's (29
+checks, `func` and `shift` at every corner). Of the project's own checks
+on r30, `make check-flat` fails in `shift` by 1.0 ps of scan clock skew
+over the hierarchy, which is listed as open. It is not a
+release: `signoff run --release` has not run on r30, and the hand-off
+views and the integration notes' figures are release 1.0's. Open items are
+listed in `signoff/pending`: the two model tests of `MU_SHIFT` values that
+the interface no longer gives, which fail and stay in, and the area,
+power and rebuild-time figures that release 1.1 asked for. Six mutants
 survived the top's testbench of release 1.0, and a check added since
 catches one of them (see Verification).
 
-## Release 1.1 so far
+## Builds since release 1.0
 
-The partition builds r23 and r29 against release 1.0's partition (r21),
-each from the sign-off command unless an own check is named. r29 is the
-partition of a trial of the clean rebuild (`runs/r29_rebuild_trial.rst`);
-its scripts are those of this series up to commit 86306e8 but for the
-scan-input hold pass, which came in after its hold stages.
+The partition's figures in the builds since release 1.0 (r21), each from
+the sign-off command unless an own check is named. r23 is the first build
+on the new netlist, r29 a trial of the clean rebuild
+(`runs/r29_rebuild_trial.rst`), and r30 the current build, on the RTL with
+the reset mends.
 
-| figure | release 1.0 (r21) | r23 | r29 | target of release 1.1 |
-|---|---|---|---|---|
-| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | 63,323 and 65,209 | |
-| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,804.7 um2 (-15.5%) | 7,385 um2 or less (-20%), **missed** |
-| die | 104.976 x 156.072 um | 96.768 x 143.640 um | 97.632 x 144.744 um | within 16,400 um2 |
-| utilization | 59.0% | 58.8% | 58.0% | 58% |
-| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | +36.6, +143.3, +179.6 ps | met |
-| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | +16.2, +11.2, +5.3 ps | met |
-| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | +21.1, +5.5 ps | met |
-| SLVT share routed (own report) | 26.3% | 14.1% | 13.9% | 28% at most |
-| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 14.11 mW (-6.7%) | 13.61 mW or less (-10%), **missed** |
-| IR drop | 0.58% | 0.33% | 0.27% | 1.0% |
-| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 262.3, 38.7 ps | 595, 80 ps |
-| detailed route, and ECO route | 53 min, none | 73 min, none | 73 min, 75 min | |
+| figure | release 1.0 (r21) | r23 | r29 | r30 | target of release 1.1 |
+|---|---|---|---|---|---|
+| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | 63,323 and 65,209 | 63,403 and 65,060 | |
+| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,804.7 um2 (-15.5%) | 7,799.8 um2 (-15.5%) | 7,385 um2 or less (-20%), **missed** |
+| die | 104.976 x 156.072 um | 96.768 x 143.640 um | 97.632 x 144.744 um | 97.632 x 144.744 um | within 16,400 um2 |
+| utilization | 59.0% | 58.8% | 58.0% | 58.0% | 58% |
+| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | +36.6, +143.3, +179.6 ps | +43.4, +136.6, +174.6 ps | met |
+| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | +16.2, +11.2, +5.3 ps | +29.6, +15.6, +4.5 ps | met |
+| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | +21.1, +5.5 ps | +29.6, +4.5 ps | met |
+| SLVT share routed (own report) | 26.3% | 14.1% | 13.9% | 14.2% | 28% at most |
+| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 14.11 mW (-6.7%) | 14.23 mW (-5.9%) | 13.61 mW or less (-10%), **missed** |
+| IR drop | 0.58% | 0.33% | 0.27% | 0.33% | 1.0% |
+| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 262.3, 38.7 ps | 272.3, 24.4 ps | 595, 80 ps |
+| detailed route, and ECO route | 53 min, none | 73 min, none | 73 min, 75 min | 41 min at 11 threads, none | |
 
-r23's and r29's `signoff run` passed 27 checks each and failed only
-`record`, whose figures are release 1.0's until the release run records
-them again. r29's ECO routed the partition a second time for two buffers
-on `scan_in` paths; the hold sessions now repair those paths to 30 ps
-before routing.
+r23's and r29's `signoff run` failed only `record`, whose figures were
+release 1.0's. r30's is recorded in `runs/signoff.csv`.
 
-The top was rebuilt on r23 and routed with no violation (r25): its die is
-319.856 x 311.580 um, and its tree stage took 572 s against r21's 6,000 s
-with the same method. r28 ran the ECO of this series on r25's routed top:
-four repair sessions in 11 minutes that left 390 changed nets unrouted,
-then one session that mended a slow clock pin, repaired `shift` hold at
-FF to 15 ps and routed the block once, with 0 violations. On that layout
-`make check-flat` passes in both modes at SS and FF (hierarchy skew 76.3
-ps in `func` and 90.7 ps in `shift`), and sign-off's `slack` check failed only on three `shift` hold paths from
-the scan inputs at FF, by at most 2.75 ps, which the flow now repairs to
-30 ps. It also failed `levels` and `record`, which compare with r23's
-report and release 1.0's record; the other 27 checks passed, `drc` with 0
-violations, and the chip drew 169.9 mW at TT against release 1.0's 173.8. The
-records are `runs/r22_synthesis.rst` to `runs/r29_rebuild_trial.rst`.
+The top of r30 was built on r30's partition: die 321.584 x 313.740 um,
+37,989 cells, 5,308.4 um2. Its sign-off gives setup +30.8, +169.2 and
++244.3 ps at SS, TT and FF, hold +27.9, +13.4 and +3.8 ps in `func` and
++1.2 ps in `shift` at FF, 170.1 mW at TT for the chip against release
+1.0's 173.8, and 0.93% of IR drop. The top's bench caught 90.0% of the
+mutants over all modules and 90.0% in control logic. Its last ECO stage
+swaps the clock muxes' test-input chains to SLVT while `shift` hold at FF
+fails, which mended 34 `smp_tdata` inputs at -11.0 ps. `make check-flat`
+passes in `func` at SS and FF (93.6 ps of skew over the hierarchy, setup
++8.4 ps, hold +3.5 ps at FF) and fails in `shift` at SS with 101.0 ps
+against 100.
 
 ## Targets and results
+
+The table gives release 1.0's figures (r21); the current build's are in the
+section above and in `runs/r30_reset_mends.rst`.
 
 Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 
@@ -95,7 +97,7 @@ Each figure names the run (see `runs/runs.csv`) and the commit it came from.
 |---|---|---|---|
 | clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +32.1 ps at SS, +194.8 at TT, +255.2 at FF (sign-off, partition views); +18.4 ps flat over both levels (`make check-flat`) | r15 at e8bec85, r21 at 395fe68; r21 |
 | hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); +6.1 ps flat at FF | r15, r21; r21 |
-| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +545.5 ps, hold +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); flat: setup +545.5 ps, hold +25.7 at SS, +6.1 at FF; scan clock skew over the hierarchy 90.7 ps at SS against 100 (flat, top of r28 on r23's partition) | r15, r21; r21 (flat check added after the release), skew r28 at d249263 |
+| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +545.5 ps, hold +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); flat: setup +545.5 ps, hold +25.7 at SS, +6.1 at FF; scan clock skew over the hierarchy 95.6 ps at SS against 100 (flat, on release 1.0's layouts) | r15, r21; r21, skew r24 (flat check of commit 5145150 and later) |
 | element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r21; r21 |
 | planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized, 38,215 placed | r21; r21 |
 | SLVT at most 28% of cells | 26.3% routed | 14.1% routed; 24.9% over the four partitions and the top | r21; r21 |
@@ -161,6 +163,28 @@ on the top (after commit c0abe30) catches 90.0% of the 30 mutants and
 90.0% of the 20 in control logic, and lists only the five survivors above.
 The bench change came after release 1.0, whose sign-off ran the bench
 without it.
+
+The reset faults mended in commit 921218c each have a test that fails on
+the RTL before it and passes on it. The partition's `reset_outputs` run
+holds `rst_n` low for one cycle at 61 points across the capture reads and
+the write-back, and checks every output with a reset value from the third
+cycle after the fall. The top's `capture_fail`, `resets` and `overrun`
+runs end with sweeps of `rst_smp_n` across the report of a failed capture
+(a bad beat after sample 0, a timeout, a full capture FIFO with `clk_core`
+at an eighth of its rate) in steps of 0.1 to 0.25 `clk_smp` cycles, with
+repeats that end well, and each sweep must show both outcomes, a failure
+reported once or a capture repeated with nothing reported. `resets` also
+checks that a capture aborted while `CTRL.RUN` is clear is repeated and
+keeps `STATUS.capture_busy` high until it is in the capture pair, and that
+a cleared mask bit skips the repeat. The top's 12 runs now take 48 s
+together, over the 40 s that sign-off advises for gate simulation and
+mutants. Known gaps: the check that a good record is not overwritten by a
+failed word did not fail on the old RTL, since the counts caught the flood
+first; the mask-bit parts of the `resets` test pass on the old RTL too;
+`STATUS` is not judged in the few cycles between a capture entering the
+pair and the partition's busy bit reaching the top; and the partition
+test does not check `scan_out`, which the gate-level runs drive from the
+chains.
 
 ## RTL freeze
 
