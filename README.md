@@ -269,7 +269,10 @@ three sessions. Since the top's last session always routes it again, the
 top's first detailed route stops after one pass and serves only to time
 the ECO. The hold sessions and the top's last ECO session repair the paths
 from the scan inputs to 30 ps, because their wires from the edge pins
-lost up to 20 ps between the estimates and sign-off (r28, r29).
+lost up to 20 ps between the estimates and sign-off (r28, r29). A last
+top stage times the routed block as sign-off does and, while `shift` hold
+at FF fails, moves the clock muxes' test-input chains and then the mux
+cells to SLVT of the same footprint, with no wire changed (r30).
 
 The top's tree is built by the tree builder from one BUFx24 at the clock
 pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
