@@ -254,9 +254,9 @@ of their logic in the same cycle, 13 ``clk_core`` cycles after
 pipeline, so you drive none of their resets. Because ``CTRL`` is reset by
 ``rst_core_n``, your software must set ``CTRL.RUN`` again after every core
 reset. While only the core side is in reset, an APB access ends after one
-wait state with ``apb_pslverr`` high and has no effect. ``res_valid`` is low
-from the second ``clk_core`` edge after ``rst_core_n`` falls, and a result
-that was being sent is cut off.
+wait state with ``apb_pslverr`` high and has no effect. ``res_valid`` falls,
+and a result that was being sent is cut off, as *Meiningen-TXHM interface*,
+section Results, gives.
 
 The resets stay asynchronous in shift mode and reach only their
 synchronizers, which then run on ``clk_scan``.

@@ -209,9 +209,9 @@ it stays high until the fourth beat is taken, and while ``res_ready`` is low
 ``res_valid`` and ``res_data`` hold. Results are never interleaved. Every
 results output comes from a flip-flop of the skid buffer
 (``u_results_skid``), and ``res_ready`` goes to that buffer alone.
-``res_valid`` and ``res_alarm`` are low from the second ``clk_core`` edge
-after ``rst_core_n`` falls, and a beat can still move at the first. A result
-that ``rst_core_n`` cuts off is not sent again.
+``res_valid`` and ``res_alarm`` fall at the second ``clk_core`` edge after
+``rst_core_n`` falls, so a beat can still move at each of the first two
+edges. A result that ``rst_core_n`` cuts off is not sent again.
 
 APB
 ~~~

@@ -425,9 +425,8 @@ nothing to its minimum length.
 No port accepts a transfer while the logic behind it is in reset:
 
 * Sample input: beats are ignored while the receiver is in reset.
-* Results: ``res_valid`` is low from the second ``clk_core`` edge after
-  ``rst_core_n`` falls (see *Meiningen-TXHM interface*, section Results). A
-  result that was being sent is cut off.
+* Results: ``res_valid`` falls, and a result that was being sent is cut
+  off, as *Meiningen-TXHM interface*, section Results, gives.
 * APB: while ``rst_apb_n`` holds the slave, ``apb_pready`` is low. While only
   the core side is in reset, each access ends after one wait state with
   ``apb_pslverr`` high and has no effect.
