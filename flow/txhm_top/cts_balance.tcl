@@ -159,39 +159,105 @@ if {$raise_count > 0} {
   puts $report [format "port-fed pins after the raise: worst lateness %.1f ps" [port_deficit]]
 }
 
-# Find the clk_core leaves whose registers come late. The tree builder hung
-# the write-back registers of two partition ports on leaves at the far end of
-# a 110 um wire, 95 ps after the mean.
-set mean [register_mean]
-set leaf_times {}
-foreach inst [[block] getInsts] {
+# The driver of a register's clock pin, or NULL
+proc clock_driver {inst} {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![[$inst getMaster] isSequential] ||
       [[$inst getMaster] isBlock]} {
-    continue
+    return NULL
   }
-  set driver_name ""
   foreach iterm [[$clock_pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver_name [[$iterm getInst] getName]
+      return [$iterm getInst]
     }
   }
-  if {![string match clkbuf_leaf_*clk_core* $driver_name]} {
+  return NULL
+}
+
+# Whether a net drives a clock buffer, and so is a branch of the tree
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hang each clk_core register that the tree builder left on a branch net on
+# the leaf net of the nearest register. In r30 it hung two registers on
+# level-4 buffers; routed, they met the clock 42 and 37 ps before the mean of
+# the top's registers, and one of them set the scan clock's skew over the
+# hierarchy to 101.0 ps in shift at SS.
+set leaf_sinks {}
+set stray {}
+foreach inst [[block] getInsts] {
+  set driver [clock_driver $inst]
+  if {$driver eq "NULL" || ![string match clkbuf_*clk_core* [$driver getName]] ||
+      [string match clkbuf_macro_* [$driver getName]]} {
     continue
   }
-  dict lappend leaf_times $driver_name [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {[drives_buffer [[$driver findITerm Y] getNet]]} {
+    lappend stray $inst
+  } elseif {[string match clkbuf_leaf_* [$driver getName]]} {
+    lappend leaf_sinks $inst
+  }
+}
+foreach inst $stray {
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  set best_net NULL
+  set best_distance {}
+  foreach sink $leaf_sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best_net [[$sink findITerm CLK] getNet]
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "cts: no clk_core leaf for [$inst getName]"
+  }
+  set before [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  detach_pin $clock_pin
+  $clock_pin connect $best_net
+  estimate_nets [list $best_net]
+  puts $report [format "%-44s on branch %s at %.1f, now on %s, %.1f um away, at %.1f" [$inst getName] \
+    [$old_net getName] $before [$best_net getName] [to_um $best_distance] \
+    [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+}
+if {[llength $stray] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  search_again
+}
+progress "[llength $stray] registers moved from branch nets to leaves"
+
+# Find the clk_core leaves whose registers come early or late. The tree
+# builder hung the write-back registers of two partition ports on leaves at
+# the far end of a 110 um wire, 95 ps after the mean.
+set mean [register_mean]
+set leaf_times {}
+foreach inst [[block] getInsts] {
+  set driver [clock_driver $inst]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_*clk_core* [$driver getName]]} {
+    continue
+  }
+  dict lappend leaf_times [$driver getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
 if {[dict size $leaf_times] == 0} {
   error "cts: no clk_core leaf buffer found"
 }
 progress "[dict size $leaf_times] clk_core leaves timed"
 
-# Feed each late leaf by a chain from an earlier tree net, at the arrival that
-# puts its registers at the mean
+# Feed each early or late leaf by a chain from another tree net, at the
+# arrival that puts its registers at the mean
 puts $report [format "register mean arrival at SS %.1f ps, %d clk_core leaves" $mean [dict size $leaf_times]]
 dict for {leaf_name times} $leaf_times {
   set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  if {$leaf_mean - $mean <= $cts_leaf_tolerance} {
+  if {abs($leaf_mean - $mean) <= $cts_leaf_tolerance} {
     continue
   }
   set leaf [[block] findInst $leaf_name]
@@ -210,7 +276,7 @@ dict for {leaf_name times} $leaf_times {
 }
 detailed_placement
 estimate_parasitics -placement
-progress "late leaves fed"
+progress "early and late leaves fed"
 
 # The fed leaves moved the mean: chain the pins to it again, and report
 # where every pin ends
@@ -222,5 +288,56 @@ foreach pin $macro_pins {
   set arrival [pin_arrival $pin]
   puts $report [format "  %-28s target %.1f pin arrival %.1f (%+.1f) from %s" [[$pin getInst] getName] \
     $target $arrival [expr {$arrival - $target}] [chain_source [dict get $chains $pin]]]
+}
+
+# Read the earliest and latest rising register arrival behind a hardened
+# block's clock pin from its slow view
+proc macro_window {master} {
+  global macro_libs
+  foreach lib [dict get $macro_libs ss] {
+    if {[file rootname [file tail $lib]] ne "${master}_ss"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set window {}
+    foreach kind {min max} {
+      if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> rise]} {
+        error "cts: no $kind clock insertion in $lib"
+      }
+      lappend window $rise
+    }
+    return $window
+  }
+  error "cts: no slow view of $master"
+}
+
+# The window of clk_core arrivals over the hierarchy on placement parasitics:
+# the top's registers, and each partition's registers from its pin and its
+# view. No register may be left on a branch net.
+set top_times [clock_arrivals $clock_port]
+set top_min [tcl::mathop::min {*}$top_times]
+set top_max [tcl::mathop::max {*}$top_times]
+puts $report [format "window at SS: top clk_core %d registers %.1f to %.1f ps" [llength $top_times] $top_min $top_max]
+set low $top_min
+set high $top_max
+foreach item $cts_macro_clock_pins {
+  lassign $item inst_name pin_name
+  set inst [[block] findInst $inst_name]
+  lassign [macro_window [[$inst getMaster] getName]] first last
+  set arrival [pin_arrival [$inst findITerm $pin_name]]
+  set low [expr {min($low, $arrival + $first)}]
+  set high [expr {max($high, $arrival + $last)}]
+  puts $report [format "window at SS: %-8s pin %.1f, registers %.1f to %.1f ps" $inst_name $arrival \
+    [expr {$arrival + $first}] [expr {$arrival + $last}]]
+}
+puts $report [format "window at SS: clk_core over the hierarchy %.1f to %.1f ps, %.1f ps" $low $high [expr {$high - $low}]]
+foreach inst [[block] getInsts] {
+  set driver [clock_driver $inst]
+  if {$driver ne "NULL" && [string match clkbuf_*clk_core* [$driver getName]] &&
+      ![string match clkbuf_macro_* [$driver getName]] && [drives_buffer [[$driver findITerm Y] getNet]]} {
+    error "cts: [$inst getName] is still on the branch net of [$driver getName]"
+  }
 }
 close $report
