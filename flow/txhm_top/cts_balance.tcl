@@ -303,7 +303,8 @@ proc macro_window {master} {
     close $handle
     set window {}
     foreach kind {min max} {
-      if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> rise]} {
+      set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $text -> rise]} {
         error "cts: no $kind clock insertion in $lib"
       }
       lappend window $rise
