@@ -318,8 +318,9 @@ proc macro_window {master} {
 # the top's registers, and each partition's registers from its pin and its
 # view. No register may be left on a branch net.
 set top_times [clock_arrivals $clock_port]
-set top_min [tcl::mathop::min {*}$top_times]
-set top_max [tcl::mathop::max {*}$top_times]
+set sorted [lsort -real $top_times]
+set top_min [lindex $sorted 0]
+set top_max [lindex $sorted end]
 puts $report [format "window at SS: top clk_core %d registers %.1f to %.1f ps" [llength $top_times] $top_min $top_max]
 set low $top_min
 set high $top_max
