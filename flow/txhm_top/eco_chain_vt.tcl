@@ -1,4 +1,4 @@
-# Test-clock chains for shift hold
+# Test-clock chains and swaps for shift hold
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. closure_common.tcl]
@@ -76,6 +76,18 @@ foreach step $steps {
   }
   puts [format "eco_chain: %s, %d cells in SLVT, shift hold at FF %.1f ps" $name [llength $swapped] $after]
   set hold $after
+}
+
+# Slow the data paths that still miss by threshold swaps of the same
+# footprint. In r31 the final route left the address inputs of u_cap_obs2
+# 6.0 ps short from u_chan2's cap_rd_addr, which no clock chain reaches.
+# The guard reads setup in shift at FF, so func setup at SS is judged by the
+# final stage's report and by sign-off.
+if {$hold < $hold_goal} {
+  source [file join [file dirname [info script]] .. eco_hold.tcl]
+  set swapped [swap_hold_cells $hold_goal 100.0]
+  set hold [worst_hold]
+  puts [format "eco_chain: %d cells slowed, shift hold at FF %.1f ps" $swapped $hold]
 }
 report_checks -path_delay min -format end -group_path_count 10
 
