@@ -258,7 +258,8 @@ top-route: top-groute
 # also mends slow clock pins and repairs shift hold to wider margins, routes
 # the block once. A last session speeds the clock muxes' test-input chains,
 # then slows data paths by threshold swaps, while shift hold at FF still
-# fails on the routed parasitics.
+# fails on the routed parasitics, and the very last speeds paths under 10 ps
+# of setup at SS by threshold swaps.
 top-eco: top-route
 	$(call openroad_stage,top,9_1_eco_ff,eco.tcl,$(TOP_DIR)/8_route.odb flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ff TXHM_STAGE_IN=8_route TXHM_STAGE_OUT=9_1_eco_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 	$(call openroad_stage,top,9_2_eco_shift_ff,eco.tcl,$(TOP_DIR)/9_1_eco_ff.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_1_eco_ff TXHM_STAGE_OUT=9_2_eco_shift_ff TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
@@ -266,9 +267,10 @@ top-eco: top-route
 	$(call openroad_stage,top,9_eco,eco.tcl,$(TOP_DIR)/9_3_eco_shift_ss.odb flow/closure_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_3_eco_shift_ss TXHM_STAGE_OUT=9_eco TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 	$(call openroad_stage,top,9_5_eco_final,txhm_top/eco_final.tcl,$(TOP_DIR)/9_eco.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_route.tcl flow/txhm_top/closure.tcl flow/txhm_top/eco_clock_reach.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_eco TXHM_STAGE_OUT=9_5_eco_final TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 	$(call openroad_stage,top,9_6_eco_chain,txhm_top/eco_chain_vt.tcl,$(TOP_DIR)/9_5_eco_final.odb $(TOP_SHIFT_SDC) flow/closure_common.tcl flow/eco_hold.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_SDC=$(TOP_SHIFT_SDC) TXHM_MODE=shift TXHM_CORNER=ff TXHM_STAGE_IN=9_5_eco_final TXHM_STAGE_OUT=9_6_eco_chain TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,9_7_eco_setup,txhm_top/eco_setup_vt.tcl,$(TOP_DIR)/9_6_eco_chain.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_MODE=func TXHM_CORNER=ss TXHM_STAGE_IN=9_6_eco_chain TXHM_STAGE_OUT=9_7_eco_setup TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 top-final: top-eco
-	$(call openroad_stage,top,10_final,final.tcl,$(TOP_DIR)/9_6_eco_chain.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_STAGE_IN=9_6_eco_chain TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
+	$(call openroad_stage,top,10_final,final.tcl,$(TOP_DIR)/9_7_eco_setup.odb flow/closure_common.tcl flow/txhm_top/closure.tcl $(CHAN_SIGNOFF_VIEWS),TXHM_STAGE_IN=9_7_eco_setup TXHM_CHAN_VIEWS=$(CHAN_FINAL_VIEWS))
 
 # The SRAM views have no layout, so their cells stay empty in the GDS
 SRAM_LEFS := $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
