@@ -24,16 +24,38 @@ proc worst_setup {} {
 # timer, hence the margin. On each path the slowest flavor nearest the
 # endpoint goes first. A cell whose hold slack at SS is under the guard is
 # left, and SLVT buffers stay barred as in the rest of the flow.
+# Paths from the ports get a wider margin. Their budgets count from the
+# register nearest the mean clock arrival, and with the partitions' own
+# registers in view, as in the flat check, that register comes later: in
+# r31 it was a partition register at 520.1 ps against the top's mean of
+# 492.7, and res_ready's paths that met by 17 ps here missed by 10 ps flat.
 set setup_margin_ps 10.0
+set port_margin_ps 35.0
 set hold_guard_ps 20.0
 set faster {R L L SL}
+
+proc short_paths {} {
+  global setup_margin_ps port_margin_ps
+  sta::arrivals_invalid
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -slack_max $port_margin_ps \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    if {[get_property $end slack] < $setup_margin_ps || [[get_property $end startpoint] is_top_level_port]} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
 set setup [worst_setup]
 puts [format "eco_setup: setup at SS %.1f ps" $setup]
 report_checks -path_delay max -format end -group_path_count 10
 set swapped 0
-for {set round 1} {$round <= 20 && $setup < $setup_margin_ps} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
-    -group_path_count 1000 -endpoint_path_count 1]
+for {set round 1} {$round <= 20} {incr round} {
+  set ends [short_paths]
+  if {[llength $ends] == 0} {
+    break
+  }
   set paths {}
   foreach end $ends {
     set endpoint [get_full_name [get_property $end endpoint]]
@@ -95,8 +117,8 @@ for {set round 1} {$round <= 20 && $setup < $setup_margin_ps} {incr round} {
   }
   incr swapped [dict size $picks]
   set setup [worst_setup]
-  puts [format "eco_setup: round %d, %d endpoints under %.0f ps, %d cells faster, setup %.1f ps" \
-    $round [llength $ends] $setup_margin_ps [dict size $picks] $setup]
+  puts [format "eco_setup: round %d, %d endpoints under their margin, %d cells faster, setup %.1f ps" \
+    $round [llength $ends] [dict size $picks] $setup]
 }
 puts [format "eco_setup: %d cells swapped, setup at SS %.1f ps" $swapped $setup]
 report_checks -path_delay max -format end -group_path_count 10
