@@ -2,7 +2,7 @@ Meiningen-TXHM integration
 ==========================
 
 Meiningen-TXHM comes to you as one hardened block, ``txhm_top``, with a die
-of 336.272 x 336.420 um in ASAP7. It contains the four channel partitions
+of 321.584 x 313.740 um in ASAP7. It contains the four channel partitions
 (``u_chan0`` to ``u_chan3``, hardened on their own and placed as macros), 13
 SRAMs and the top's own logic, and it uses the layers M1 to M7. Its function, ports
 and registers are given in *Meiningen-TXHM specification* and
@@ -20,10 +20,13 @@ you apply to the block as to any cell. The constraints call the sign-off
 command's ``at_mean_arrival`` procedure, so you need that command's SDC
 procedures to read them as delivered.
 
-Every figure on this page comes from the release run r21 (commit 395fe68),
-a ``make signoff`` from an empty build folder that was resumed once in its
-clone, unless another run is named.
-Both levels are signed off: ``signoff run`` and ``signoff run --release`` end SIGNOFF PASS at the partition and at the top, in ``func`` and ``shift`` at every corner, and every own check of the run passed. The open items are listed at the end of this page.
+Every figure on this page comes from run r31 (commit fdb9d94), one
+``make signoff`` from an empty build folder whose top stages were brought
+to that commit in its clone, unless another run is named. Both levels are
+signed off: ``signoff run`` ends SIGNOFF PASS at the partition and at the
+top, in ``func`` and ``shift`` at every corner, and every own check of the
+run passed. ``signoff run --release`` passed at the partition and has not
+run on the top. The open items are listed at the end of this page.
 
 Clocks
 ------
@@ -40,7 +43,8 @@ Clocks
      - ``clk_core``, north edge next to the north-east corner, M5
      - 888.889 ps (1.125 GHz)
      - ``func``
-     - drives one BUFx24 at the root of the block's tree
+     - drives a BUFx24 at the root of the block's tree and the first
+       buffer of ``u_chan2``'s clock chain
    * - ``clk_div2``
      - none
      - 1777.8 ps
@@ -144,13 +148,13 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The sign-off command reports the mean clock arrival that the port budgets
-count from (its figures ``clock_arrival_*``). In r21 it is:
+count from (its figures ``clock_arrival_*``). In r31 it is:
 
 ============== ============ ============ ============
 clock          SS           TT           FF
 ============== ============ ============ ============
-``clk_core``   468.9 ps     366.0 ps     307.1 ps
-``clk_scan``   468.4 ps     364.5 ps     305.0 ps
+``clk_core``   457.0 ps     356.4 ps     299.0 ps
+``clk_scan``   465.9 ps     360.9 ps     301.0 ps
 ============== ============ ============ ============
 
 The project's own clock report (``make check-clocks`` on the final layout
@@ -162,10 +166,10 @@ at a partition's registers.
 ============ ============== ================ ==============
 clock        mean at SS     latest at SS     mean at FF
 ============ ============== ================ ==============
-``clk_core`` 505.5 ps       549.3 ps         329.4 ps
-``clk_div4`` 478.3 ps       511.1 ps         307.6 ps
-``clk_smp``  216.5 ps       233.2 ps         124.8 ps
-``pclk``     147.2 ps       153.1 ps         81.9 ps
+``clk_core`` 492.7 ps       537.7 ps         320.6 ps
+``clk_div4`` 495.0 ps       499.9 ps         308.7 ps
+``clk_smp``  215.4 ps       229.8 ps         123.3 ps
+``pclk``     150.8 ps       153.1 ps         83.0 ps
 ============ ============== ================ ==============
 
 Clocking the results logic
@@ -175,26 +179,26 @@ Because the results budgets count from the reference arrival, your
 registers that drive ``res_ready`` and take ``res_valid``, ``res_data`` and
 ``res_alarm`` must be clocked at that arrival, measured from the clock edge
 at the block's ``clk_core`` pin. Let ``L`` be the arrival at those registers
-after the edge at the pin, and take the reference of r21 at SS:
+after the edge at the pin, and take the reference of r31 at SS:
 
 ::
 
     period                              888.9 ps
     results budget outside the block    355.0 ps, inputs and outputs
-    reference arrival (SS, r21)         468.9 ps
+    reference arrival (SS, r31)         457.0 ps
 
-    outputs: data leave the pin by 468.9 + (888.9 - 355.0) = 1002.8 ps,
+    outputs: data leave the pin by 457.0 + (888.9 - 355.0) = 990.9 ps,
              and your edge comes at L + 888.9 ps
-             time left to you = L + 888.9 - 1002.8 = 355.0 + (L - 468.9) ps
+             time left to you = L + 888.9 - 990.9 = 355.0 + (L - 457.0) ps
 
-    res_ready: it must reach the pin by 468.9 + 355.0 = 823.9 ps
-             time left to you = 823.9 - L = 355.0 - (L - 468.9) ps
+    res_ready: it must reach the pin by 457.0 + 355.0 = 812.0 ps
+             time left to you = 812.0 - L = 355.0 - (L - 457.0) ps
 
-    L = 468.9 ps      355.0 ps each way
-    L = 0 (the pin)   355.0 - 468.9 = -113.9 ps for the outputs
+    L = 457.0 ps      355.0 ps each way
+    L = 0 (the pin)   355.0 - 457.0 = -102.0 ps for the outputs
 
-Your tree must therefore reach these registers 468.9 ps after it reaches
-the block's ``clk_core`` pin at SS, 366.0 ps at TT and 307.1 ps at FF.
+Your tree must therefore reach these registers 457.0 ps after it reaches
+the block's ``clk_core`` pin at SS, 356.4 ps at TT and 299.0 ps at FF.
 Every picosecond by which ``L`` departs from the reference is taken from the
 output budget (``L`` early) or from the ``res_ready`` budget (``L`` late).
 Both minimums are 0, so hold across these ports also rests on this balance.
@@ -266,9 +270,9 @@ Ports and pins
 
 The floorplan fixes the edge, the layer and the span of each group of pins.
 Within a span the pin placer orders the pins by wire length, so the buses
-are not in bit order and groups are interleaved (in r21, for instance,
+are not in bit order and groups are interleaved (in r31, for instance,
 ``res_data`` and the APB pins alternate on the west edge). Take the position
-of each pin from the LEF. The spans below are from the r21 database,
+of each pin from the LEF. The spans below are from the r31 database,
 measured along the edge from the south-west corner.
 
 .. list-table::
@@ -277,95 +281,95 @@ measured along the edge from the south-west corner.
    * - ports
      - edge
      - layer
-     - span (um, r21)
+     - span (um, r31)
      - input budget
      - output budget
    * - ``res_ready``
      - west
      - M4
-     - 164.172
+     - 152.844
      - 355 ps
      -
    * - ``res_valid``, ``res_data[63:0]``, ``res_alarm``
      - west
      - M4
-     - 160.812 to 167.436
+     - 149.484 to 156.108
      -
      - 355 ps
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``
      - west
-     - M6, except ``apb_pwrite``, ``apb_paddr[1:0]`` and
-       ``apb_pwdata[9:8]`` on M4
-     - 157.840 to 167.440
+     - M6, except ``apb_paddr[1:0]``, ``apb_pwdata[9:8]`` and ``apb_pwrite``
+       on M4
+     - 146.448 to 156.048
      - 5 ns
      -
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - west
      - M6
-     - 161.680 to 166.032
+     - 150.288 to 154.640
      -
      - 5 ns
    * - ``pclk``, ``rst_apb_n``
      - west
      - M4
-     - 164.844, 160.716
+     - 153.516, 149.388
      -
      -
    * - ``smp_tvalid``, ``smp_tdata[63:0]``, ``smp_tuser[6:0]``
      - south
      - M5
-     - 164.172 to 172.620
+     - 156.780 to 165.228
      - 915 ps
      -
    * - ``smp_tuser[7]`` (unread)
      - south
      - M5
-     - 110.604
+     - 103.212
      - 915 ps
      -
    * - ``sw_sel[5:0]``, ``sw_strobe``
      - south
      - M5
-     - 164.268 to 172.332
+     - 157.068 to 164.652
      -
      - 815 ps
    * - ``clk_smp``, ``rst_smp_n``, ``rst_core_n``
      - south
      - M5
-     - 172.716, 170.316, 168.780
+     - 165.324, 160.716, 160.812
      -
      -
    * - ``scan_in`` and ``scan_out`` ``[7:0]`` and ``[23:16]``
        (``u_chan0``, ``u_chan2``)
      - south
      - M5
-     - 106.572 to 109.548
+     - 99.180 to 102.156
      - 4 ns in ``shift``
      - 4 ns in ``shift``
    * - ``scan_in`` and ``scan_out`` ``[15:8]`` and ``[31:24]``
        (``u_chan1``, ``u_chan3``)
      - south
      - M5
-     - 226.764 to 229.740
+     - 219.372 to 222.348
      - 4 ns in ``shift``
      - 4 ns in ``shift``
    * - ``scan_in[39:32]``, ``scan_en``, ``scan_mode``
      - south
      - M5
-     - 109.644 to 110.508
+     - 102.252 to 103.116
      - 4 ns in ``shift``
      -
    * - ``scan_out[39:32]``
      - south
      - M5
-     - 167.724 to 172.524
+     - 160.332 to 164.940
      -
      - 4 ns in ``shift``
    * - ``clk_core``
      - north
      - M5, 0.024 x 0.192 um
-     - 334.284
+     - 319.596
      -
      -
 
@@ -379,10 +383,10 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
-Its supply pins are 31 ``VDD`` and 31 ``VSS`` straps on M7, each 0.544 um
+Its supply pins are 30 ``VDD`` and 30 ``VSS`` straps on M7, each 0.544 um
 wide, running north to south over the whole die height at a pitch of
 10.8 um. The first ``VSS`` strap starts at x = 1.160 um and each ``VDD``
-strap lies 0.672 um east of its ``VSS`` strap (r21 database). Inside the
+strap lies 0.672 um east of its ``VSS`` strap (r31 database). Inside the
 block the partitions' M6 supply pins and the SRAMs' M4 supply pins are joined
 to these straps. You feed the block from above M7.
 
@@ -400,17 +404,17 @@ ideal supplies at the level's own pins.
      - static drop
      - share of the 3% limit
    * - partition ``txhm_chan``
-     - M6, 29 shapes each of ``VDD`` and ``VSS``
-     - 15.12 mW
-     - 0.58%
+     - M6, 27 shapes each of ``VDD`` and ``VSS``
+     - 14.23 mW
+     - 0.33%
      - 1.0%
    * - top ``txhm_top``, partitions and SRAMs included
-     - M7, 31 shapes each of ``VDD`` and ``VSS``
-     - 173.8 mW
-     - 0.74%
+     - M7, 30 shapes each of ``VDD`` and ``VSS``
+     - 170.0 mW
+     - 0.94%
      - 2.0%
 
-The top's figure counts each partition at the partition's own 15.12 mW. An
+The top's figure counts each partition at the partition's own 14.23 mW. An
 SRAM counts only with what its Liberty view and the locked macro power
 state. The limits lock 4.0 mW for each of the eight capture SRAMs and the
 state SRAM and 6.0 mW for each of the four trend banks, 60.0 mW in all.
@@ -421,8 +425,8 @@ shares it as 1.0% for the partition and 2.0% for the top (see
 measured from its M6 pins and the top's from its M7 pins, and the limits of
 both levels lock these shares. The top's drop run loads each partition's M6
 pins with that partition's own power (see *Design review*, finding R18), so
-a cell inside a partition sees at most the two drops together. In r21 that
-sum is 0.74 + 0.58 = 1.32%, against 3%. The specification gives your
+a cell inside a partition sees at most the two drops together. In r31 that
+sum is 0.94 + 0.33 = 1.27%, against 3%. The specification gives your
 chip's grid no share of the 3%, so the block expects its full supply at its
 M7 pins, and the drop of your grid up to them counts against your own
 budget.
@@ -445,15 +449,15 @@ low).
      - lockup latches, chain 0 to 7
      - run
    * - each partition, ``scan_in[8p + 7:8p]``
-     - 472, 473, 471, 472, 472, 471, 471, 471 (3,773 in all)
+     - 473, 474, 472, 473, 473, 472, 472, 472 (3,781 in all)
      - 1, 2, 1, 0, 0, 0, 0, 0
-     - r21
+     - r31
    * - top, ``scan_in[39:32]``
      - 767, 767, 767, 765, 766, 766, 766, 766 (6,130 in all)
      - 2, 2, 1, 1, 0, 0, 0, 0
-     - r21
+     - r31
 
-The block has 21,222 flip-flops on chains, and the
+The block has 21,254 flip-flops on chains, and the
 longest chain, 767 flip-flops, sets the shift length. The specification
 allows at most 800 a chain. The 14 flip-flops of the seven reset
 synchronizers are not on the chains.
@@ -461,8 +465,8 @@ synchronizers are not on the chains.
 Each flip-flop takes its scan input from the inverted output of the one
 before it, so a chain with an odd number of flip-flops delivers its data
 inverted at ``scan_out``. The scan shift simulation found this on every
-chain of r21: partition chains 1, 2, 5, 6 and 7 and the top's chains 32 to
-35 are inverted, and the others are not. The stitch stage writes the order
+chain of r31: partition chains 0, 3 and 4 and the top's chains
+32 to 35 are inverted, and the others are not. The stitch stage writes the order
 of the flip-flops of every chain to its chain report, and the scan shift
 simulation checks the netlist against that report.
 
@@ -526,19 +530,20 @@ To stitch the block into your chains:
   block's, as the block does between its own trees, unless your registers
   next to the block are clocked at the block's mean arrival. That arrival in
   shift mode is not yet measured by any check of the project. Sign-off's
-  slack check in ``shift`` mode times the scan ports against it on the
-  release run.
+  slack check in ``shift`` mode times the scan ports against it on
+  run r31 (commit fdb9d94).
 * Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. In
   ``func`` mode ``scan_in`` is bounded only by one ``clk_core`` period.
 
-In r21 shift timing met setup by 3.30 ns and hold by 19.3 ps at SS and
-7.1 ps at FF in the partition's sign-off, and setup by 545.5 ps and hold by
-25.7 ps at SS and 6.1 ps at FF in the top's. The scan shift simulation
+In r31 shift timing met setup by 3.52 ns and hold by 29.6 ps at SS and
+4.5 ps at FF in the partition's sign-off, and hold by 23.4 ps at SS and
+2.9 ps at FF in the top's, whose least ``shift`` setup slack, 577.8 ps, is
+the recovery check of ``rst_core_n``. The scan shift simulation
 (``make scan-sim``) passed the 8 chains of the final partition netlist and
 the 40 chains of the final netlists of both levels together. The flat
 timing check over both levels (``make check-flat``) measures the scan
-clock's skew over the hierarchy in ``shift`` on these layouts at 95.6 ps
-at SS against 100 ps (r24).
+clock's skew over the hierarchy in ``shift`` on these layouts at 78.3 ps
+at SS against 100 ps (r31).
 
 Estimates from the SRAM views
 -----------------------------
@@ -552,13 +557,13 @@ estimates:
   neighbor test's and the results port's reads of the state SRAM and trend
   banks, and the APB memory reads. The constraints derate the SRAM cells by
   10% early and late, against 5% for the other cells. The top's slack
-  figures (for instance setup +32.1 ps at SS, r21) are estimates wherever
+  figures (for instance setup +20.0 ps at SS, r31) are estimates wherever
   their worst paths touch an SRAM.
 * The partition's budget of 580 ps for the capture read data, which was
   derived from the SRAM's typical clock-to-output time of 218 ps plus 10%.
-* The top's power (173.8 mW) and static drop (0.74%), in which each
+* The top's power (170.0 mW) and static drop (0.94%), in which each
   SRAM counts at its locked power.
-* The flat timing of both levels (setup +18.4 ps at SS, hold +6.1 ps at FF), which reads the same
+* The flat timing of both levels (setup +20.0 ps at SS, hold +0.6 ps at FF), which reads the same
   SRAM views.
 
 Note also that sign-off's LVS and DRC treat the SRAMs as black boxes with
@@ -568,7 +573,7 @@ the top's wire to the pin alone.
 Open items
 ----------
 
-Both levels are signed off in release 1.0 (commit 395fe68, run r21). These
+Both levels end SIGNOFF PASS in run r31 (commit fdb9d94), which is not a release run. These
 items stay open:
 
 .. list-table::
@@ -577,10 +582,6 @@ items stay open:
    * - item
      - figure
      - state
-   * - partition utilization
-     - 59.0% of the frozen core against 58% (r21)
-     - the step-shift pipeline (1,401 cells) came after RTL freeze, inside
-       the locked outline, which the partition keeps
    * - ``MU_SHIFT`` values other than the reset value
      - 0x57 at -10 dBFS leaves 4 of 8 captures unconverged, and 0x78 at
        -6 dBFS leaves 7 of 8
@@ -589,16 +590,15 @@ items stay open:
        from -10 to -6 dBFS (converged as defined in *Meiningen-TXHM
        specification*, section LMS fit).
    * - mutants that survive the top's testbench
-     - 4 of 30 over all modules and 2 of 20 in control logic (86.7% and
-       90.0% caught, against 85% and 70%), r21
+     - 3 of 30 over all modules and 2 of 20 in control logic (90.0% and
+       90.0% caught, against 85% and 70%), r31
      - a bench check added after the release catches one. The other five
        are argued, not proved, to change nothing at the ports (README,
        section Verification).
    * - drop of the top with partition loads
-     - 0.74% at 173.8 mW, each partition at its own 15.12 mW (r21)
+     - 0.94% at 170.0 mW, each partition at its own 14.23 mW (r31)
      - met. The comparison of the drop run's current with that of the
        SRAMs, the top's cells and the four partitions together
        (*Design review*, finding R18) is not recorded.
 
-The figures of r21 on this page are those of the released layouts, so they
-are the ones your integration should use.
+The figures on this page are those of run r31 (commit fdb9d94), which is not a release run.

@@ -485,7 +485,7 @@ floorplan scripts derive every other size from the partition's LEF, the
 SRAMs' LEF and the top's synthesized netlist. *Meiningen-TXHM as built*,
 which ``make doc-as-built`` generates from the layouts, gives the
 floorplan, cells, macros, pins, power grid and clock trees of both levels.
-Its present edition reads the released layouts of r21 (release 1.0).
+Its present edition reads the layouts of r31.
 
 ============================== ===================================================
 size                           derivation and figure

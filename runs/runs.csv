@@ -40,3 +40,5 @@ r29,2026-12-25,849adf2 to 86306e8,txhm_chan,final,4,65209,7804.7,58.0,36.6,0.0,5
 r28,2026-12-25,d249263,txhm_top,final,4,,,,,,-2.75,0,0,ECO chain on r25's routed top (4 threads): 3 swaps and 38+159 buffers in four repair sessions (11 min); last session 1 clock buffer and 344 hold buffers and one route (0 violations; 1 h 52 min at 4 threads); make check-flat passes both modes (skew 76.3/90.7 ps); signoff 27 passed and slack (shift FF hold -2.75 ps on 3 scan_in paths), levels and record failed; drc 0; 169.9 mW; IR 0.92%
 r30,2026-12-25,921218c,txhm_chan,final,4,63403,7799.8,58.0,43.4,0.0,4.5,0,0,reset mends and shift constraints (make signoff from a clean clone at 11 threads; partition in 4878 s; ECO found nothing to repair; route 41 min): signoff run --record at 66ff3ca with the new benches SIGNOFF PASS (27 checks); 14.23 mW; IR 0.33%; SLVT 14.2%; clk_core skew 24.4 ps
 r30,2026-12-25,921218c and c3588b9,txhm_top,final,4,35401,5308.4,74.6,30.8,0.0,1.2,0,0,top of r30 on r30's partition (make signoff from a clean clone at 11 threads; top in 8031 s) with the last ECO stage 9_6_eco_chain (13 chain buffers and the clk_smp mux cell in SLVT: shift FF hold -11.0 to +1.2 ps): signoff run --record SIGNOFF PASS (29 checks); 170.1 mW; IR 0.93%; make check-flat fails in shift at SS (skew 101.0 ps against 100)
+r31,2026-12-26,c64fe00,txhm_chan,final,4,63403,7799.8,58.0,43.4,0.0,4.5,0,0,hierarchy skew rebuild (make signoff from a clean clone at 11 threads; partition in 5158 s and identical to r30 in DEF, netlist and views): signoff run SIGNOFF PASS (28 checks) and --release SIGNOFF PASS (28 checks); 14.23 mW; IR 0.33%; SLVT 14.2%; clk_core skew 24.4 ps
+r31,2026-12-26,fdb9d94,txhm_top,final,4,35401,5310.2,74.6,20.0,0.0,2.9,0,0,top of r31 on its partition (tree without registers on branch nets; ECO stages 9_6 with 10 hold swaps and 9_7 with 10 setup swaps; make signoff resumed twice in its clone and 9_7 rebuilt by make top there): signoff run SIGNOFF PASS (30 checks); 170.0 mW; IR 0.94%; make check-flat passes in both modes (scan clock skew 78.3 ps in shift and 70.9 ps in func at SS); all 29 steps of the run passed

@@ -16,127 +16,71 @@ register interface.
 
 ![Top after routing](doc/layout_top.png)
 
-Release 1.0 is commit 395fe68, and the design is **signed off** at both
-levels. Its release run r21 started as one `make signoff` from a clean
-checkout of that commit with an empty build folder, but the end of a
-session interrupted it during the top's ECO, and it was resumed in the same
-clone from its stamps (`runs/r21_release.rst`). It is therefore not an
-uninterrupted clean rebuild. Its `signoff run` ends SIGNOFF PASS at the
-partition (27 checks) and at the top (30 checks), in `func` and `shift` at
-every corner, `signoff run --release` ends SIGNOFF PASS at both levels, and
-all 28 steps of the run passed, the project's own checks and their planted
-faults included.
+The design is **signed off** at both levels on build r31
+(`runs/r31_hierarchy_skew.rst`), one `make signoff` at 11 threads from a
+clean clone with an empty build folder, whose top stages were brought to
+commit fdb9d94 in the same clone as the record describes. Its `signoff run`
+ends SIGNOFF PASS at the partition (28 checks) and at the top
+(30 checks), in `func` and `shift` at every corner, and every one
+of the project's own checks in the run passes with its planted fault. Among
+them are flat timing over both levels in both modes, with a scan clock skew
+over the hierarchy of 78.3 ps in `shift` at SS against 100, and the scan
+shift simulation through all 40 chains of the top. `signoff run --release`
+ends SIGNOFF PASS on r31's partition and has not run on the top. The hand-off set
+(`make handoff`) and the integration notes come from r31.
 
-Since release 1.0 the partition is synthesized with Booth-encoded products
-and full-adder compressor trees (r22) on an outline derived from its area,
-three reset faults of the RTL are mended with bench tests that fail without
-the mends (see RTL freeze), and the delivered `shift` constraints hold
-`scan_mode` only at the top's clock-mux selects, so that the registers
-behind the clock gates are timed. The current build is r30
-(`runs/r30_reset_mends.rst`): one `make signoff` from a clean clone of
-commit 921218c rebuilt both levels, and the top's last ECO stage (commit
-c3588b9) ran on its routed top. The partition's `signoff run --record`
-ends SIGNOFF PASS with the current benches, and so does the top's (29
-checks, `func` and `shift` at every corner). Of the project's own checks
-on r30, `make check-flat` fails in `shift` by 1.0 ps of scan clock skew
-over the hierarchy, which is listed as open. It is not a
-release: `signoff run --release` has not run on r30, and the hand-off
-views and the integration notes' figures are release 1.0's. Open items are
-listed in `signoff/pending`: the two model tests of `MU_SHIFT` values that
-the interface no longer gives, which fail and stay in, and the area,
-power and rebuild-time figures that release 1.1 asked for. Six mutants
-survived the top's testbench of release 1.0, and a check added since
-catches one of them (see Verification).
-
-## Builds since release 1.0
-
-The partition's figures in the builds since release 1.0 (r21), each from
-the sign-off command unless an own check is named. r23 is the first build
-on the new netlist, r29 a trial of the clean rebuild
-(`runs/r29_rebuild_trial.rst`), and r30 the current build, on the RTL with
-the reset mends.
-
-| figure | release 1.0 (r21) | r23 | r29 | r30 | target of release 1.1 |
-|---|---|---|---|---|---|
-| cells, synthesized and routed | 73,436 | 63,323 and 65,047 | 63,323 and 65,209 | 63,403 and 65,060 | |
-| standard-cell area routed | 9,231.9 um2 | 7,786.9 um2 (-15.7%) | 7,804.7 um2 (-15.5%) | 7,799.8 um2 (-15.5%) | 7,385 um2 or less (-20%), **missed** |
-| die | 104.976 x 156.072 um | 96.768 x 143.640 um | 97.632 x 144.744 um | 97.632 x 144.744 um | within 16,400 um2 |
-| utilization | 59.0% | 58.8% | 58.0% | 58.0% | 58% |
-| setup at SS, TT, FF | +18.4, +127.6, +169.7 ps | +37.9, +132.6, +174.2 ps | +36.6, +143.3, +179.6 ps | +43.4, +136.6, +174.6 ps | met |
-| hold at SS, TT, FF | +19.0, +15.4, +7.1 ps | +14.5, +9.5, +4.2 ps | +16.2, +11.2, +5.3 ps | +29.6, +15.6, +4.5 ps | met |
-| `shift` hold at SS, FF | +19.3, +7.1 ps | +20.2, +6.9 ps | +21.1, +5.5 ps | +29.6, +4.5 ps | met |
-| SLVT share routed (own report) | 26.3% | 14.1% | 13.9% | 14.2% | 28% at most |
-| workload power at TT | 15.12 mW | 14.17 mW (-6.3%) | 14.11 mW (-6.7%) | 14.23 mW (-5.9%) | 13.61 mW or less (-10%), **missed** |
-| IR drop | 0.58% | 0.33% | 0.27% | 0.33% | 1.0% |
-| clock insertion and skew (own check, SS) | 285.1, 36.0 ps | 264.7, 34.3 ps | 262.3, 38.7 ps | 272.3, 24.4 ps | 595, 80 ps |
-| detailed route, and ECO route | 53 min, none | 73 min, none | 73 min, 75 min | 41 min at 11 threads, none | |
-
-r23's and r29's `signoff run` failed only `record`, whose figures were
-release 1.0's. r30's is recorded in `runs/signoff.csv`.
-
-The top of r30 was built on r30's partition: die 321.584 x 313.740 um,
-37,989 cells, 5,308.4 um2. Its sign-off gives setup +30.8, +169.2 and
-+244.3 ps at SS, TT and FF, hold +27.9, +13.4 and +3.8 ps in `func` and
-+1.2 ps in `shift` at FF, 170.1 mW at TT for the chip against release
-1.0's 173.8, and 0.93% of IR drop. The top's bench caught 90.0% of the
-mutants over all modules and 90.0% in control logic. Its last ECO stage
-swaps the clock muxes' test-input chains to SLVT while `shift` hold at FF
-fails, which mended 34 `smp_tdata` inputs at -11.0 ps. `make check-flat`
-passes in `func` at SS and FF (93.6 ps of skew over the hierarchy, setup
-+8.4 ps, hold +3.5 ps at FF) and fails in `shift` at SS with 101.0 ps
-against 100.
+The partition is synthesized with Booth-encoded products and full-adder
+compressor trees on an outline derived from its area (specification,
+Derived sizes). The delivered `shift` constraints hold `scan_mode` only at
+the top's clock-mux selects, so that the registers behind the clock gates
+are timed. Release 1.0 is commit 395fe68 (r21). The open items are listed
+in `signoff/pending`: the area and power reductions that release 1.1 asked
+for, which r31 misses, the rebuild time at 8 threads, which has not been
+measured, and two model tests of `MU_SHIFT` values that the interface no
+longer gives, which fail and stay in.
 
 ## Targets and results
 
-The table gives release 1.0's figures (r21); the current build's are in the
-section above and in `runs/r30_reset_mends.rst`.
+Figures are from r31 and its sign-off runs unless another run is named
+(see `runs/runs.csv`). Partition figures are the sign-off command's unless
+an own script is named. The top's figures rest on the typical-only SRAM
+views and are estimates.
 
-Each figure names the run (see `runs/runs.csv`) and the commit it came from.
-
-| target (specification) | partition `txhm_chan` | top `txhm_top` | run, commit |
-|---|---|---|---|
-| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +18.4 ps at SS, +127.6 at TT, +169.7 at FF (sign-off, extracted) | met: +32.1 ps at SS, +194.8 at TT, +255.2 at FF (sign-off, partition views); +18.4 ps flat over both levels (`make check-flat`) | r15 at e8bec85, r21 at 395fe68; r21 |
-| hold, `func` | met: +19.0, +15.4, +7.1 ps | met: +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); +6.1 ps flat at FF | r15, r21; r21 |
-| `shift` mode | met: setup +3.30 ns, hold +19.3 ps at SS, +7.1 at FF | met: setup +545.5 ps, hold +25.7 ps at SS, +15.2 at TT, +6.1 at FF (sign-off); flat: setup +545.5 ps, hold +25.7 at SS, +6.1 at FF; scan clock skew over the hierarchy 95.6 ps at SS against 100 (flat, on release 1.0's layouts) | r15, r21; r21, skew r24 (flat check of commit 5145150 and later) |
-| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) | r21; r21 |
-| planned size (specification, Planned size): about 73,000 a partition and 35,000 at the top; the requirements estimated 26,000 and 14,000 | 73,436 synthesized | 35,421 synthesized, 38,215 placed | r21; r21 |
-| SLVT at most 28% of cells | 26.3% routed | 14.1% routed; 24.9% over the four partitions and the top | r21; r21 |
-| partition utilization 58% of the finished layout, aspect 3:2 | **59.0%** of the frozen 102.4 x 153.9 um core (1.50) | | r15 |
-| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 285.1 / 287.3 / 279.4 ps | 549.3 ps clk_core (partition registers included), 511.1 ps clk_div4; flat, the partitions' registers from the top's pin: clk_core 562.4 ps, clk_div2 587.6, clk_div4 583.5 at most | r15, r21; r21 |
-| skew 80 ps within a partition domain | 36.0 ps clk_core, 34.9 clk_div2, 23.6 clk_div4 | | r15 |
-| skew 100 ps across the hierarchy | | 96.9 ps (own check); partition means within 30.6 ps of the top's | r21 |
-| skew 100 ps between clk_core and divided clocks at crossing pairs | within 25.5 ps | within 31.8 ps | r15; r21 |
-| plain top channels at most 12 um | | passes (`make check-channels` on 9_eco), 11.88 um at most | r21 |
-| static IR drop 1.0% (partition) and 2.0% (top) | 0.58% at 15.12 mW | 0.74% at 173.8 mW, each partition at its own 15.12 mW | r21; r21 |
-| divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults | | `sim/run_fourstate.sh` |
-| scan shift through every chain | 8 chains pass on the final netlist; fails on swapped SI nets | 40 chains pass on the final netlists | r21; r21 |
-| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 27 checks; `--release` SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; `--release` SIGNOFF PASS; clock-pin slew 51.1 ps at TT | r21; r21 |
+| target (specification) | partition `txhm_chan` | top `txhm_top` |
+|---|---|---|
+| clk_core 1.125 GHz, setup at SS, TT and FF after routing | met: +43.4 ps at SS, +136.6 at TT, +174.6 at FF | met: +20.0 ps at SS, +187.0 at TT, +256.5 at FF (partition views); +20.0 ps at SS flat over both levels (`make check-flat`) |
+| hold, `func` | met: +29.6, +15.6, +4.5 ps | met: +23.4 ps at SS, +13.0 at TT, +2.9 at FF; +0.6 ps flat at FF |
+| `shift` mode | met: setup +3.52 ns, hold +29.6 ps at SS, +4.5 at FF | met: hold +23.4 ps at SS, +13.0 at TT, +2.9 at FF (sign-off); flat: hold +23.4 ps at SS, +0.6 ps at FF |
+| element time at most 16,000 clk_core cycles | 12,404 (partition bench) | 12,407 (top bench) |
+| cells (requirements: about 26,000 a partition and 14,000 at the top; specification, Planned size) | 63,403 synthesized, 65,060 routed | 35,401 synthesized, 38,004 routed |
+| SLVT at most 28% of cells | 14.2% routed (`scripts/cell_report.py`) | 14.7% routed; 14.3% over the four partitions and the top |
+| partition utilization 58% of the finished layout, aspect 3:2 | 58.0% of the 95.040 x 142.560 um core (1.50) | |
+| insertion delay from the pin, 595 ps (clk_core) and 715 ps (divided) at SS | 272.3 / 279.6 / 272.5 ps (`make check-clocks`) | flat, from the top's pin: clk_core 549.1 ps, clk_div2 556.4, clk_div4 549.3 at most |
+| skew 80 ps within a partition domain | 24.4 ps clk_core, 21.3 clk_div2, 17.3 clk_div4 | |
+| skew 100 ps across the hierarchy | | 70.9 ps in `func`, 78.3 ps in `shift` at SS (flat) |
+| skew 100 ps between clk_core and divided clocks at crossing pairs | met at 456 register pairs (`make check-clocks`) | met at 721 register pairs (`make check-clocks`) |
+| plain top channels at most 12 um | | passes (`make check-channels` on `9_eco`), 11.88 um at most |
+| static IR drop 1.0% (partition) and 2.0% (top) | 0.33% at 14.23 mW | 0.94% at 170.0 mW, each partition at its own 14.23 mW |
+| partition area 20% below release 1.0 (release 1.1) | **missed**: 7,799.8 um2, 15.5% below release 1.0's 9,231.9 | |
+| partition power 10% below release 1.0 (release 1.1) | **missed**: 14.23 mW at TT, 5.9% below release 1.0's 15.12 | chip 170.0 mW at TT (release 1.0: 173.8 mW) |
+| divider phase, no unknown control output, release phase (four-state) | passes, and fails on each of four planted faults (`sim/run_fourstate.sh`) | |
+| scan shift through every chain | 8 chains pass on the final netlist, and fail on swapped SI nets | 40 chains pass on the final netlists |
+| sign-off (`signoff run`) in both modes | **SIGNOFF PASS**, 28 checks; `--release` SIGNOFF PASS | **SIGNOFF PASS**, 30 checks |
 
 The sustained workload (`test=workload`, the default run of each bench)
-gives the element time and the activity for power. At the partition in r21
-it checked 4 elements against the model's records and printed `FIGURE
-element_cycles 12404`; the longest element took 12,404 clk_core cycles
-(11.03 us at 1.125 GHz), against 16,000, and the partition drew 15.12 mW at
-TT. In r21 the top's workload gave 80 results, none failed, printed `FIGURE
-element_cycles 12407` (12,474 cycles at most as seen from the ports), and
-the top drew 173.8 mW at TT with its partitions and SRAMs.
-
-Partition figures are the sign-off command's unless the own scripts are
-named (insertion, skew: `make check-clocks`, on the routed partition and
-its SPEF). The top's figures rest on the typical-only SRAM views and are
-estimates.
+gives the element time and the activity for power. At the partition it
+checks 4 elements against the model's records and prints `FIGURE
+element_cycles 12404`; the longest element takes 12,404 clk_core cycles
+(11.03 us at 1.125 GHz), against 16,000. The top's workload gives 80
+results, none failed, and prints `FIGURE element_cycles 12407`.
 
 The requirements estimated 26,000 cells a partition and 14,000 at the top.
-Trial synthesis gave about 73,000 and 35,000, which the specification now
+Trial synthesis gave about 73,000 and 35,000, which the specification
 states as the planned size (section Planned size): the LMS fit alone is
 about 41,000 cells, because its 20 products of 16 by 16 bits are built
 without the platform's adder map (with the map the fit missed its period by
-680 ps, r01). Both levels stay within sign-off's size check. Release 1.0 kept the
-RTL-freeze outline of 104.976 x 156.072 um for the partition and a top die
-of 336.272 x 336.420 um. Since then the partition's products are
-Booth-encoded, about 10,000 cells fewer, and its outline is derived from
-its area (specification, Derived sizes), with the locked goals as
-ceilings.
+680 ps, r01). With the products Booth-encoded the partition has 63,403
+cells. Both levels stay within sign-off's size check.
 
 ## Verification
 
@@ -269,10 +213,15 @@ three sessions. Since the top's last session always routes it again, the
 top's first detailed route stops after one pass and serves only to time
 the ECO. The hold sessions and the top's last ECO session repair the paths
 from the scan inputs to 30 ps, because their wires from the edge pins
-lost up to 20 ps between the estimates and sign-off (r28, r29). A last
-top stage times the routed block as sign-off does and, while `shift` hold
-at FF fails, moves the clock muxes' test-input chains and then the mux
-cells to SLVT of the same footprint, with no wire changed (r30).
+lost up to 20 ps between the estimates and sign-off (r28, r29). Two last
+top stages time the routed block as sign-off does and change only
+threshold flavors of the same footprint, so no wire changes. While `shift`
+hold at FF fails, the first moves the clock muxes' test-input chains and
+then the mux cells to SLVT (r30), and then slows the failing data paths
+(r31). The second speeds every path under 10 ps of setup at SS in `func`,
+and every path from a port under 35 ps, because flat timing with the
+partitions' registers in view counts the port budgets from a later
+register (r31).
 
 The top's tree is built by the tree builder from one BUFx24 at the clock
 pin. The partitions' and SRAMs' clock pins and the clk_div4 gate are kept
@@ -282,8 +231,16 @@ through its view's insertion), chosen by timing the candidates in two
 passes (r13). The clock muxes' test inputs are chained the same way, so
 that in shift mode the clk_smp and pclk registers meet the clk_core
 registers. A last top-only pass chains again the pins that legalization
-pushed off target and feeds late clk_core leaves from earlier tree nets
-(`flow/txhm_top/cts_balance.tcl`, r14).
+pushed off target, moves every register that the builder left on a branch
+net of the tree to the leaf net of the nearest register, and feeds each
+clk_core leaf whose registers come more than 30 ps from the mean from
+another tree net (`flow/txhm_top/cts_balance.tcl`, r14, r31). It then
+reports the window of clk_core arrivals over the hierarchy, the partitions'
+registers taken from their pins and their views' earliest and latest
+insertion, and stops if a register is still on a branch net. The scan
+clock's skew over the hierarchy is bounded this way in both modes, since in
+`shift` the partitions' divided registers sit inside their views' window and
+the clk_smp and pclk registers are chained to the same mean.
 
 ## Correlator lags per cycle
 
