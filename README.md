@@ -237,10 +237,10 @@ clk_core leaf whose registers come more than 30 ps from the mean from
 another tree net (`flow/txhm_top/cts_balance.tcl`, r14, r31). It then
 reports the window of clk_core arrivals over the hierarchy, the partitions'
 registers taken from their pins and their views' earliest and latest
-insertion, and stops if a register is still on a branch net. The scan
-clock's skew over the hierarchy is bounded this way in both modes, since in
-`shift` the partitions' divided registers sit inside their views' window and
-the clk_smp and pclk registers are chained to the same mean.
+insertion, and stops if a register is still on a branch net. The views'
+insertion assumes an ideal edge at the partition's pin, and flat timing
+puts the partitions' registers about 27 ps later (r30, r31), so the window
+reads low for them. `make check-flat` judges the skew over the hierarchy.
 
 ## Correlator lags per cycle
 
